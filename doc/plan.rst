@@ -1,0 +1,400 @@
+=================================
+Saumur-DCU design specification
+=================================
+
+1. Function
+===========
+
+Saumur-DCU removes the wiggling error and the amplitude-dependent offset from
+the phase of every iToF depth pixel. The error is a bicubic uniform B-spline
+over phase and log amplitude, taken from one of 32 calibration sets and
+blended between two temperature planes by a per-sensor weight. The block
+serves up to four 1.2-megapixel sensors at two modulation frequencies and
+90 frames a second, 885 Mpx/s, and takes one pixel each core cycle at
+1.1 GHz.
+
+The block is one flat level, ``dcu``, in ASAP7 with eleven fakeram_256x64
+macros. Ports, registers, the address map and the behaviour seen from outside
+are given in the interface and register manual. This document defines the
+arithmetic, the tables, the pipeline, the clocking and the floorplan.
+
+2. Parameters
+=============
+
+The knot width K is the one sizing parameter of the design.
+
+.. table:: Design parameters
+
+   ============================ ========== ===============================
+   Parameter                    Value      Notes
+   ============================ ========== ===============================
+   knot width K                 12         10 to 14 allowed, same rate
+   phase knots a set and plane  8          periodic
+   amplitude knots              7          windows w = 0 to 3
+   calibration sets             32         8 sensor + 4 freq + group
+   temperature planes           2          blended per sensor
+   weight precision             13 bits    unsigned, 8192 = 1.0
+   output queue                 20 beats   at least latency + 2
+   latency                      15 cycles  limit 17
+   ============================ ========== ===============================
+
+3. Arithmetic
+=============
+
+All quantities below are integers. ``>>`` is an arithmetic shift right,
+which rounds towards minus infinity, and every rounding point is written out
+as an added constant ahead of a shift. The widths in section 3.6 are large
+enough that no intermediate value overflows, so the result is exactly the
+integer result of these formulas. The evaluation order is fixed: amplitude
+within each bank, then phase across the four banks, then the two planes.
+
+3.1 Phase split
+---------------
+
+The phase p (16 bits) gives the segment and its fraction.
+
+::
+
+   s = p >> 13            segment, 0 to 7
+   u = p & 8191           fraction, 13 bits
+
+Segment s uses the four periodic phase knots s - 1, s, s + 1 and s + 2,
+taken modulo 8.
+
+3.2 Log amplitude
+-----------------
+
+The amplitude a (16 bits) is mapped to a log2 value l in Q4.8 by
+leading-one detection. The 8 bits below the leading one are taken as the
+fraction, so log2(1 + f) is approximated by f.
+
+::
+
+   l = 0                                    if a = 0
+   e = position of the leading one of a     0 to 15
+   f = ((a << (15 - e)) >> 7) & 255
+   l = 256 e + f
+
+The window position x, in Q2.13, follows from the LOG_BASE and LOG_SCALE
+registers (both 12 bits, Q4.8).
+
+::
+
+   d = max(l - LOG_BASE, 0)
+   x = min((d * LOG_SCALE) >> 3, 32767)
+   w = x >> 13            amplitude window, 0 to 3
+   v = x & 8191           fraction, 13 bits
+
+Window w uses the amplitude knots w to w + 3. The reset value of LOG_SCALE
+(0.25) spreads the 16 octaves of the amplitude over the four windows.
+
+3.3 B-spline weights
+--------------------
+
+The same function gives the four weights of a 13-bit fraction f, for the
+phase (f = u, weights P0 to P3) and for the amplitude (f = v, weights A0
+to A3). Weight i belongs to the i-th of the four knots in use.
+
+::
+
+   t2 = (f * f) >> 13
+   t3 = (t2 * f) >> 13
+   r  = 8192 - f
+   r2 = (r * r) >> 13
+   r3 = (r2 * r) >> 13
+   W3 = (t3 * 10923 + 32768) >> 16
+   W0 = (r3 * 10923 + 32768) >> 16
+   W1 = 5461 - t2 + ((t3 + 1) >> 1)
+   W2 = 8192 - W0 - W1 - W3
+
+These follow the uniform cubic B-spline, (1 - t)^3 / 6, (3t^3 - 6t^2 + 4) / 6,
+(-3t^3 + 3t^2 + 3t + 1) / 6 and t^3 / 6 with t = f / 8192, within 2 counts of
+8192 at every f. W2 is formed as the remainder, so the four weights always
+add up to exactly 8192. Each lies between 0 and 5461.
+
+3.4 Calibration set
+-------------------
+
+The group g (0 to 3) of a pixel is its tile's entry in the group map
+(section 4.1), or 0 for a tile index of 4,800 or more. The calibration set
+is
+
+::
+
+   set = 8 * sensor + 4 * freq + g
+
+3.5 Correction
+--------------
+
+Let c(z, k, j) be amplitude knot w + j (j = 0 to 3) of phase knot k in
+plane z of the pixel's set, a signed K-bit value in phase counts. The four
+phase knots in use are held by the four banks of each plane (section 4.2),
+and bank b holds knot k_b, with weight index i_b.
+
+::
+
+   i_b = (b - s + 1) mod 4
+   k_b = (s - 1 + i_b) mod 8
+
+For each plane z and bank b, first along amplitude and then along phase:
+
+::
+
+   A(z,b) = c(z,k_b,0) * A0 + c(z,k_b,1) * A1 + c(z,k_b,2) * A2 + c(z,k_b,3) * A3
+   R(z,b) = (A(z,b) + 32) >> 6
+   M(z,b) = R(z,b) * P[i_b]
+   Q(z,b) = (M(z,b) + 4096) >> 13
+
+Then across the banks of each plane, and between the planes with the
+pixel's temperature weight tw (the TEMP_WEIGHT register of its sensor,
+0 to 256):
+
+::
+
+   S(z) = Q(z,0) + Q(z,1) + Q(z,2) + Q(z,3)
+   E    = 256 * S(0) + (S(1) - S(0)) * tw
+   err  = (E + 16384) >> 15
+
+The error is subtracted from the phase with saturation:
+
+::
+
+   y    = p - err
+   clip = 1 if y < 0 or y > 65535, else 0
+   out  = min(max(y, 0), 65535)
+
+With ENABLE at 0 the output phase is p and clip is 0. ENABLE, tw,
+LOG_BASE and LOG_SCALE are the values in force when the pixel is accepted.
+
+3.6 Widths
+----------
+
+The table gives the signed width that holds each quantity at K = 12 and in
+general.
+
+.. table:: Datapath widths
+
+   ========= ======= ========= ==========================================
+   Quantity  K = 12  General   Bound
+   ========= ======= ========= ==========================================
+   c         12      K         knot
+   A         26      K + 14    abs(A) <= 2^(K-1) * 8192
+   R         20      K + 8     abs(R) <= 2^(K+6) + 1
+   M         33      K + 21    P below 2^13, unsigned
+   Q         20      K + 8
+   S         22      K + 10
+   E         31      K + 19
+   err       16      K + 4
+   y         18      18
+   ========= ======= ========= ==========================================
+
+4. Tables and memories
+======================
+
+All eleven memories are fakeram_256x64 macros (256 words of 64 bits, one
+port, no write mask), each behind the wrapper ``dcu_sram_256x64``. The
+256x128 shape is not available to the flow, and a check fails if a netlist
+instantiates one.
+
+4.1 Group map
+-------------
+
+The group map holds a 2-bit group for each of 4 sensors x 4,800 tiles, which
+is 38,400 bits or 600 words over the macros G0 to G2.
+
+::
+
+   entry  e   = 4800 * sensor + tile
+   word   gw  = e >> 5,  bits 2 (e mod 32) + 1 to 2 (e mod 32)
+   macro      = gw >> 8, row gw mod 256
+
+4.2 Knot store
+--------------
+
+The knot store holds 2 planes x 32 sets x 8 phase knots x 4 amplitude
+windows = 2,048 words. Each plane is split over four banks by phase knot
+modulo 4, so each bank holds exactly one of the four knots that a pixel
+needs, and one read in each bank gives both 4 x 4 neighbourhoods. A word
+holds the four amplitude knots w to w + 3 of one phase knot.
+
+::
+
+   macro  K(z).(k mod 4)
+   row    8 * set + 4 * (k >> 2) + w
+   bits   K(j+1) - 1 to Kj hold amplitude knot w + j, j = 0 to 3
+          bits 63 to 4K are stored as zero
+
+Bank b reads row 8 set + 4 (k_b >> 2) + w. When the four knots wrap past 7
+(s = 0, 6 and 7) bit 2 of the row differs between the banks. Every cycle the
+eight knot macros return 8 x 4 x K = 384 knot bits at K = 12.
+
+Table writes arrive through the logical address map of the interface manual,
+where knot word L = 1024z + 32 set + 4k + w goes to macro K(z).(k mod 4)
+at row 8 set + 4 (k >> 2) + w. The bank map document lists every knot
+index with its macro, word and bits.
+
+5. Pipeline
+===========
+
+5.1 Stages
+----------
+
+The edge at which a beat is accepted is edge 0. The units follow the data
+flow, one module a file.
+
+.. table:: Stage plan
+
+   ====== ===================================================== ================
+   Edge   Stage                                                 Unit
+   ====== ===================================================== ================
+   0      input register, settings captured                     dcu_frontend
+   1      phase split, log2 of amplitude, group entry address   dcu_frontend
+   2      group macro read                                      dcu_group_lookup
+   3      group bits registered, window position x              dcu_group_lookup
+   4      bank rows registered beside each knot macro           dcu_knot_store
+   5      knot macros read                                      dcu_knot_store
+   6      knot words registered at the macros                   dcu_knot_store
+   7, 8   amplitude dot product A, R                            dcu_bank_mac
+   9, 10  phase product M, Q, in carry-save form at edge 9      dcu_bank_mac
+   11     sum S of four banks a plane                           dcu_blend
+   12, 13 temperature blend E and rounding to err               dcu_blend
+   14     subtraction with saturation, written to the queue     dcu_blend
+   15     first edge at which the beat can leave                dcu_out_fifo
+   ====== ===================================================== ================
+
+The weights are formed in dcu_weight_gen from edge 1 and meet the knot words
+at edges 7 and 9. dcu_rotator turns the four phase weights, not the
+384 knot bits, so that bank b receives P[i_b]. Each bank then multiplies its
+own window where it is read, and only Q, 20 bits at K = 12, leaves the bank.
+Both multipliers of a bank span two edges, because a 20 x 13 product with a
+33-bit final adder does not fit one 909 ps cycle at the slow corner within
+the SLVT limit. The plan uses 15 of the 17 cycles allowed. The other two are
+kept for a stage that the layout shows to be too long.
+
+5.2 Flow control
+----------------
+
+pix_in_ready is driven from a register. It is high only while the output
+queue has room for every beat in flight, so the pipeline never stalls and
+pix_out_ready feeds only the queue. With a registered ready the queue needs
+at least the latency plus two entries for full rate. 20 entries cover every
+latency up to 17 cycles with one to spare. Stage registers are clock gated by
+their stage's valid bit through ``dcu_clock_gate``.
+
+5.3 Table writes
+----------------
+
+``dcu_axi_slave`` gathers the 64-bit word and hands it to
+``dcu_table_writer`` in the core domain. The writer takes the first empty
+input slot, or forces one by holding pix_in_ready low for one cycle at most
+once in eight cycles. It drives the macro's address, write enable and data
+from its own ungated registers through a multiplexer in dcu_sram_256x64 when
+the empty slot reaches the macro's read stage (edge 2 for a group macro,
+edge 5 for a knot macro). The gated stage registers of the empty slot keep
+the previous pixel's address, so the write never travels through them.
+
+The demand is 4 sensors x 1,228,800 pixels x 2 frequencies x 90 frames,
+885 Mpx/s. One forced slot in eight leaves 1,100 x 7 / 8 = 962 Mpx/s, which
+is the floor during a table load at full AXI rate.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+Two clocks enter on the north edge from one source. Every rising edge of
+clk_axi coincides with a rising edge of clk_core at the pins, so paths
+between the domains are timed as synchronous paths and need no
+synchronizer.
+
+.. table:: Clocks
+
+   ========= ======== ========== ======== =========== ==========
+   Clock     Port     func       shift    Setup unc.  Hold unc.
+   ========= ======== ========== ======== =========== ==========
+   core_clk  clk_core 909 ps     10 ns    27 ps       8 ps
+   axi_clk   clk_axi  1,818 ps   10 ns    55 ps       8 ps
+   ========= ======== ========== ======== =========== ==========
+
+The two clock pins may differ by at most 20 ps at the block's edge. That
+allowance is added to the setup and hold uncertainty of every path between
+the domains, so a crossing that meets timing at the block still meets it
+with the pins 20 ps apart. Chip integration must hold the pins within it.
+
+The two trees are matched in insertion delay at the crossing registers.
+All eleven macros are clocked from the register tree, about 40 ps ahead of
+the registers that drive their inputs, so their 50 ps hold needs few
+buffers while the 218 ps read still leaves over 500 ps to the read
+register.
+
+6.2 Resets
+----------
+
+Each domain has an active-low pin that reaches only the first stage of its
+``dcu_reset_sync``. Assertion and release both pass through the three
+stages, and every flip-flop of the domain takes a synchronous reset from the
+last stage, so every flip-flop is a plain scan flip-flop. The port ready
+registers are held low from one cycle before the domain enters reset until
+one cycle after it leaves. The minimum pulse of four clk_axi cycles gives the
+core domain eight cycles of reset, in which the AXI side samples the core's
+reset state at least three times and answers every outstanding table word.
+In scan_mode the synchronizer is bypassed and the pin resets the domain
+directly.
+
+6.3 Modes
+---------
+
+In mode ``func`` scan_en and scan_mode are 0. In mode ``shift`` both are 1
+and both clocks run at 100 MHz. Sixteen scan chains, each within one clock
+domain, cover every flip-flop, and no chain ends on a synchronizer's first
+stage. The flow's constraints leave scan_en and scan_mode free, so that the
+shift paths and the registers behind clock gates are timed and repaired.
+The sign-off modes hold them by case analysis.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow from west to east. The outline is a
+rectangle of about 3:2, wider east-west, sized for 56 % utilization of
+standard cells and macros over the core at the first full synthesis, and
+fixed at RTL freeze. The measured cell area and the resulting outline are
+recorded in the run table.
+
+::
+
+              north pins: AXI, clocks, resets, scan
+     +----+-----------+-----------------------------------------+------+
+     |    | AXI slave | K0.0>| MAC |<K0.1      K0.2>| MAC |<K0.3 |      |
+     | G0>| table     |                                         | plane|
+   W | G1>| writer    | knot rows, weights, rotator             | sums,| E
+     | G2>| front end |                                         | blend|
+     |    |           | K1.0>| MAC |<K1.1      K1.2>| MAC |<K1.3 | queue|
+     +----+-----------+-----------------------------------------+------+
+
+The group macros G0 to G2 stand in a column against the west edge, mirrored
+so that their pins face the front end. Plane 0 lies along the north edge and
+plane 1 along the south edge. Each pair of knot macros faces across a
+channel of about 20 um, one mirrored and one not, so that only R0 and MY are
+used and the M4 pins keep their direction. The channel holds the read and
+row registers, the write multiplexers, the hold buffers and the first
+multiplier stage of its two banks. The rest of the two dcu_bank_mac
+instances is placed in the middle band beside the channel. Macro halos are
+2 um.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an
+M8 and M9 mesh whose M9 straps are the block's supply pins. The macros join
+it through M5 straps over their M4 supply pins.
+
+8. Budgets
+==========
+
+The 909 ps period holds 27 ps of uncertainty and 5 % derates on cells and
+nets, and 10 % on the macros, whose Liberty view is typical only. A macro
+read costs 218 ps plus 10 %, so each read word is registered at its macro.
+The pixel input delay is 360 ps, the pixel output delay 410 ps and the AXI
+delays 900 ps, and each port meets a register within one gate level.
+Flip-flops and clock buffers are LVT, and SLVT is held to at most 25 % of
+the cells. The IR-drop analysis takes each macro at 3 mW in total, of which
+the macro's own Liberty clock power gives 2.96 mW at 1.1 GHz, and allows a
+3 % drop on each rail.
