@@ -17,27 +17,27 @@ reset pins.
 
 .. table:: Port list
 
-   ===================== ===== ===== ========= ======================================
-   Port                  Dir   Width Clock     Function
-   ===================== ===== ===== ========= ======================================
-   clk_core              in    1     .         core clock, 1.1 GHz
-   clk_axi               in    1     .         AXI clock, 550 MHz, rises with clk_core
-   rst_core_n            in    1     .         core reset, active low
-   rst_axi_n             in    1     .         AXI reset, active low
-   pix_in_valid          in    1     core_clk  input beat valid
-   pix_in_ready          out   1     core_clk  input beat accepted when both high
-   pix_in_data           in    64    core_clk  input beat (section 2)
-   pix_out_valid         out   1     core_clk  output beat valid
-   pix_out_ready         in    1     core_clk  output beat taken when both high
-   pix_out_data          out   48    core_clk  output beat (section 2)
-   axi_aw*, axi_w*       in/out      axi_clk   write address and data channels
-   axi_b*                in/out      axi_clk   write response channel
-   axi_ar*, axi_r*       in/out      axi_clk   read channels
-   scan_en               in    1     .         scan shift enable, 0 in functional use
-   scan_mode             in    1     .         scan test mode, 0 in functional use
-   scan_in               in    16    .         scan chain inputs
-   scan_out              out   16    .         scan chain outputs
-   ===================== ===== ===== ========= ======================================
+   ===================== ====== ===== ========= ========================================
+   Port                  Dir    Width Clock     Function
+   ===================== ====== ===== ========= ========================================
+   clk_core              in     1     .         core clock, 1.1 GHz
+   clk_axi               in     1     .         AXI clock, 550 MHz, rises with clk_core
+   rst_core_n            in     1     .         core reset, active low
+   rst_axi_n             in     1     .         AXI reset, active low
+   pix_in_valid          in     1     core_clk  input beat valid
+   pix_in_ready          out    1     core_clk  input beat accepted when both high
+   pix_in_data           in     64    core_clk  input beat (section 2)
+   pix_out_valid         out    1     core_clk  output beat valid
+   pix_out_ready         in     1     core_clk  output beat taken when both high
+   pix_out_data          out    48    core_clk  output beat (section 2)
+   axi_aw*, axi_w*       both   .     axi_clk   write address and data channels
+   axi_b*                both   .     axi_clk   write response channel
+   axi_ar*, axi_r*       both   .     axi_clk   read channels
+   scan_en               in     1     .         scan shift enable, 0 in functional use
+   scan_mode             in     1     .         scan test mode, 0 in functional use
+   scan_in               in     16    .         scan chain inputs
+   scan_out              out    16    .         scan chain outputs
+   ===================== ====== ===== ========= ========================================
 
 The AXI4-Lite ports are axi_awaddr[15:0], axi_awvalid, axi_awready,
 axi_wdata[31:0], axi_wstrb[3:0], axi_wvalid, axi_wready, axi_bresp[1:0],
@@ -125,16 +125,16 @@ banked. Bits 1:0 of every address are ignored.
 
 .. table:: Address map
 
-   =================== ========================= ===================
-   Byte address        Contents                  Access
-   =================== ========================= ===================
-   0x0000 to 0x0FFF    registers (section 4.2)   read, write
-   0x4000 to 0x52BF    group map word w at       write only
+   =================== =========================== ========
+   Byte address        Contents                    Access
+   =================== =========================== ========
+   0x0000 to 0x0FFF    registers (section 4.2)     both
+   0x4000 to 0x52BF    group map word w at         write
                        0x4000 + 8w, w = 0 to 599
-   0x8000 to 0xBFFF    knot word L at            write only
+   0x8000 to 0xBFFF    knot word L at              write
                        0x8000 + 8L, L = 0 to 2047
-   any other           unmapped                  DECERR
-   =================== ========================= ===================
+   any other           unmapped                    none
+   =================== =========================== ========
 
 Knot word L holds plane z = L[10], calibration set L[9:5], phase knot
 k = L[4:2] and amplitude window w = L[1:0], so L = 1024z + 32 set + 4k + w.
