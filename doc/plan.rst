@@ -110,7 +110,7 @@ to A3). Weight i belongs to the i-th of the four knots in use.
 These follow the uniform cubic B-spline, (1 - t)^3 / 6, (3t^3 - 6t^2 + 4) / 6,
 (-3t^3 + 3t^2 + 3t + 1) / 6 and t^3 / 6 with t = f / 8192, within 2 counts of
 8192 at every f. W2 is formed as the remainder, so the four weights always
-add up to exactly 8192. Each lies between 0 and 5461.
+add up to exactly 8192. Each lies between 0 and 5462.
 
 3.4 Calibration set
 -------------------
