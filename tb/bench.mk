@@ -1,0 +1,73 @@
+# ==============================================================================
+# bench.mk : testbench runs under Verilator and the simulator
+# ==============================================================================
+
+ROOT          ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BENCH_DIR     := $(ROOT)/build/bench
+BENCH_TOP     := dcu_tb
+BENCH_PERIOD  := 0.909
+BENCH_SEEDS   := 1 2 3
+BENCH_JSON     = python3 -c 'import json, sys; print(" ".join(json.load(open("$(ROOT)/design.json"))[sys.argv[1]]))'
+BENCH_RTL     := $(addprefix $(ROOT)/,$(shell $(BENCH_JSON) files 2>/dev/null))
+BENCH_MODELS  := $(ROOT)/sim/fakeram_256x64.v $(ROOT)/sim/ICGx1_ASAP7_75t_L.v
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(ROOT)/tb/dcu_tb.sv
+BENCH_DEPENDS := $(BENCH_SOURCES) $(wildcard $(ROOT)/tb/*.svh)
+BENCH_BINARY  := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+BENCH_LIST    := $(BENCH_DIR)/sources.f
+
+# Runs of design.json, one a line, with commas in place of spaces
+BENCH_RUNS     = python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(ROOT)/design.json"))["bench"]["plusargs"]))'
+
+# A run passes when its last line is BENCH PASS.
+define bench_loop
+	@mkdir -p $(2); cd $(ROOT); failed=0; \
+	for run in $$($(BENCH_RUNS)); do \
+	  args=$$(echo $$run | tr , ' '); name=$$(echo $$run | tr -d +); \
+	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
+	  if grep -v '^- ' $(2)/$$name.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS $$name"; \
+	  else echo "FAIL $$name: $$(grep -m 1 'BENCH FAIL' $(2)/$$name.log)"; failed=1; fi; \
+	done; exit $$failed
+endef
+
+.PHONY: bench bench-sim bench-random-start bench-xcheck
+
+# ------------------------------------------------------------------------------
+# Verilator, as the sign-off bench check builds it
+# ------------------------------------------------------------------------------
+
+$(BENCH_BINARY): $(BENCH_DEPENDS)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -I$(ROOT)/tb \
+	  --Mdir $(dir $@)obj -o $@ -j 8 $(BENCH_SOURCES) > $(dir $@)build.log 2>&1
+
+bench: $(BENCH_BINARY)
+	$(call bench_loop,$(BENCH_BINARY) +verilator+seed+1,$(BENCH_DIR)/verilator)
+
+# ------------------------------------------------------------------------------
+# Simulator: every run in four states, the reset run from random start
+# states, and a short run that no control output is unknown after reset
+# ------------------------------------------------------------------------------
+
+$(BENCH_LIST): $(BENCH_DEPENDS)
+	@mkdir -p $(dir $@)
+	printf '%s\n' +incdir+$(ROOT)/tb $(BENCH_SOURCES) > $@
+
+bench-sim: $(BENCH_LIST)
+	$(call bench_loop,$(call bench_simulate,$(BENCH_LIST),$(BENCH_TOP),1,),$(BENCH_DIR)/sim)
+
+bench-random-start: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/random_start; cd $(ROOT); failed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  $(call bench_simulate_random_start,$(BENCH_LIST),$(BENCH_TOP),$$seed,+test=resets +period_ns=$(BENCH_PERIOD)) \
+	    > $(BENCH_DIR)/random_start/resets_$$seed.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_DIR)/random_start/resets_$$seed.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS resets, random start $$seed"; \
+	  else echo "FAIL resets, random start $$seed"; failed=1; fi; \
+	done; exit $$failed
+
+bench-xcheck: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/xcheck; cd $(ROOT); \
+	$(call bench_simulate,$(BENCH_LIST),$(BENCH_TOP),1,+test=xcheck +period_ns=$(BENCH_PERIOD)) \
+	  > $(BENCH_DIR)/xcheck/xcheck.log 2>&1; \
+	if grep -v '^- ' $(BENCH_DIR)/xcheck/xcheck.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS xcheck"; \
+	else echo "FAIL xcheck: $$(grep -m 1 -e 'FAIL' $(BENCH_DIR)/xcheck/xcheck.log)"; exit 1; fi
