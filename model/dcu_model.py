@@ -6,7 +6,7 @@
 # Sizes
 # ----------------------------------------------------------------------------
 
-KNOT_WIDTH      = 12
+KNOT_WIDTH      = 14
 PHASE_KNOTS     = 8
 AMPLITUDE_KNOTS = 7
 WINDOWS         = 4

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dcu #(
-  parameter int KNOT_WIDTH = 12
+  parameter int KNOT_WIDTH = 14
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,
