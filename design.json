@@ -39,7 +39,7 @@
       "tests/cases/model_pixels_off.hex"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=vectors",
