@@ -5,14 +5,23 @@
 BUILD ?= build
 CONFIG = signoff/dcu.toml
 
-.PHONY: all ci model
+.PHONY: all test function model
 
-all: ci
+all: test
 
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include tb/bench.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration: function, model, flow through placement
+# ----------------------------------------------------------------------------
+test: function model ci
+
+# Bench, coverage and mutants on the RTL
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Reference model
 model:

@@ -1,0 +1,20 @@
+# ==============================================================================
+# dcu.sdc : flow constraints, functional clocks with scan pins free
+# ==============================================================================
+# scan_en and scan_mode are left free, so that the shift paths and the
+# registers behind clock gates are timed and repaired in every flow step.
+# The sign-off modes func and shift hold them.
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+set core_period 909
+set axi_period  1818
+
+source $constraints_dir/clocks.tcl
+source $constraints_dir/ports.tcl
+
+# scan_mode is static: the tester sets it before a test and holds it, and the
+# sign-off modes hold it by case analysis. No path from it is timed here, so
+# that its fan-out into both domains' resets does not set the clock of
+# synthesis and repair. Paths from the reset pins through the bypass stay timed.
+set_false_path -from [get_ports scan_mode]

@@ -1,0 +1,171 @@
+# ==============================================================================
+# bank_regions.tcl : placement regions of the bank MACs beside their channels
+# ==============================================================================
+# Each knot pair's channel holds the read and address registers and the first
+# multiplier stage, but not two whole bank MACs. The two MACs of a pair are
+# therefore confined to the channel and the half of the middle band beside it.
+# A MAC is matched to its macro by the read data that it takes.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# ------------------------------------------------------------------------------
+# Bank MAC instances, as synthesis lists them
+# ------------------------------------------------------------------------------
+set listing [expr {[info exists ::env(BANK_MAC_LIST)] ? $::env(BANK_MAC_LIST) : ""}]
+if {$listing eq "" || ![file exists $listing]} {
+  puts "bank_regions: no list of bank MAC instances, so no regions are made"
+  return
+}
+set channel [open $listing]
+set prefixes [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+close $channel
+
+set members {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  foreach prefix $prefixes {
+    if {[string first "$prefix." $name] == 0} {
+      dict lappend members $prefix $inst
+      break
+    }
+  }
+}
+if {[dict size $members] != [llength $prefixes]} {
+  puts "bank_regions: cells of only [dict size $members] of [llength $prefixes] bank MACs carry their path, so no regions are made"
+  return
+}
+
+# ------------------------------------------------------------------------------
+# Knot macros and the MAC that reads each one
+# ------------------------------------------------------------------------------
+set owner {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {![regexp {u_knot_store.*g_plane\[([0-9]+)\].*g_bank\[([0-9]+)\]} $name -> plane bank]} continue
+
+  # Follow the read data through up to three cells and count the MAC cells met.
+  set votes {}
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set cell_name [plain [$cell getName]]
+        if {[dict exists $seen $cell_name]} continue
+        dict set seen $cell_name 1
+        foreach prefix $prefixes {
+          if {[string first "$prefix." $cell_name] == 0} {
+            dict incr votes $prefix
+          }
+        }
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {![dict size $votes]} {
+    utl::error FLW 121 "no bank MAC reads the macro $name"
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  dict set owner $best [list $plane $bank $inst]
+}
+
+# ------------------------------------------------------------------------------
+# Regions: the pair's channel and the half of the middle band beside it
+# ------------------------------------------------------------------------------
+set halo 2.0
+set pairs {}
+dict for {prefix where} $owner {
+  lassign $where plane bank inst
+  dict lappend pairs "$plane,[expr {$bank / 2}]" $prefix $inst
+}
+
+set north_bottom 1e9
+set south_top    -1e9
+dict for {key entries} $pairs {
+  foreach {prefix inst} $entries {
+    set box [$inst getBBox]
+    if {[lindex [split $key ,] 0] == 0} {
+      set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+set band_bottom [expr {$south_top + $halo}]
+set band_top    [expr {$north_bottom - $halo}]
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+dict for {key entries} $pairs {
+  lassign [split $key ,] plane pair
+  set left  1e9
+  set right -1e9
+  set low   1e9
+  set high  -1e9
+  foreach {prefix inst} $entries {
+    set box [$inst getBBox]
+    set left  [expr {min($left,  [$box xMin] / double($dbu))}]
+    set right [expr {max($right, [$box xMax] / double($dbu))}]
+    set low   [expr {min($low,   [$box yMin] / double($dbu))}]
+    set high  [expr {max($high,  [$box yMax] / double($dbu))}]
+  }
+  set macro_width [expr {[[[lindex $entries 1] getMaster] getWidth] / double($dbu)}]
+
+  set region [odb::dbRegion_create $block "bank_pair_${plane}_$pair"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu [expr {$left + $macro_width + $halo}]] [to_dbu $low] \
+                            [to_dbu [expr {$right - $macro_width - $halo}]] [to_dbu $high]
+  if {$plane == 0} {
+    odb::dbBox_create $region [to_dbu $left] [to_dbu $band_middle] [to_dbu $right] [to_dbu $band_top]
+  } else {
+    odb::dbBox_create $region [to_dbu $left] [to_dbu $band_bottom] [to_dbu $right] [to_dbu $band_middle]
+  }
+
+  set group [odb::dbGroup_create $region "bank_macs_${plane}_$pair"]
+  set count 0
+  foreach {prefix inst} $entries {
+    foreach cell [dict get $members $prefix] {
+      $group addInst $cell
+      incr count
+    }
+  }
+
+  # The read and row registers of the pair's two macros join the group, so
+  # that they are placed in the channel at the macro pins.
+  set store 0
+  foreach {prefix inst} $entries {
+    regexp {g_bank\[([0-9]+)\]} [plain [$inst getName]] -> bank
+    set bank_prefix "u_knot_store.g_plane\[$plane\].g_bank\[$bank\]."
+    foreach cell [$block getInsts] {
+      if {$cell eq $inst || [$cell getGroup] ne "NULL"} continue
+      if {[string first $bank_prefix [plain [$cell getName]]] == 0} {
+        $group addInst $cell
+        incr store
+      }
+    }
+  }
+  puts "bank_regions: region bank_pair_${plane}_$pair holds $count cells of [expr {[llength $entries] / 2}] bank MACs and $store knot store cells"
+}

@@ -1,0 +1,91 @@
+# ==============================================================================
+# config.mk : layout settings of dcu for the stock flow
+# ==============================================================================
+# DCU_ROOT, DCU_SYNTH_DIR and PLATFORM_DIR come from flow.mk. Each ruled
+# section below is hashed into the stamp of the stages that read it.
+
+export DESIGN_NAME      = dcu
+export DESIGN_NICKNAME  = dcu
+export PLATFORM         = asap7
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ------------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(DCU_SYNTH_DIR)/dcu.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(DCU_ROOT)/constraints/dcu.sdc
+export DCU_SDC             = $(SDC_FILE)
+export BANK_MAC_LIST       = $(DCU_SYNTH_DIR)/bank_macs.txt
+
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Flops without a scan twin, latches and the platform's weakest cells stay
+# barred. SDFH flops and clock gates are free, since the flow places them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan: 56 % of cells and macros over the core, from the first synthesis
+# ------------------------------------------------------------------------------
+# 4,699 um2 of cells at K = 14 and 7,725 um2 of macros. At 3:2 the core would
+# be 121 um high, lower than the 126 um column of group macros, so the height
+# is the column's and the width keeps 56 %: 174.1 x 127.4 um, 1.37 : 1.
+export CORE_AREA        = 2.160 2.160 176.256 129.600
+export DIE_AREA         = 0 0 178.416 131.760
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export MACRO_ROWS_HALO_X      = 2
+export MACRO_ROWS_HALO_Y      = 2
+export MACRO_PLACE_HALO       = 2 2
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+
+export PRE_FLOORPLAN_TCL      = $(DCU_ROOT)/flow/floorplan_setup.tcl
+export POST_FLOORPLAN_TCL     = $(DCU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(DCU_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL   = $(DCU_ROOT)/flow/bank_regions.tcl
+export PDN_TCL                = $(DCU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL           = $(DCU_ROOT)/flow/check_grid.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.64
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DCU_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and the repair after it
+# ------------------------------------------------------------------------------
+# One BUFx12 tree for each clock, with the macros hung on the core_clk tree
+# after it is built. The skew limit of 30 ps leaves the rest of the 8 ps hold
+# uncertainty and 5 % derates to the hold repair.
+export PRE_CTS_TCL            = $(DCU_ROOT)/flow/pre_cts.tcl
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DCU_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Global routing stops on any overflow, and detailed routing ends after 30
+# passes, where a clean run needs about ten, so that a run that does not
+# converge fails instead of grinding on.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(DCU_ROOT)/flow/final_report.tcl

@@ -1,0 +1,302 @@
+# ==============================================================================
+# eco.tcl : clock trim of the routed layout on extracted parasitics
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set spef  $::env(RESULTS_DIR)/5_4_eco.spef
+
+# The placement estimates that matched the trees in post_cts.tcl put the long
+# core_clk trunks about 20 ps later than extraction does, while the axi_clk
+# delay chain is mostly cell delay. The routed trees are therefore trimmed
+# here: buffers leave or join the chain, and macros move to other tap nets.
+set macro_lead   40.0
+set lead_window  {25.0 55.0}
+set chain_buffer BUFx4_ASAP7_75t_L
+
+proc extract {} {
+  global spef
+  if {![info exists ::eco_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ------------------------------------------------------------------------------
+# Crossing registers and the axi_clk delay chain
+# ------------------------------------------------------------------------------
+set crossing {}
+foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $ends {
+    foreach {point clock} [list [get_property $end startpoint] $from [get_property $end endpoint] $to] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $point]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        dict set crossing $clock [$inst getName] "[$inst getName]/CLK"
+      }
+    }
+  }
+}
+
+proc crossing_gap {scene} {
+  global crossing
+  set core [mean [lmap pin [dict values [dict get $crossing core_clk]] {clock_arrival $pin core_clk $scene}]]
+  set axi  [mean [lmap pin [dict values [dict get $crossing axi_clk]] {clock_arrival $pin axi_clk $scene}]]
+  return [list $core $axi [expr {$core - $axi}]]
+}
+
+# The chain from the clk_axi port, in order
+proc delay_chain {} {
+  set chain {}
+  set net [[[ord::get_db_block] findBTerm clk_axi] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match axi_clock_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+
+extract
+set chain [delay_chain]
+set before {}
+foreach scene {slow fast} {
+  dict set before $scene [crossing_gap $scene]
+  set last [lindex $chain end]
+  set first [lindex $chain 0]
+  set span [expr {[clock_arrival "[$last getName]/Y" axi_clk $scene] - [clock_arrival "[$first getName]/A" axi_clk $scene]}]
+  dict set step $scene [expr {$span / [llength $chain]}]
+  puts [format "eco: %s, crossing registers core_clk %.1f ps, axi_clk %.1f ps, apart %.1f; chain of %d, %.1f ps a buffer" \
+          $scene {*}[dict get $before $scene] [llength $chain] [dict get $step $scene]]
+}
+
+# Buffers to take out of the chain (or, below zero, to add), so that the
+# larger of the two corners' gaps is least. Fewer changes win a tie.
+set best 0
+set best_gap 1e9
+foreach count {0 1 -1 2 -2 3 -3} {
+  if {$count >= [llength $chain]} continue
+  set worst 0.0
+  foreach scene {slow fast} {
+    set gap [expr {[lindex [dict get $before $scene] 2] + $count * [dict get $step $scene]}]
+    set worst [expr {max($worst, abs($gap))}]
+  }
+  if {$worst < $best_gap - 0.5} {
+    set best $count
+    set best_gap $worst
+  }
+}
+puts [format "eco: %+d buffers off the axi_clk chain, for at most %.1f ps apart" $best $best_gap]
+
+# ------------------------------------------------------------------------------
+# Macro leads
+# ------------------------------------------------------------------------------
+proc input_registers {macro} {
+  set found {}
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  if {[string match *_clock_buffer [[$driver getInst] getName]]} continue
+  set time [clock_arrival "[[$driver getInst] getName]/Y" core_clk slow]
+  if {$time eq ""} continue
+  lassign [$driver getAvgXY] ok x y
+  lappend taps [list $net $time $x $y]
+}
+
+set moves {}
+set delays {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set buffer [$block findInst "[$inst getName]_clock_buffer"]
+  if {$buffer eq "NULL"} continue
+  set times [lmap register [input_registers $inst] {clock_arrival "[$register getName]/CLK" core_clk slow}]
+  set registers [mean [lsearch -all -inline -not $times {}]]
+  set macro [clock_arrival "[$inst getName]/clk" core_clk slow]
+  set lead [expr {$registers - $macro}]
+  if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
+
+  # The buffer and its wire to the macro stay, so the macro moves with the
+  # arrival at the buffer's input.
+  set input [[$buffer findITerm A] getNet]
+  set feed  [clock_arrival "[$buffer getName]/A" core_clk slow]
+  set aim   [expr {$feed + ($registers - $macro_lead - $macro)}]
+  lassign [[$buffer findITerm A] getAvgXY] ok bx by
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net time x y
+    if {$net eq $input} continue
+    set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
+    if {$distance > 30.0} continue
+    lappend ranked [list [expr {abs($time - $aim) + 0.1 * $distance}] $net $time]
+  }
+  if {![llength $ranked]} continue
+  lassign [lindex [lsort -real -index 0 $ranked] 0] score net time
+  set predicted [expr {$lead - ($time - $feed)}]
+  if {$predicted < [lindex $lead_window 0] || $predicted > [lindex $lead_window 1]} {
+    if {$lead > [lindex $lead_window 1]} {
+      puts [format "eco: %s lead %.1f ps; no tap net within 30 um serves, so a buffer goes in front of its own" \
+              [$inst getName] $lead]
+      lappend delays $buffer
+    } else {
+      puts [format "eco: %s lead %.1f ps; no tap net within 30 um brings it into the window" [$inst getName] $lead]
+    }
+    continue
+  }
+  lappend moves [list $inst $buffer $input $net [expr {$lead - ($time - $feed)}]]
+  puts [format "eco: %s lead %.1f ps; its buffer moves to %s, for about %.1f ps" \
+          [$inst getName] $lead [$net getName] [expr {$lead - ($time - $feed)}]]
+}
+
+if {$best == 0 && ![llength $moves] && ![llength $delays]} {
+  puts "eco: the routed trees need no trim"
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Edits, then routing of the changed nets
+# ------------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+for {set count 0} {$count < $best} {incr count} {
+  set chain [delay_chain]
+  set last  [lindex $chain end]
+  set from  [[$last findITerm A] getNet]
+  set to    [[$last findITerm Y] getNet]
+  foreach iterm [$to getITerms] {
+    if {[$iterm getInst] ne $last} {
+      $iterm disconnect
+      $iterm connect $from
+    }
+  }
+  unset_dont_touch [get_cells [$last getName]]
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $to
+  lappend touched $from
+}
+for {set count 0} {$count > $best} {incr count -1} {
+  set port [[$block findBTerm clk_axi] getNet]
+  set added [insert_buffer -net [$port getName] -buffer_cell $chain_buffer \
+               -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  set_dont_touch $added
+  lappend touched [[$block findBTerm clk_axi] getNet]
+  lappend touched [[[$block findInst [get_full_name $added]] findITerm Y] getNet]
+}
+
+foreach move $moves {
+  lassign $move inst buffer old new lead
+  unset_dont_touch [get_cells [$buffer getName]]
+  set pin [$buffer findITerm A]
+  $pin disconnect
+  $pin connect $new
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend touched $old $new
+}
+# The macro's own buffer is dont_touch, so the one in front is wired by hand.
+foreach buffer $delays {
+  unset_dont_touch [get_cells [$buffer getName]]
+  set pin [$buffer findITerm A]
+  set old [$pin getNet]
+  set net [odb::dbNet_create $block "[$buffer getName]_delay_net"]
+  $net setSigType CLOCK
+  set added [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$buffer getName]_delay"]
+  [$added findITerm A] connect $old
+  [$added findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  lassign [$buffer getLocation] x y
+  $added setLocation $x $y
+  $added setPlacementStatus PLACED
+  set group [$buffer getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $added
+  }
+  set_dont_touch [get_cells [list [$added getName] [$buffer getName]]]
+  lappend touched $old $net
+}
+detailed_placement
+
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+extract
+foreach scene {slow fast} {
+  puts [format "eco: %s, crossing registers now core_clk %.1f ps, axi_clk %.1f ps, apart %.1f (before %.1f)" \
+          $scene {*}[crossing_gap $scene] [lindex [dict get $before $scene] 2]]
+}
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,275 @@
+# ==============================================================================
+# flow.mk : platform, synthesis, placement and their checks
+# ==============================================================================
+# Each stage runs again when the content of its inputs changes: the inputs
+# are hashed into a stamp, which is rewritten only when the hash differs.
+
+ROOT          ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR     := $(abspath $(or $(BUILD),$(ROOT)/build))
+BUILD_REAL    := $(realpath $(BUILD_DIR))
+PLATFORM_HOME := $(BUILD_DIR)/platform/asap7
+DESIGN_BUILD  := $(BUILD_DIR)/$(or $(BUILD_NAME),dcu)
+SYNTH_DIR     := $(DESIGN_BUILD)/synth
+FLOW_WORK     := $(DESIGN_BUILD)/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/dcu/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/dcu/base
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/dcu/base
+STAMPS        := $(DESIGN_BUILD)/stamps
+RTL_FILES     ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+FLOW_SDC      := $(ROOT)/constraints/dcu.sdc
+CONSTRAINTS   := $(sort $(wildcard $(ROOT)/constraints/*))
+
+PLACE_STAGES  := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+                 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+PLACED        := $(FLOW_RESULTS)/3_3_place_gp
+FINAL         := $(FLOW_RESULTS)/6_final
+
+SYNTH_LIBS    := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_HOME)/lib/NLDM/asap7sc7p5t_, \
+                   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+                   OA_$(vt)_SS_nldm_211120.lib.gz)) \
+                 $(PLATFORM_HOME)/lib/NLDM/fakeram_256x64.lib
+
+# Layout runs with the project's configuration, in its own folder.
+LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DCU_ROOT=$(ROOT) DCU_SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_HOME)
+
+PLACE_HOOKS   := $(addprefix $(ROOT)/flow/,floorplan_setup.tcl scan_swap.tcl macro_place.tcl bank_regions.tcl \
+                 pdn.tcl check_grid.tcl scan_stitch.tcl pins.tcl save_stage.tcl check_placed.tcl)
+
+# $(call settings,OUT,SECTIONS): the sections of config.mk that a stage reads,
+# by their ruled titles, so that a stage runs again only when its own
+# settings change.
+define settings
+	@mkdir -p $(dir $(1))
+	@awk -v wanted="$(2)" 'BEGIN { n = split(wanted, names, " ") } NR == FNR { text[FNR] = $$0; next } \
+	  text[FNR - 1] ~ /^# ---/ && text[FNR + 1] ~ /^# ---/ { on = 0; for (i = 1; i <= n; i++) if (index($$0, "# " names[i]) == 1) on = 1 } \
+	  on' $(ROOT)/flow/config.mk $(ROOT)/flow/config.mk > $(1)
+endef
+
+# $(call hash_inputs,STAMP,FILES)
+define hash_inputs
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sed 's| /.*/| |' | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
+        signoff vt-mix no-256x128 floorplan-final clock-tree pictures
+
+ci: synth place check-floorplan early equivalence
+
+# ------------------------------------------------------------------------------
+# Platform without fakeram_256x128
+# ------------------------------------------------------------------------------
+$(BUILD_DIR)/stamps/platform.hash: FORCE
+	$(call hash_inputs,$@,$(ROOT)/flow/setup_platform.sh)
+
+$(PLATFORM_HOME)/.ready: $(BUILD_DIR)/stamps/platform.hash
+	$(ROOT)/flow/setup_platform.sh $(PLATFORM_HOME)
+	touch $@
+
+platform: $(PLATFORM_HOME)/.ready
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(STAMPS)/synth.hash: FORCE $(PLATFORM_HOME)/.ready
+	$(call hash_inputs,$@,$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(CONSTRAINTS) $(BUILD_DIR)/stamps/platform.hash)
+
+$(SYNTH_DIR)/dcu.v: $(STAMPS)/synth.hash $(PLATFORM_HOME)/.ready
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+	$(ROOT)/scripts/check_no_256x128.sh $@
+	tclsh $(ROOT)/scripts/compute_outline.tcl $(SYNTH_DIR)/cells.txt $(PLATFORM_HOME)/lef/fakeram_256x64.lef \
+	  | tee $(SYNTH_DIR)/outline.txt
+
+synth: $(SYNTH_DIR)/dcu.v
+
+# ------------------------------------------------------------------------------
+# Layout through global placement
+# ------------------------------------------------------------------------------
+$(STAMPS)/place.hash: FORCE $(SYNTH_DIR)/dcu.v
+	$(call settings,$(STAMPS)/place.settings,Netlist Floorplan Placement)
+	$(call hash_inputs,$@,$(SYNTH_DIR)/dcu.v $(SYNTH_DIR)/bank_macs.txt $(CONSTRAINTS) $(PLACE_HOOKS) \
+	  $(STAMPS)/place.settings $(wildcard $(TOOLS_DIR)/hooks/*.tcl) $(BUILD_DIR)/stamps/platform.hash)
+
+$(PLACED).def: $(STAMPS)/place.hash $(SYNTH_DIR)/dcu.v
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/dcu.v $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(PLACED).odb
+	for stage in $(PLACE_STAGES); do \
+	  $(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/save_stage.tcl RUN_LOG_NAME_STEM=save_$$stage STAGE=$$stage || exit 1; \
+	done
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	$(ROOT)/scripts/check_no_256x128.sh $(PLACED).v
+	cat $(FLOW_REPORTS)/place_summary.txt
+
+place: $(PLACED).def
+
+# ------------------------------------------------------------------------------
+# Clock tree: legalization, tree, macro clocks, repair
+# ------------------------------------------------------------------------------
+# Each later stage starts from the saved result of the one before it, and
+# runs again when that result or its own scripts and settings change.
+CTS_HOOKS     := $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl)
+ROUTE_HOOKS   :=
+FINAL_HOOKS   := $(addprefix $(ROOT)/flow/,final_report.tcl)
+
+# $(call save_defs,STAGES): a DEF of each saved stage
+define save_defs
+	for stage in $(1); do \
+	  $(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/save_stage.tcl RUN_LOG_NAME_STEM=save_$$stage STAGE=$$stage || exit 1; \
+	done
+endef
+
+$(STAMPS)/cts.hash: FORCE $(PLACED).def
+	$(call settings,$(STAMPS)/cts.settings,Netlist Clock)
+	$(call hash_inputs,$@,$(STAMPS)/place.hash $(STAMPS)/cts.settings $(CTS_HOOKS) $(CONSTRAINTS))
+
+$(FLOW_RESULTS)/4_cts.def: $(STAMPS)/cts.hash $(PLACED).def
+	rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/3_[4-6]_* $(FLOW_RESULTS)/3_place.*
+	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call save_defs,3_place 4_cts)
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+# ------------------------------------------------------------------------------
+# Global route, judged on its congestion before detailed routing
+# ------------------------------------------------------------------------------
+$(STAMPS)/grt.hash: FORCE $(FLOW_RESULTS)/4_cts.def
+	$(call settings,$(STAMPS)/grt.settings,Netlist Routing)
+	$(call hash_inputs,$@,$(STAMPS)/cts.hash $(STAMPS)/grt.settings $(ROUTE_HOOKS))
+
+$(FLOW_RESULTS)/5_1_grt.def: $(STAMPS)/grt.hash $(FLOW_RESULTS)/4_cts.def
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	$(LAYOUT) do-5_1_grt
+	$(call save_defs,5_1_grt)
+	grep -E 'GRT-0096|overflow|Total' $(FLOW_LOGS)/5_1_grt.log | tail -n 12
+
+grt: $(FLOW_RESULTS)/5_1_grt.def
+
+# ------------------------------------------------------------------------------
+# Detailed route, antenna repair and filler cells
+# ------------------------------------------------------------------------------
+$(STAMPS)/route.hash: FORCE $(FLOW_RESULTS)/5_1_grt.def
+	$(call hash_inputs,$@,$(STAMPS)/grt.hash)
+
+$(FLOW_RESULTS)/5_route.def: $(STAMPS)/route.hash $(FLOW_RESULTS)/5_1_grt.def
+	rm -f $(FLOW_RESULTS)/5_[2-3]_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_defs,5_route)
+
+route: $(FLOW_RESULTS)/5_route.def
+
+# ------------------------------------------------------------------------------
+# ECO: clock trim on the routed layout, from extracted parasitics
+# ------------------------------------------------------------------------------
+# It starts from the filled route (5_3_fillcell), so that it can run again
+# alone, and its result stands in for 5_route, which finishing reads.
+$(STAMPS)/eco.hash: FORCE $(FLOW_RESULTS)/5_route.def
+	$(call hash_inputs,$@,$(STAMPS)/route.hash $(ROOT)/flow/eco.tcl)
+
+$(FLOW_RESULTS)/5_4_eco.def: $(STAMPS)/eco.hash $(FLOW_RESULTS)/5_route.def
+	rm -f $(FLOW_RESULTS)/5_4_eco.* $(FLOW_RESULTS)/6_*
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(call save_defs,5_4_eco)
+	grep '^eco:' $(FLOW_LOGS)/5_4_eco.log
+
+eco: $(FLOW_RESULTS)/5_4_eco.def
+
+# ------------------------------------------------------------------------------
+# Final database, parasitics, drop analysis and GDS
+# ------------------------------------------------------------------------------
+$(STAMPS)/final.hash: FORCE $(FLOW_RESULTS)/5_4_eco.def
+	$(call settings,$(STAMPS)/final.settings,Netlist Finishing)
+	$(call hash_inputs,$@,$(STAMPS)/eco.hash $(STAMPS)/final.settings $(FINAL_HOOKS))
+
+$(FINAL).gds: $(STAMPS)/final.hash $(FLOW_RESULTS)/5_4_eco.def
+	rm -f $(FLOW_RESULTS)/6_*
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LAYOUT) do-gds
+	$(ROOT)/scripts/check_no_256x128.sh $(FINAL).v
+
+final: $(FINAL).gds
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+# The checker refuses paths through links and inputs beside the job, so it
+# runs in the build's real folder with its inputs one folder below.
+EQ_DIR := $(BUILD_REAL)/$(or $(BUILD_NAME),dcu)/equivalence
+
+equivalence: $(PLACED).def
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(call equivalence_reference,$(EQ_DIR)/in/reference.v,$(realpath $(SYNTH_LIBS)),$(RTL_FILES))
+	cp -r $(realpath $(SYNTH_DIR))/stages $(EQ_DIR)/in/stages
+	cp $(realpath $(PLACED).eq.v) $(EQ_DIR)/in/netlist.v
+	$(call equivalence_job,$(EQ_DIR)/job.yaml,$(realpath $(SYNTH_LIBS)))
+	cd $(EQ_DIR) && $(EQUIVALENCE) job.yaml
+
+# ------------------------------------------------------------------------------
+# Early sign-off and the floorplan check on the placed design
+# ------------------------------------------------------------------------------
+early: $(PLACED).def
+	signoff run signoff/dcu.toml --early $(PLACED).def
+
+check-floorplan: $(PLACED).def
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
+	  STAGE=1_synth
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  STAGE=3_3_place_gp
+
+picture: $(PLACED).def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(PLACED).def IMAGE=$(DESIGN_BUILD)/placement.png \
+	  openroad -exit -no_init $(ROOT)/flow/picture.tcl
+
+# The committed pictures of the final layout, made by these two scripts
+pictures: $(FINAL).gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(FINAL).def IMAGE=$(ROOT)/runs/layout.png \
+	  WIDTH=800 openroad -exit -no_init $(ROOT)/flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(FINAL).def IMAGE=$(ROOT)/runs/density.png \
+	  openroad -exit -no_init $(ROOT)/flow/density_map.tcl
+
+# One step of the stock flow on the saved results, while working on a hook:
+# make layout-step STEP=do-2_4_floorplan_pdn
+layout-step:
+	$(LAYOUT) $(STEP)
+
+# ------------------------------------------------------------------------------
+# Sign-off: the command on the final layout, then the project's own checks
+# ------------------------------------------------------------------------------
+# Every check runs even after one fails, and the target fails if any did.
+# SIGNOFF_ARGS takes options of the command, such as --record.
+SIGNOFF_ARGS ?=
+OWN_CHECKS   := vt-mix no-256x128 floorplan-final clock-tree bench-xcheck
+
+vt-mix: $(FINAL).gds
+	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
+
+no-256x128: $(FINAL).gds
+	$(ROOT)/scripts/check_no_256x128.sh $(SYNTH_DIR)/dcu.v $(PLACED).v $(FINAL).v
+
+floorplan-final: $(FINAL).gds
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
+	  STAGE=1_synth
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	  STAGE=6_final
+
+clock-tree: $(FINAL).gds
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
+
+signoff: $(FINAL).gds
+	cd $(ROOT); failed=""; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -C $(ROOT) $$check > $(DESIGN_BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -E '^(PASS|FAIL)' $(DESIGN_BUILD)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"

@@ -1,0 +1,273 @@
+# ==============================================================================
+# post_cts.tcl : macro clocks, tree matching, port budgets and repair
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set macro_lead    40.0
+set clock_buffer  BUFx4_ASAP7_75t_L
+set delay_buffer  BUFx4_ASAP7_75t_L
+
+# Rising-edge clock arrival at a pin, midway between early and late, in ps.
+proc clock_arrival {pin clock {scene slow}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK clk}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Crossing registers of core_clk and axi_clk
+# ------------------------------------------------------------------------------
+# Registers at either end of a path between the two clocks, with the clock
+# of each, found from the timer's paths in both directions.
+proc crossing_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      foreach {point clock} [list [get_property $end startpoint] $from [get_property $end endpoint] $to] {
+        set name [get_full_name [get_cells -of_objects $point]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        dict set found $clock $name $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc crossing_arrivals {registers clock scene} {
+  set times {}
+  foreach inst [dict values [dict get $registers $clock]] {
+    set time [clock_arrival [pin_name [clock_pin_of $inst]] $clock $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# ------------------------------------------------------------------------------
+# Macro clocks on the register tree
+# ------------------------------------------------------------------------------
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# of core_clk's tree whose arrival puts the macro about 40 ps ahead of the
+# registers that drive its inputs. That halves the hold padding at the macro
+# pins and gives the read the same time back.
+estimate_parasitics -placement
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} continue
+  set time [clock_arrival [pin_name $driver] core_clk]
+  if {$time eq "" || [string match {*INV*} [[[$driver getInst] getMaster] getName]]} continue
+  lappend taps [list $net $time {*}[location $driver]]
+}
+puts "post_cts: [llength $taps] nets of the core_clk tree can feed a macro"
+
+# Registers within a few cells before a macro input
+proc input_registers {macro} {
+  set found {}
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+# A new cell inside a placement region joins its group, or legalization
+# would push it out of the channel.
+proc join_region {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $group addInst $inst
+        return
+      }
+    }
+  }
+}
+
+set macro_report {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} continue
+
+  set registers [input_registers $inst]
+  set times {}
+  foreach register $registers {
+    set time [clock_arrival [pin_name [clock_pin_of $register]] core_clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 152 "no clocked register drives macro [$inst getName]"
+  }
+  set target [expr {[mean $times] - $macro_lead}]
+  lassign [location $pin] pin_x pin_y
+
+  # The buffer goes next to the pin, just off the halo.
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1 : 1}]
+  set buffer_x [expr {$pin_x + $side * 3.0}]
+  set buffer_net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $buffer_net setSigType CLOCK
+  $pin connect $buffer_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "[$inst getName]_clock_buffer"]
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  join_region $buffer $buffer_x $pin_y
+
+  # Try the nets nearest in arrival and distance, and keep the best.
+  set aim $target
+  set best {}
+  set tried {}
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net time x y
+      if {[dict exists $tried [$net getName]]} continue
+      set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
+      set guess [expr {$time + 20.0 + 0.08 * $distance}]
+      lappend ranked [list [expr {abs($guess - $aim) + 0.05 * $distance}] $net $guess]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] score net guess
+    dict set tried [$net getName] 1
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [clock_arrival [pin_name $pin] core_clk]
+    if {$reached eq ""} {
+      utl::error FLW 153 "macro [$inst getName] is not reached by core_clk"
+    }
+    if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $reached]
+    }
+    if {abs($reached - $target) <= 6.0} break
+    set aim [expr {$aim - ($reached - $guess)}]
+  }
+  lassign $best net reached
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend macro_report [format "%-48s registers %3d at %6.1f ps, macro at %6.1f ps (lead %5.1f)" \
+    [$inst getName] [llength $times] [mean $times] $reached [expr {[mean $times] - $reached}]]
+}
+estimate_parasitics -placement
+foreach line $macro_report {
+  puts "post_cts: $line"
+}
+
+# ------------------------------------------------------------------------------
+# axi_clk matched to core_clk at the crossing registers
+# ------------------------------------------------------------------------------
+# axi_clk has a few hundred registers and a short tree, so it is delayed at
+# its root by a chain of buffers until its crossing registers are clocked
+# with those of core_clk.
+set crossing [crossing_registers]
+set chain 0
+set delay 0.0
+set previous ""
+for {set step 0} {$step < 40} {incr step} {
+  set core [mean [crossing_arrivals $crossing core_clk slow]]
+  set axi  [mean [crossing_arrivals $crossing axi_clk slow]]
+  set gap  [expr {$core - $axi}]
+  if {$step == 0} {
+    puts [format "post_cts: crossing registers, core_clk %.1f ps, axi_clk %.1f ps before matching" $core $axi]
+  } else {
+    set delay [expr {$previous - $gap}]
+  }
+
+  # Stop where one more buffer would overshoot by more than it gains.
+  if {$gap <= 0.0 || ($delay > 0.0 && $gap < $delay / 2.0)} break
+  set previous $gap
+  set root [[$block findBTerm clk_axi] getNet]
+  set buffer [insert_buffer -net [$root getName] -buffer_cell $delay_buffer \
+                -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  set_dont_touch $buffer
+  incr chain
+  estimate_parasitics -placement
+}
+puts [format "post_cts: %d delay buffers on axi_clk; crossing registers at core_clk %.1f ps, axi_clk %.1f ps (slow)" \
+        $chain $core $axi]
+puts [format "post_cts: crossing registers at core_clk %.1f ps, axi_clk %.1f ps (fast)" \
+        [mean [crossing_arrivals $crossing core_clk fast]] [mean [crossing_arrivals $crossing axi_clk fast]]]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the built tree, then repair
+# ------------------------------------------------------------------------------
+# The port delays count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+source $::env(DCU_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement

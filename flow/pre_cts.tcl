@@ -1,0 +1,24 @@
+# ==============================================================================
+# pre_cts.tcl : clock wire estimate and macros off the tree
+# ==============================================================================
+
+# Clock nets are routed on M5 and above, far below the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The SRAM clock pins leave the clock net while the tree is built. The tree
+# builder would otherwise put the macros on a tree of their own, clocked far
+# from the registers that drive them. post_cts.tcl hangs them on the register
+# tree.
+set block [ord::get_db_block]
+set ::macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 151 "macro [$inst getName] has no clock"
+  }
+  dict set ::macro_clock_nets [$inst getName] [$net getName]
+  $pin disconnect
+}
+puts "pre_cts: [dict size $::macro_clock_nets] macro clock pins taken off the clock nets"

@@ -1,0 +1,6 @@
+run,knot_width,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,source,record
+r00,12,global placement,-61.2,-1412.3,-8.9,0.097 (placement),-,4365,placement estimate; area from synthesis,-
+r01,12,GDS and sign-off,+37.4,0,+5.9,0,0,5360,sign-off SS and FF,r01_first_route.rst
+r02,12,GDS,+25.3,0,+6.0,0,0,5317,sign-off SS and FF,r02_channel_registers.rst
+r03a,14,global route,-,-,-,62 tracks,-,-,global route,r03_knot_width_14.rst
+r03b,14,GDS,+19.5,0,+8.6,0,0,-,sign-off SS and FF,r03_knot_width_14.rst

@@ -1,0 +1,361 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# ==============================================================================
+# Runs in the layout flow's environment on one saved stage (STAGE). On the
+# synthesized netlist it checks the starting utilization against CORE_AREA;
+# on a placed stage the macros, halos, pins, scan chains and routing layers.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(STAGE)
+load_design $stage.odb 2_1_floorplan.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {name ok detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# ------------------------------------------------------------------------------
+# Starting utilization, on the synthesized netlist
+# ------------------------------------------------------------------------------
+if {$stage eq "1_synth"} {
+  set target 56.0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  lassign $::env(CORE_AREA) left bottom right top
+  set utilization [expr {100.0 * $area / (($right - $left) * ($top - $bottom))}]
+  set aspect [expr {($right - $left) / ($top - $bottom)}]
+  check utilization [expr {abs($utilization - $target) <= 1.0}] \
+    [format "%.2f %% of the core (target %.0f %% within 1)" $utilization $target]
+  # About 3:2; the column of three group macros may set a lower aspect.
+  check aspect [expr {$aspect >= 1.3 && $aspect <= 1.6}] [format "%.3f : 1, wider east-west" $aspect]
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers: signals on M1 to M7, M8 and M9 for power only
+# ------------------------------------------------------------------------------
+set tech [ord::get_db_tech]
+set lowest  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+check routing_layers [expr {$lowest >= 1 && $highest == 7}] \
+  "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# Every layer that a signal net's wires or vias reach, from the wire's own
+# encoding.
+proc highest_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $level} {
+      set level [$layer getRoutingLevel]
+    }
+  }
+  return $level
+}
+
+set high_signal {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getSWires]]} {
+    lappend high_signal [$net getName]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed
+    if {[highest_level $wire] > 7} {
+      lappend high_signal [$net getName]
+    }
+  }
+}
+check power_only_layers [expr {[llength $high_signal] == 0}] \
+  "[llength $high_signal] of $routed routed signal nets above M7 or with special wires"
+
+# ------------------------------------------------------------------------------
+# Macros: orientation R0 or MY, on the grid, 2 um halos kept free of cells
+# ------------------------------------------------------------------------------
+set halo     2.0
+set grid_x   0.432
+set grid_y   0.048
+set macros   {}
+set bad_orient {}
+set off_grid {}
+set no_halo  {}
+set die      [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [plain [$inst getName]]
+  set orient [$inst getOrient]
+  set want [expr {[regexp {g_macro\[} $name] ? "MY" : ""}]
+  if {[regexp {g_bank\[([0-9]+)\]} $name -> bank]} {
+    set want [expr {$bank % 2 ? "R0" : "MY"}]
+  }
+  if {$orient ni {R0 MY} || ($want ne "" && $orient ne $want)} {
+    lappend bad_orient "$name $orient"
+  }
+  set box [$inst getBBox]
+  foreach {value grid} [list [um [expr {[$box xMin] - [$die xMin]}]] $grid_x [um [expr {[$box yMin] - [$die yMin]}]] $grid_y] {
+    set steps [expr {$value / $grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      lappend off_grid $name
+    }
+  }
+  set keepout [$inst getHalo]
+  if {$keepout eq "NULL" || [um [$keepout xMin]] < $halo - 1e-6 || [um [$keepout yMin]] < $halo - 1e-6 ||
+      [um [$keepout xMax]] < $halo - 1e-6 || [um [$keepout yMax]] < $halo - 1e-6} {
+    lappend no_halo $name
+  }
+}
+check macro_count [expr {[llength $macros] == 11}] "[llength $macros] macros"
+check macro_orientation [expr {![llength $bad_orient]}] \
+  [expr {[llength $bad_orient] ? [lrange $bad_orient 0 3] : "all R0 or MY, pins facing the logic"}]
+check macro_grid [expr {![llength $off_grid]}] \
+  [expr {[llength $off_grid] ? [lsort -unique $off_grid] : "all on the $grid_x x $grid_y um grid"}]
+check macro_halo [expr {![llength $no_halo]}] \
+  [expr {[llength $no_halo] ? [lrange $no_halo 0 3] : "every macro keeps a $halo um halo"}]
+
+# Rows are cut round every halo, so legalization keeps cells out of it. Cells
+# are held to the halos once they are legalized.
+set legalized [expr {![regexp {^(2_|3_[123]_)} $stage]}]
+set margin [expr {round($halo * $dbu) - 1}]
+set rows_in_halo 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+        [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+      incr rows_in_halo
+    }
+  }
+}
+check halo_rows [expr {$rows_in_halo == 0}] "$rows_in_halo rows enter a macro halo"
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$legalized} {
+      set inside [expr {[$cell xMax] > [$box xMin] - $margin && [$cell xMin] < [$box xMax] + $margin &&
+                        [$cell yMax] > [$box yMin] - $margin && [$cell yMin] < [$box yMax] + $margin}]
+    } else {
+      set inside [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+    }
+    if {$inside} {
+      lappend intruders [plain [$inst getName]]
+    }
+  }
+}
+if {$legalized} {
+  check keepouts [expr {![llength $intruders]}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells within $halo um of a macro, such as [lrange $intruders 0 2]" : "no cell within $halo um of a macro"}]
+} else {
+  puts [format "note  %-22s %d cells still overlap macros before legalization" keepouts [llength $intruders]]
+}
+
+# ------------------------------------------------------------------------------
+# Pins: pixels in on the west, out on the east, the rest north at x 10 to 60 um
+# ------------------------------------------------------------------------------
+# A north pin must also stand clear of every macro along the north edge.
+set north_macros {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$die yMax] - [$box yMax] <= 5 * $dbu} {
+    lappend north_macros [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box xMax]] + $halo}]]
+  }
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box  [$bterm getBBox]
+  set x    [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                  [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+  if {[string match pix_in_* $name]} {
+    set ok [expr {$side eq "west"}]
+  } elseif {[string match pix_out_* $name]} {
+    set ok [expr {$side eq "east"}]
+  } else {
+    set ok [expr {$side eq "north" && $x >= 10.0 && $x <= 60.0}]
+    foreach span $north_macros {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        set ok 0
+      }
+    }
+  }
+  if {!$ok} {
+    lappend misplaced [format "%s (%s, x %.1f)" $name $side $x]
+  }
+}
+check pin_sides [expr {![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lrange $misplaced 0 2]" : "every pin on its edge"}]
+
+# ------------------------------------------------------------------------------
+# Scan: 16 chains from scan_in[i] to scan_out[i], each in one clock domain
+# ------------------------------------------------------------------------------
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+# Through buffers and inverters to the clock port, or to a data input port.
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[is_repeater $inst]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { set next [$input getNet] }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The scan input pin or the scan output port that a net reaches through repeaters.
+proc next_in_chain {net chain} {
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+      if {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend front [$out getNet] }
+        }
+      }
+    }
+  }
+  return {none {}}
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    dict set flops [$inst getId] $inst
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
+    incr plain_flops
+  }
+}
+check scan_flops [expr {$plain_flops == 0 && [dict size $flops] > 0}] \
+  "[dict size $flops] SDFH flops, $plain_flops flops without scan"
+
+set total [dict size $flops]
+set stitched 0
+set chain_faults {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set domains {}
+  set length 0
+  set last ""
+  while 1 {
+    lassign [next_in_chain $net $chain] kind what
+    if {$kind eq "port"} break
+    if {$kind eq "none" || $length > $total} {
+      lappend chain_faults "chain $chain breaks after $length flops"
+      break
+    }
+    dict set domains [source_port [[$what findITerm CLK] getNet]] 1
+    dict unset flops [$what getId]
+    set last $what
+    incr length
+    set net [[$what findITerm QN] getNet]
+  }
+  incr stitched $length
+  if {[dict size $domains] != 1} {
+    lappend chain_faults "chain $chain spans clocks [dict keys $domains]"
+  }
+  if {$last ne "" && [source_port [[$last findITerm D] getNet]] in {rst_core_n rst_axi_n}} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [plain [$last getName]]"
+  }
+  puts [format "      chain %2d  %5d flops  %s" $chain $length [dict keys $domains]]
+}
+check scan_chains [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "16 chains, each in one clock domain"}]
+check scan_coverage [expr {[dict size $flops] == 0}] "$stitched flops on chains, [dict size $flops] left out"
+
+# scan_en reaches every scan flop and clock gate through a tree of repeaters.
+set widest 0
+set scan_enable_pins 0
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend front [$out getNet] }
+      }
+    } else {
+      incr scan_enable_pins
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+set tree_limit 100
+check scan_enable_tree [expr {$widest <= $tree_limit && $scan_enable_pins > 0}] \
+  "$scan_enable_pins scan enable pins, at most $widest loads on a net of the tree (limit $tree_limit)"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,99 @@
+# ==============================================================================
+# dcu.toml : sign-off configuration of dcu
+# ==============================================================================
+
+include        = "signoff/dcu.limits.toml"
+design         = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/dcu/synth/dcu.v"
+def   = "build/dcu/flow/results/asap7/dcu/base/6_final.def"
+gds   = "build/dcu/flow/results/asap7/dcu/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dcu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's func entries
+# ------------------------------------------------------------------------------
+# The scan ports take 40 % of their chain's clock period outside the block in
+# every mode. In shift the functional ports keep their func delays, in ns.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name      = "pix_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "pix_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Power and drop
+# ------------------------------------------------------------------------------
+# Each macro is taken at 3 mW in total, read every cycle. Its Liberty view
+# already gives 2 x 1.345 pJ a cycle on the clock pin, 2.96 mW at 1.1 GHz,
+# and 0.129 mW of leakage, 3.09 mW in all, so no macro power is added.
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken by the first stage of its reset synchronizer"
+
+
+# ------------------------------------------------------------------------------
+# Scan, inserted by the layout flow
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches 16 chains; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["pix_in_data[60]", "pix_in_data[61]", "pix_in_data[62]", "pix_in_data[63]"]
+reason = "bits 63 to 60 of the input beat are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every access is a whole 32-bit word, and bits 1 and 0 of each address are ignored (interface and register manual, section 4.1)"
