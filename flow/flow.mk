@@ -1,12 +1,12 @@
 # ==============================================================================
-# flow.mk : platform, synthesis, placement and their checks
+# flow.mk : platform, synthesis, layout stages and sign-off
 # ==============================================================================
 # Each stage runs again when the content of its inputs changes: the inputs
 # are hashed into a stamp, which is rewritten only when the hash differs.
 
 ROOT          ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_DIR     := $(abspath $(or $(BUILD),$(ROOT)/build))
-BUILD_REAL    := $(realpath $(BUILD_DIR))
+BUILD_REAL    := $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))
 PLATFORM_HOME := $(BUILD_DIR)/platform/asap7
 DESIGN_BUILD  := $(BUILD_DIR)/$(or $(BUILD_NAME),dcu)
 SYNTH_DIR     := $(DESIGN_BUILD)/synth
@@ -246,8 +246,10 @@ layout-step:
 # ------------------------------------------------------------------------------
 # Every check runs even after one fails, and the target fails if any did.
 # SIGNOFF_ARGS takes options of the command, such as --record.
-SIGNOFF_ARGS ?=
-OWN_CHECKS   := vt-mix no-256x128 floorplan-final clock-tree bench-xcheck
+# SIGNOFF_TESTS names the simulations of the testbench that join them.
+SIGNOFF_ARGS  ?=
+SIGNOFF_TESTS ?= bench-xcheck
+OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree $(SIGNOFF_TESTS)
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v

@@ -4,3 +4,5 @@ r01,12,GDS and sign-off,+37.4,0,+5.9,0,0,5360,sign-off SS and FF,r01_first_route
 r02,12,GDS,+25.3,0,+6.0,0,0,5317,sign-off SS and FF,r02_channel_registers.rst
 r03a,14,global route,-,-,-,62 tracks,-,-,global route,r03_knot_width_14.rst
 r03b,14,GDS,+19.5,0,+8.6,0,0,-,sign-off SS and FF,r03_knot_width_14.rst
+r04,14,GDS after clock ECO,+19.4,0,+9.2,0,0,5874,sign-off SS and FF,r04_clock_eco.rst
+r05,14,GDS and sign-off (clean make signoff),+19.4,0,+9.2,0,0,5874,sign-off SS and FF,r05_signoff.rst
