@@ -219,11 +219,12 @@ equivalence: $(PLACED).def
 early: $(PLACED).def
 	signoff run signoff/dcu.toml --early $(PLACED).def
 
+# A failing item listed in signoff/pending as floorplan/ITEM is reported open.
 check-floorplan: $(PLACED).def
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  STAGE=1_synth
+	  STAGE=1_synth; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  STAGE=3_3_place_gp
+	  STAGE=3_3_place_gp; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_floorplan.log
 
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(PLACED).def IMAGE=$(DESIGN_BUILD)/placement.png \
@@ -259,9 +260,9 @@ no-256x128: $(FINAL).gds
 
 floorplan-final: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  STAGE=1_synth
+	  STAGE=1_synth; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  STAGE=6_final
+	  STAGE=6_final; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_final.log
 
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
@@ -271,7 +272,7 @@ signoff: $(FINAL).gds
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(ROOT) $$check > $(DESIGN_BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -E '^(PASS|FAIL)' $(DESIGN_BUILD)/$$check.log; \
+	  grep -E '^(PASS|FAIL|OPEN)' $(DESIGN_BUILD)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"

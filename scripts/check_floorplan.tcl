@@ -47,8 +47,8 @@ if {$stage eq "1_synth"} {
   set aspect [expr {($right - $left) / ($top - $bottom)}]
   check utilization [expr {abs($utilization - $target) <= 1.0}] \
     [format "%.2f %% of the core (target %.0f %% within 1)" $utilization $target]
-  # About 3:2; the column of three group macros may set a lower aspect.
-  check aspect [expr {$aspect >= 1.3 && $aspect <= 1.6}] [format "%.3f : 1, wider east-west" $aspect]
+  # About 3:2, taken as within 5 % of 1.5, wider east-west
+  check aspect [expr {abs($aspect - 1.5) <= 0.075}] [format "%.3f : 1 (target 1.5 within 0.075)" $aspect]
   exit [expr {$failures ? 1 : 0}]
 }
 
