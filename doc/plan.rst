@@ -355,11 +355,35 @@ The sign-off modes hold them by case analysis.
 7. Floorplan
 ============
 
-The floorplan follows the data flow from west to east. The outline is a
-rectangle of about 3:2, wider east-west, sized for 56 % utilization of
-standard cells and macros over the core at the first full synthesis, and
-fixed at RTL freeze. The measured cell area and the resulting outline are
-recorded in the run table.
+7.1 Outline
+-----------
+
+The outline is sized for 56 % utilization of standard cells and macros over
+the core, from the synthesis at K = 14, and is fixed at RTL freeze.
+
+.. table:: Outline
+
+   ================================ ==============================
+   Quantity                         Value
+   ================================ ==============================
+   standard cells, synthesis        4,699 um2
+   macros, 11 x 16.72 x 42.0 um     7,725 um2
+   core at 56 %                     22,187 um2
+   core height, three group macros  3 x 42.0 + 2 x 0.72 = 127.44 um
+   core width                       174.096 um
+   core aspect                      1.366 : 1
+   die, core inset 2.16 um          178.416 x 131.760 um, 23,508 um2
+   ================================ ==============================
+
+A 3:2 core of the same area would be 182.4 x 121.6 um, lower than the
+column of group macros that stands against the west edge. The utilization
+is kept, because die cost is priced on density, and the aspect misses the
+3:2 target. This is listed as an open item.
+
+7.2 Placement
+-------------
+
+The floorplan follows the data flow from west to east.
 
 ::
 
@@ -375,16 +399,48 @@ recorded in the run table.
 The group macros G0 to G2 stand in a column against the west edge, mirrored
 so that their pins face the front end. Plane 0 lies along the north edge and
 plane 1 along the south edge. Each pair of knot macros faces across a
-channel of about 20 um, one mirrored and one not, so that only R0 and MY are
-used and the M4 pins keep their direction. The channel holds the read and
-row registers, the write multiplexers, the hold buffers and the first
-multiplier stage of its two banks. The rest of the two dcu_bank_mac
-instances is placed in the middle band beside the channel. Macro halos are
-2 um.
+channel of 20 um, one mirrored and one not, so that only R0 and MY are used
+and the M4 pins keep their direction. The macro origins are given below in
+um, from the die's lower left corner.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an
-M8 and M9 mesh whose M9 straps are the block's supply pins. The macros join
-it through M5 straps over their M4 supply pins.
+.. table:: Macro placement
+
+   ========= ==================== ============= ===========
+   Macro     Instance             Origin x, y   Orientation
+   ========= ==================== ============= ===========
+   G0        g_macro[0]           2.16, 87.60   MY
+   G1        g_macro[1]           2.16, 44.88   MY
+   G2        g_macro[2]           2.16, 2.16    MY
+   K0.0      g_plane[0].g_bank[0] 45.36, 87.60  MY
+   K0.1      g_plane[0].g_bank[1] 82.08, 87.60  R0
+   K0.2      g_plane[0].g_bank[2] 102.38, 87.60 MY
+   K0.3      g_plane[0].g_bank[3] 139.10, 87.60 R0
+   K1.b      g_plane[1].g_bank[b] K0.b x, 2.16  as K0.b
+   ========= ==================== ============= ===========
+
+The channel holds the read and row registers, the write multiplexers, the
+hold buffers and the first multiplier stage of its two banks. The rest of the
+two dcu_bank_mac instances is placed in the middle band beside the channel,
+as a placement region, and the knot read registers join their pair's region
+so that they stay within 3 um of the macro pins. The middle band between the
+planes is 43.4 um high. The east strip of 20.4 um holds the plane sums, the
+blend and the output queue. The north pins stand in the stretch of the north
+edge between G0 and K0.0 that no macro covers. Macro halos are 2 um.
+
+7.3 Grid and clocks
+-------------------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, thin
+M7 straps that join M6 to M8 (both run north-south), and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. The macros join it through M5
+straps over their M4 supply pins.
+
+The clock pins of the macros are taken off before the tree is built. Each
+macro then gets its own buffer on a leaf of the register tree, about 40 ps
+ahead of the registers that drive its inputs. The axi_clk tree is delayed by
+a buffer chain so that the crossing registers of both trees are clocked
+within the 20 ps that the constraints allow, and a scripted change on the
+routed layout trims that chain and the macro buffers after extraction.
 
 8. Budgets
 ==========

@@ -12,10 +12,11 @@ whose first full synthesis comes nearest the planned 52,000 cells.
 2. Runs
 =======
 
-Both runs used the same RTL (commit 5a6624c) and the synthesis script of
-that commit at the slow corner, with the flow's constraints, 8 threads, and
-LVT and SLVT cells. The count is of the synthesized netlist, before scan,
-clock tree and repair.
+Both runs used the RTL of commit af72274 with only the parameter changed,
+and the synthesis script of that commit at the slow corner, with the flow's
+constraints, 8 threads, and LVT and SLVT cells. The count is of the
+synthesized netlist, the eleven macros included, before scan, clock tree and
+repair.
 
 =========================  ============  ============
 Figure                     K = 12        K = 14
