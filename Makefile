@@ -13,6 +13,7 @@ all: test
 -include tools/sim.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/netlist/scan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, model, flow through placement
