@@ -30,10 +30,10 @@ own model gives their expectations.
 ========================
 
 Survivor 3 is equivalent. c is the carry-save sum of rows 3 to 5 of the
-d x LOG_SCALE product, so its bit 0 is always 0. Forcing it to 1 adds one
-at bit 0, so the product becomes exactly the product plus 1 with bit 0
-inverted, and bit 0 is dropped by the shift of x (product[17:3]), while the
-clamp reads only bits 23 to 18. A simulation of the RTL against a copy with
+d x LOG_SCALE product, so its bit 0 is always 0. Forcing it to 1 inverts one
+input of bit 0 of the tree, which keeps the total exact, so the product comes
+out as the product with bit 0 inverted. Bit 0 is dropped by the shift of x
+(product[17:3]), and the clamp reads only bits 23 to 18. A simulation of the RTL against a copy with
 the mutant, over all 2^24 pairs of d and LOG_SCALE, found no difference. The
 same harness found 1,021,893 differences with bit 3 stuck in place of bit 0.
 
