@@ -332,11 +332,13 @@ register.
 ----------
 
 Each domain has an active-low pin that reaches only the first stage of its
-``dcu_reset_sync``. Assertion and release both pass through the three
-stages, and every flip-flop of the domain takes a synchronous reset from the
-last stage, so every flip-flop is a plain scan flip-flop. The port ready
-registers are held low from one cycle before the domain enters reset until
-one cycle after it leaves. The minimum pulse of four clk_axi cycles gives the
+``dcu_reset_sync``. Assertion and release both pass through its two
+synchronizer stages and one more register, and every flip-flop of the
+domain takes a synchronous reset from that register, so every flip-flop is a
+plain scan flip-flop. The port hold is formed from the second stage and that
+register, so that the first stage feeds nothing but the second. The port
+ready registers are held low from one cycle before the domain enters reset
+until one cycle after it leaves. The minimum pulse of four clk_axi cycles gives the
 core domain eight cycles of reset, in which the AXI side samples the core's
 reset state at least three times and answers every outstanding table word.
 In scan_mode the synchronizer is bypassed and the pin resets the domain
