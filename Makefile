@@ -2,6 +2,7 @@
 # Makefile : build, test and sign-off targets of Saumur-DCU
 # ============================================================================
 
+ROOT  := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 BUILD ?= build
 CONFIG = signoff/dcu.toml
 
