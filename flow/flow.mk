@@ -268,11 +268,13 @@ clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
 
 signoff: $(FINAL).gds
-	cd $(ROOT); failed=""; \
+	cd $(ROOT); failed=""; open=""; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -C $(ROOT) $$check > $(DESIGN_BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  grep -E '^(PASS|FAIL|OPEN)' $(DESIGN_BUILD)/$$check.log; \
+	  grep -q '^OPEN' $(DESIGN_BUILD)/$$check.log && open="$$open $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: the command passed, own checks open:$$open (signoff/pending)"; exit 0; fi; \
 	echo "signoff: the command and every own check passed"
