@@ -26,6 +26,14 @@ LAYOUT_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SHELL = $(LAYPNR) -exit -no_init -threads $(TOOL_THREADS)
 
 # ------------------------------------------------------------------------------
+# Hand-off views: a script on the final layout
+# ------------------------------------------------------------------------------
+# Two threads a session, so that two sessions side by side (make -j2) keep to
+# four on a machine that other jobs share.
+VIEW_THREADS := 2
+VIEW_SHELL    = $(LAYPNR) -exit -no_init -threads $(VIEW_THREADS)
+
+# ------------------------------------------------------------------------------
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 # ------------------------------------------------------------------------------
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
