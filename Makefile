@@ -13,6 +13,7 @@ all: test
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include tb/netlist/scan.mk
 
