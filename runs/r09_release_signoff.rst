@@ -56,5 +56,5 @@ Clock pin slew, TT                      36.5 ps
 Wire length, vias                       301,830 um, 359,869
 ======================================  ==========================
 
-The whole run took about 15 minutes on 8 threads. Nothing failed but the
+The whole run took 9 min 21 s on 8 threads. Nothing failed but the
 outline aspect, which is open.
