@@ -23,6 +23,9 @@ handoff`` from the signed-off layout.
    dcu_shift.sdc     scan shift constraints
    ================= ==================================================
 
+The kit has no layout for fakeram_256x64, so its eleven instances are empty
+cells in dcu.gds, and the macro's own GDS must be merged at chip level.
+
 The die is 178.416 x 131.760 um (23,508 um2) with the core inset by
 2.16 um on every side. Signals use M1 to M7. M8 and M9 carry only the
 supply mesh, and the M9 straps are the block's VDD and VSS pins.
