@@ -7,3 +7,4 @@ r03b,14,GDS,+19.5,0,+8.6,0,0,-,sign-off SS and FF,r03_knot_width_14.rst
 r04,14,GDS after clock ECO,+19.4,0,+9.2,0,0,5874,sign-off SS and FF,r04_clock_eco.rst
 r05,14,GDS and sign-off (clean make signoff),+19.4,0,+9.2,0,0,5874,sign-off SS and FF,r05_signoff.rst
 r09,14,GDS and sign-off (clean make signoff at b955fd2),+19.4,0,+9.2,0,0,5874,sign-off SS and FF,r09_release_signoff.rst
+r10,14,placement (repaired and legalized),-143.5,-9734,-13.2,0.098,-,-,flow estimate SS,r10_placed_timing.rst
