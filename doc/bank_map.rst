@@ -14,7 +14,7 @@ copies. The hardware reads only the copy of the window that the pixel
 selects.
 
 The word, macro and bits of each copy follow from these rules, with K the
-knot width (12).
+knot width (14).
 
 .. table:: Knot placement
 
@@ -52,20 +52,20 @@ row offset within those eight rows and the offset of L within the set.
    ========== ======== ========== ============= ==================
 
 The bits of amplitude knot a within the word of window w are listed below
-for K = 12. The window marked none does not hold the knot.
+for K = 14. The window marked none does not hold the knot.
 
-.. table:: Bits of amplitude knot a at K = 12
+.. table:: Bits of amplitude knot a at K = 14
 
    ====== ======== ======== ======== ========
    Knot a w = 0    w = 1    w = 2    w = 3
    ====== ======== ======== ======== ========
-   0      11:0     none     none     none
-   1      23:12    11:0     none     none
-   2      35:24    23:12    11:0     none
-   3      47:36    35:24    23:12    11:0
-   4      none     47:36    35:24    23:12
-   5      none     none     47:36    35:24
-   6      none     none     none     47:36
+   0      13:0     none     none     none
+   1      27:14    13:0     none     none
+   2      41:28    27:14    13:0     none
+   3      55:42    41:28    27:14    13:0
+   4      none     55:42    41:28    27:14
+   5      none     none     55:42    41:28
+   6      none     none     none     55:42
    ====== ======== ======== ======== ========
 
 A pixel in phase segment s reads knots s - 1 to s + 2 modulo 8, one in each

@@ -62,8 +62,9 @@ corner. The block's constraints add this 20 ps to the uncertainty of every
 crossing, so a larger difference is not covered by its sign-off.
 
 Inside the block the two trees are matched at the crossing registers. The
-insertion delay from each pin to its registers is about 257 ps (clk_core)
-and 263 ps (clk_axi) at the slow corner, and the timing models carry it.
+insertion delay from each pin to its registers is about 254 ps (clk_core)
+and 264 ps (clk_axi) at the slow corner in run r09, and the timing models
+carry it.
 
 4. Resets
 =========
@@ -88,7 +89,7 @@ flow with the netlist.
 ========
 
 The block's static drop at its workload is 1.25 % on VSS and 1.21 % on VDD,
-fed at its M9 pins. The limit of 3 % on each rail is shared between the
+fed at its M9 pins (run r09). The limit of 3 % on each rail is shared between the
 block and the chip, so the chip grid may drop at most 1.75 % to the block's
 M9 pins. The workload gives 48.9 mW at the typical corner, of which
 34.0 mW are the macros. The macros have a typical Liberty view only, so

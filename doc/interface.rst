@@ -165,7 +165,7 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 
 TABLE_BUSY is 1 from the acceptance of a high-half table write until its
 response. CORE_RESET is 1 while the core domain is held in reset.
-KNOT_WIDTH is the knot width K of the build (12 in this release).
+KNOT_WIDTH is the knot width K of the build (14 in this release).
 
 A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
 Register writes honour axi_wstrb byte by byte, and a write with no strobe

@@ -28,7 +28,7 @@ The knot width K is the one sizing parameter of the design.
    ============================ ========== ===============================
    Parameter                    Value      Notes
    ============================ ========== ===============================
-   knot width K                 12         10 to 14 allowed, same rate
+   knot width K                 14         12 planned, 10 to 14 allowed
    phase knots a set and plane  8          periodic
    amplitude knots              7          windows w = 0 to 3
    calibration sets             32         8 sensor + 4 freq + group
@@ -169,22 +169,22 @@ LOG_BASE and LOG_SCALE are the values in force when the pixel is accepted.
 3.6 Widths
 ----------
 
-The table gives the signed width that holds each quantity at K = 12 and in
+The table gives the signed width that holds each quantity at K = 14 and in
 general.
 
 .. table:: Datapath widths
 
    ========= ======= ========= ==========================================
-   Quantity  K = 12  General   Bound
+   Quantity  K = 14  General   Bound
    ========= ======= ========= ==========================================
-   c         12      K         knot
-   A         26      K + 14    abs(A) <= 2^(K-1) * 8192
-   R         20      K + 8     abs(R) <= 2^(K+6) + 1
-   M         33      K + 21    P below 2^13, unsigned
-   Q         20      K + 8
-   S         22      K + 10
-   E         31      K + 19
-   err       16      K + 4
+   c         14      K         knot
+   A         28      K + 14    abs(A) <= 2^(K-1) * 8192
+   R         22      K + 8     abs(R) <= 2^(K+6) + 1
+   M         35      K + 21    P below 2^13, unsigned
+   Q         22      K + 8
+   S         24      K + 10
+   E         33      K + 19
+   err       18      K + 4
    y         18      18
    ========= ======= ========= ==========================================
 
@@ -226,7 +226,7 @@ holds the four amplitude knots w to w + 3 of one phase knot.
 
 Bank b reads row 8 set + 4 (k_b >> 2) + w. When the four knots wrap past 7
 (s = 0, 6 and 7) bit 2 of the row differs between the banks. Every cycle the
-eight knot macros return 8 x 4 x K = 384 knot bits at K = 12.
+eight knot macros return 8 x 4 x K = 448 knot bits at K = 14.
 
 Table writes arrive through the logical address map of the interface manual,
 where knot word L = 1024z + 32 set + 4k + w goes to macro K(z).(k mod 4)
@@ -264,8 +264,8 @@ flow, one module a file.
 
 The weights are formed in dcu_weight_gen from edge 1 and meet the knot words
 at edges 7 and 9. dcu_rotator turns the four phase weights, not the
-384 knot bits, so that bank b receives P[i_b]. Each bank then multiplies its
-own window where it is read, and only Q, 20 bits at K = 12, leaves the bank.
+448 knot bits, so that bank b receives P[i_b]. Each bank then multiplies its
+own window where it is read, and only Q, 22 bits at K = 14, leaves the bank.
 Both multipliers of a bank span two edges, because a 20 x 13 product with a
 33-bit final adder does not fit one 909 ps cycle at the slow corner within
 the SLVT limit. The plan uses 15 of the 17 cycles allowed. The other two are
