@@ -24,7 +24,7 @@ test: function model ci
 
 # Bench, coverage and mutants on the RTL
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dcu.function
 
 # Reference model
 model:
