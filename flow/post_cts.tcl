@@ -290,6 +290,62 @@ puts [format "post_cts: crossing registers at core_clk %.1f ps, axi_clk %.1f ps 
         [mean [crossing_arrivals $crossing core_clk fast]] [mean [crossing_arrivals $crossing axi_clk fast]]]
 
 # ------------------------------------------------------------------------------
+# A repeater beside every input pin
+# ------------------------------------------------------------------------------
+# The hand-off timing views drive each input pin with an ideal ramp, so a
+# long wire from a pin to its first cell is timed differently at the chip
+# than in the block: in run r20 scan_in[6] reached an INVx1 through about
+# 100 um, and the model's setup arc was 12.5 ps away from the block's. The
+# repairs had taken out the port buffers of four scan inputs (placement and
+# the setup repair after the tree) and moved hold buffers up to the pins. So
+# each input port that does not drive one repeater within reach of its pin
+# gets one there, and every input port's own net is kept out of later
+# repairs, which may still resize its repeater.
+set port_buffer BUFx4_ASAP7_75t_L
+set port_reach  10.0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+set added {}
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set near 1
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set near 0
+  } else {
+    lassign [location [lindex $loads 0]] x y
+    set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= $port_reach}]
+  }
+  if {!$near} {
+    # Just inside the core, straight in from the pin
+    set x [expr {min(max($pin_x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 2.0)}]
+    set y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 0.5), [$core yMax] / double($dbu) - 1.0)}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+                  -buffer_name port_buffer -net_name port_buffer]
+    join_region [$block findInst [get_full_name $buffer]] $x $y
+    lappend added [$bterm getName]
+    set net [$bterm getNet]
+  } else {
+    incr kept
+  }
+  $net setDoNotTouch 1
+}
+puts "post_cts: [llength $added] input ports given a repeater beside the pin ([join $added {, }]),\
+  $kept had one within $port_reach um"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port budgets against the built tree, then repair
 # ------------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the registers, which

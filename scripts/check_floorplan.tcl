@@ -283,6 +283,47 @@ check pin_sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lrange $misplaced 0 2]" : "every pin on its edge"}]
 
 # ------------------------------------------------------------------------------
+# Input pins: one repeater beside each, once the clock tree is built
+# ------------------------------------------------------------------------------
+# The timing views drive an input pin with an ideal ramp, which matches the
+# block only where the pin's own wire is short (hand-off port arcs). The
+# flow puts a repeater within 10 um of each pin after the clock tree; repair
+# and legalization then moved two of them to 12.2 and 14.3 um in run r22,
+# where the arc of the one at 14.3 um (scan_in[6]) agreed with the block
+# within 0.6 ps. At 100 um (run r20) it was 12.5 ps off, so 20 um is allowed.
+if {[regexp {^[456]_} $stage]} {
+  set reach 20.0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set far_ports {}
+  set port_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    incr port_count
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set loads [$net getITerms]
+    set load [lindex $loads 0]
+    lassign [$load getAvgXY] found load_x load_y
+    set gap [expr {abs([um $load_x] - $x) + abs([um $load_y] - $y)}]
+    set master [[[$load getInst] getMaster] getName]
+    if {[llength $loads] != 1 || !$found || ![regexp {^(BUF|INV|HB)} $master] || $gap > $reach} {
+      lappend far_ports [format "%s (%d loads, %s at %.1f um)" [plain [$bterm getName]] [llength $loads] $master $gap]
+    }
+  }
+  check port_repeaters [expr {$port_count > 0 && ![llength $far_ports]}] \
+    [expr {[llength $far_ports] ? "[llength $far_ports] of $port_count input pins, such as [lrange $far_ports 0 2]" :
+           "each of $port_count input pins drives one repeater within $reach um"}]
+}
+
+# ------------------------------------------------------------------------------
 # Scan: 16 chains from scan_in[i] to scan_out[i], each in one clock domain
 # ------------------------------------------------------------------------------
 proc is_repeater {inst} {
