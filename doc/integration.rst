@@ -32,9 +32,10 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r20, the release run of version
-1.0: a clean ``make signoff`` and ``make handoff`` of commit 5b43775, which
-gave SIGNOFF PASS with every check of the project's own passing.
+The figures in these notes come from run r23, the release run of version
+1.0: a clean ``make signoff`` and ``make handoff`` of commit 3915007, which
+gave SIGNOFF PASS with every check of the project's own and every hand-off
+check passing.
 
 The macro has a typical Liberty view only. Its power, every figure that
 contains it (total power and static drop) and the timing of paths that
@@ -84,28 +85,28 @@ add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
 The two trees are matched at the 150 core_clk and 98 axi_clk registers
-that cross between the domains. The insertion delays of run r20 are given
+that cross between the domains. The insertion delays of run r23 are given
 below. The range over all registers of each tree and the mean at the
 crossing registers come from the project's clock check. The mean at the
 port registers is the clock arrival of the sign-off report, from which the
 port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r20, ps
+.. table:: Clock insertion delay, run r23, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     227.5 to 279.0 259.7         234.4
-   axi_clk  SS     239.2 to 241.1 238.8         240.5
-   core_clk FF     134.5 to 170.2 156.3         140.3
-   axi_clk  FF     139.2 to 141.3 139.7         140.6
+   core_clk SS     228.0 to 279.4 258.6         234.6
+   axi_clk  SS     238.9 to 241.0 238.6         240.3
+   core_clk FF     135.5 to 170.2 155.3         140.2
+   axi_clk  FF     139.1 to 141.1 139.5         140.4
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 6.1 ps apart at SS and 0.3 ps
+The crossing registers of the two trees are 5.7 ps apart at SS and 0.2 ps
 at FF, inside the block's own allowance of 20 ps. The timing views are
 written with the propagated trees, so their port arcs include these
-delays. In run r20 the worst setup slack was +19.4 ps at SS and the worst
-hold slack +6.0 ps at FF, both in mode func. Paths to and from the macros
+delays. In run r23 the worst setup slack was +20.6 ps at SS and the worst
+hold slack +7.4 ps at FF, both in mode func. Paths to and from the macros
 rest on the typical view with a 10 % derate, so their slack is an
 estimate.
 
@@ -127,7 +128,10 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (run r14).
+the block's own timing report, within 1.5 ps (runs r14 and r23; in run r23
+every arc agreed within 0.6 ps). Each input pin drives one repeater within
+20 um, so the model's ideal transition at the pin sees the same wire as the
+block (run r22).
 
 5. Resets
 =========
@@ -157,7 +161,7 @@ rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
 Sixteen chains hold all 4,847 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r20, from the chain
+to scan_out[i]. The lengths below are those of run r23, from the chain
 report of the layout flow. Every scan flop (SDFH) passes its QN on, so a
 chain of odd length is inverted. The scan shift simulation of the final
 netlist (711 shifts through every chain) passed with these polarities. An
@@ -166,7 +170,7 @@ The chains follow the clock tree's order, which the layout flow sets after
 the tree is built, so test patterns must be made from the chain report of
 the released layout.
 
-.. table:: Scan chains, run r20
+.. table:: Scan chains, run r23
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
@@ -176,8 +180,8 @@ the released layout.
    15      scan_in[15] to scan_out[15]  axi_clk  183   inverted
    ======= ============================ ======== ===== ==================
 
-In mode shift the setup slack was +5,653 ps at SS and the hold slack
-+6.0 ps at FF (run r20). The order of the flip-flops on each chain is in
+In mode shift the setup slack was +5,701 ps at SS and the hold slack
++7.4 ps at FF (run r23). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
@@ -186,35 +190,35 @@ the same chain report.
 The power below was taken over the pixel stream of the testbench's workload
 run (mode func, typical corner, 0.7 V), in which a pixel enters on nearly
 every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r20. Each macro is taken at 3 mW as if read on
+block's M9 pins, both in run r23. Each macro is taken at 3 mW as if read on
 every cycle: its Liberty view charges 2.96 mW on the clock pin, 0.04 mW is
 added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r20
+.. table:: Power over the pixel stream, run r23
 
    ================================ ========= ===========================
    Part                             Power     Basis
    ================================ ========= ===========================
    macros, 11 x fakeram_256x64      34.6 mW   macro's view, estimate
-   standard cells                   28.4 mW   kit's typical Liberty
-   block                            63.0 mW   estimate
+   standard cells                   28.6 mW   kit's typical Liberty
+   block                            63.2 mW   estimate
    ================================ ========= ===========================
 
 The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
 
-.. table:: Static drop and share of the 3 % limit, run r20 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r23 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
    ==== ================ =============== ================================
-   VDD  2.43 %, 17.0 mV  81 %            0.57 %, 4.0 mV
-   VSS  1.88 %, 13.2 mV  63 %            1.12 %, 7.8 mV
+   VDD  2.23 %, 15.6 mV  74 %            0.77 %, 5.4 mV
+   VSS  2.39 %, 16.8 mV  80 %            0.61 %, 4.2 mV
    ==== ================ =============== ================================
 
 The worst point of both rails lies at the south-west corner of the channel
-between K0.2 and K0.3 (about x = 128.5 um, y = 80.7 um), where a leaf
+between K0.2 and K0.3 (about x = 128.3 um, y = 80.6 um), where a leaf
 buffer of core_clk and the read registers of two banks draw their current
 through the channel's M1 and M2 rails.
 

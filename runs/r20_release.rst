@@ -1,6 +1,9 @@
-==========================================
-Run r20: release 1.0 from a clean clone
-==========================================
+=====================================================
+Run r20: first candidate of release 1.0, clean clone
+=====================================================
+
+This candidate was replaced by run r23 after its hand-off port arc check
+failed (section 4 below, fixed in run r22).
 
 1. Run
 ======

@@ -24,5 +24,7 @@ r17,14,GDS and sign-off (3:2 with chains in tree order and hold margin 5 ps),+28
 r17a,14,GDS and sign-off (3:2 with review fixes at bc5b84f),+27.2,0,+7.4,0,0,5687,sign-off SS and FF; record check failed on the old figures,r17_hold_on_3x2.rst
 r19,14,GDS and sign-off (3:2 with mesh pitch from the core; drop over the stream),+19.4,0,+6.0,0,0,5497,sign-off SS and FF; record check failed on the old figures,r19_drop_on_3x2.rst
 r19b,14,power and drop of r17's layout over the stream,-,-,-,-,-,-,sign-off power and ir only,r19_drop_on_3x2.rst
-r20,14,GDS and sign-off (release 1.0; clean clone of 5b43775),+19.4,0,+6.0,0,0,5497,sign-off SS and FF; SIGNOFF PASS,r20_release.rst
+r20,14,GDS and sign-off (first candidate of release 1.0; clean clone of 5b43775),+19.4,0,+6.0,0,0,5497,sign-off SS and FF; SIGNOFF PASS; hand-off port arc check failed,r20_release.rst
 r21,14,GDS (input port buffers kept through repair),-,-,-,0,-,-,hand-off port arcs only; dropped,r20_release.rst
+r22,14,GDS and sign-off (repeater beside every input pin),+20.6,0,+7.4,0,0,5527,sign-off SS and FF; SIGNOFF PASS; hand-off port arcs within 0.6 ps,r22_port_repeaters.rst
+r23,14,GDS and sign-off (release 1.0; clean clone of 3915007),+20.6,0,+7.4,0,0,5527,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass,r23_release.rst

@@ -3,16 +3,16 @@ dcu,bench_latency_cycles,15
 dcu,bench_stream_end_ns,8720
 dcu,bench_stream_start_ns,4893
 dcu,bench_throughput_mpxs,1045
-dcu,cell_area_um2,5497.11
+dcu,cell_area_um2,5526.74
 dcu,core_area_um2,22149.9
 dcu,die_area_um2,23481
 dcu,excepted_endpoints,604
 dcu,exceptions,8
-dcu,hold_slack_ns,0.005988
+dcu,hold_slack_ns,0.007417
 dcu,max_delays_ns,12.727
 dcu,period_ns,0.909
-dcu,power_mw,62.9799
-dcu,setup_slack_ns,0.019399
+dcu,power_mw,63.1521
+dcu,setup_slack_ns,0.020581
 dcu,synth_cells,32454
 dcu,timed_endpoints,21130
-dcu,wire_length_um,259593
+dcu,wire_length_um,259550
