@@ -14,6 +14,7 @@ all: test
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include tb/netlist/scan.mk
 
