@@ -2,13 +2,16 @@
 # ==============================================================================
 # eco_design.py : design.json of the patched copy
 # ==============================================================================
-# eco_design.py ROOT SOURCE
+# eco_design.py ROOT SOURCE OUT
+# OUT is the copy's design.json with every path from the project's root, as
+# the sign-off command reads it. The copy keeps its own for its testbench.
 
 import json
 import os
 import sys
 
 root, source = (os.path.abspath(path) for path in sys.argv[1:3])
+output = sys.argv[3]
 prefix = os.path.relpath(source, root)
 
 with open(os.path.join(source, "design.json")) as handle:
@@ -29,6 +32,6 @@ bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(path) for path in bench[key]]
 
-with open(os.path.join(source, "design.json"), "w") as handle:
+with open(output, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

@@ -60,9 +60,9 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
               $(addprefix $(STAMPS)/handoff_,lib_$(corner).hash check_liberty_$(corner).hash)) \
             $(STAMPS)/handoff_port_report_SS.hash $(STAMPS)/handoff_port_report_FF.hash
 
-.PHONY: handoff handoff-selftest readme-picture pin-table
+.PHONY: handoff-views handoff-selftest readme-picture pin-table
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+handoff-views: $(HANDOFF_DIR)/manifest.txt
 
 # ------------------------------------------------------------------------------
 # Read-back commands, shared by the checks and their self-test

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include        = "signoff/dcu_eco.limits.toml"
-design         = "build/dcu_eco/source/design.json"
+design         = "build/dcu_eco/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
@@ -103,3 +103,36 @@ reason = "bits 63 to 60 of the input beat are reserved and ignored"
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every access is a whole 32-bit word, and bits 1 and 0 of each address are ignored (interface and register manual, section 4.1)"
+
+# ------------------------------------------------------------------------------
+# ECO on the routed 1.0 layout
+# ------------------------------------------------------------------------------
+[frozen]
+start  = "build/dcu/flow/results/asap7/dcu/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The removed cells are gates of the released read multiplexer of
+# axi_rdata[1:0], with a hold buffer and two inverters on those paths, which
+# the patch replaces (ECO record, cells removed). The two added flip-flops
+# are SKIP_FLAGGED and its core-side sample, each on the ungated leaf net of
+# the nearest register of its clock.
+except = [
+  "_14934_", "_14947_", "_14948_", "_14962_", "_14963_", "hold5875", "rebuffer1321", "rebuffer1337",
+  "u_axi_slave.skip_flagged$_DFFE_PP_", "u_frontend.skip_sample$_DFF_P_",
+]
+reason = "cells replaced by the revision 1.1 patch, and its two new flip-flops on the clock tree"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 10
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
+
+[[goal]]
+figure = "cells_added"
+max    = 60

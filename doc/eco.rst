@@ -1,0 +1,135 @@
+=====================================
+Saumur-DCU revision 1.1 ECO plan
+=====================================
+
+Revision 1.1 adds one control bit, CONTROL[1] SKIP_FLAGGED, and the revision
+code 0x02 in ID. It is built into the routed layout of release 1.0 as a
+functional ECO, so that the released floorplan, pins, clock trees and
+routing stay as they were signed off. The behaviour is given in the
+interface and register manual, revision 1.1, sections 4.2 and 6, and the
+cut of the new bit in the design specification, revision 1.1, section 5.1.
+
+1. Form of the change
+=====================
+
+The released sources are not edited. Every change of revision 1.1 is a
+patch in eco/, applied by make to a copy of the sources in the build
+folder.
+
+.. table:: Patches of revision 1.1
+
+   ============ ================================================================
+   Patch        Contents
+   ============ ================================================================
+   rtl.patch    CONTROL[1] in the AXI slave, its ungated copy in the front end,
+                the pixel's enable at edge 1, ID 0x44435502
+   doc.patch    interface and register manual and design specification,
+                revision 1.1
+   model.patch  reference model and its test of SKIP_FLAGGED
+   tb.patch     testbench model and the tests of revision 1.1
+   ============ ================================================================
+
+``make signoff`` first rebuilds and signs off the 1.0 layout (configuration
+dcu) exactly as released. It then synthesizes the patched copy with the
+released synthesis script, builds the ECO layout from the routed 1.0
+database and signs it off as configuration dcu_eco.
+
+2. RTL form
+===========
+
+The new bit is written so that the patch needs few cells and no new clock
+gate. The AXI slave holds SKIP_FLAGGED beside ENABLE, with the same write
+enable, strobe and reset. The front end samples it into one ungated
+register on every core edge (skip_sample) and applies it at edge 1, where
+the pixel's enable bit is formed as ENABLE and not (SKIP_FLAGGED and flags
+bit 0). ENABLE is captured at edge 0 on the gated stage clock. A copy of
+the new bit captured the same way would need a gated register that the
+layout does not have, and equivalence compares registers with their clocks
+and enables. The specification, section 5.1, shows that both forms give a
+pixel the value at its acceptance.
+
+3. Patch derivation
+===================
+
+No tool computes a functional patch, so flow/eco_patch.py derives it from
+three netlists: the released synthesized netlist, the synthesized netlist of
+the patched RTL and the released final netlist.
+
+1. Endpoints. Register data inputs, clock-gate enables, macro inputs and
+   output ports of the two synthesized netlists are compared by simulation
+   of 2^20 random patterns, with registers, macros and ports as shared
+   inputs. Synthesis restructures logic well away from the change, so
+   structure alone cannot be compared. The decode of one register address
+   is hit about 16 times in that many patterns. An endpoint whose values
+   differ, or that is new, is changed. Every endpoint of the released
+   netlist must still exist, and only register inputs may change.
+2. Cones. The fan-in of each changed endpoint in the new netlist is built
+   into the layout from its leaves. A net is taken from the layout where a
+   net of the layout has the same values over 2^18 patterns and takes each
+   value in at least 64 of them, so that two rare decodes never meet as
+   constants. Input port nets and clock nets are never taken. Otherwise the
+   gate is copied with its master from the new netlist.
+3. Freed cells. Gates of the released layout that drive nothing after the
+   rewiring are freed. A copied gate takes a freed cell of the same master
+   where there is one, the nearest to its place, and the rest are removed.
+4. New registers. A new register becomes the SDFH scan twin of its
+   synthesized flip-flop under the same name. Its clock and scan enable
+   come from the nearest existing register that the new netlist clocks from
+   the same net, so that it joins an ungated branch of the right tree, and
+   it enters that register's scan chain right after it.
+
+The result is patch.tcl, a list of odb edits, patch.txt, the record of the
+patch, and the scan chain list with the new flip-flops. The equivalence
+check of sign-off then proves the ECO netlist equal, register by register,
+to the synthesized netlist of the patched RTL, so a fault of the derivation
+cannot pass unseen.
+
+4. Layout stage
+===============
+
+flow/eco_apply.tcl starts from the routed and filled 1.0 database and saves
+its result as the filled stage of the ECO's own flow folder. Finishing,
+extraction and the GDS then run as for the released layout.
+
+1. The fill cells are removed, an incremental global route is opened, and
+   every placed cell is locked.
+2. The patch is applied. A new cell starts at the mean of the existing pins
+   that it connects to, and the legalizer moves only new cells.
+3. Hold is repaired on the new paths only: the data inputs of the rewired
+   and new registers and the scan inputs that the new flip-flops drive.
+   Each endpoint under 5 ps of hold slack at the fast corner, with the
+   placement's wire estimate, gets a BUFx2 in front of it, for up to six
+   rounds. The crossing from axi_clk to core_clk carries 28 ps of hold
+   uncertainty (8 ps and the 20 ps between the clock pins).
+4. The wires of every net whose pins changed are removed, the incremental
+   global route is closed, and detailed routing completes those nets. The
+   router may also move neighbouring wires, which sign-off counts as
+   nets_rerouted.
+5. Fill is placed again, and the stage fails if a cell of the released
+   layout moved.
+
+5. Sign-off of the ECO
+======================
+
+Configuration dcu_eco includes locked limits equal to those of dcu. Its
+design, bench, synthesized netlist and macro model are those of the
+patched copy, and its layout is the ECO layout. Its frozen table starts
+from the routed 1.0 database and keeps ports, pins, pin order, outline,
+placement and the clock tree. The cells that the patch removes and the
+flip-flops that it adds to the clock tree are listed as exceptions, each
+with its reason.
+
+.. table:: Targets of the ECO
+
+   ============== ====================================================
+   Figure         Target
+   ============== ====================================================
+   cells_moved    0
+   cells_resized  at most 10
+   cells_removed  at most 10, the replaced cells, listed
+   cells_added    at most 60, hold buffers included
+   nets_rerouted  reported
+   ============== ====================================================
+
+Every limit of the specification holds for the ECO layout in both modes at
+every corner, as for release 1.0.
