@@ -39,9 +39,23 @@ cut the functional and crossing classes. The functional class is now the
 largest. Most of it lies in the blend unit's pixel delay line, whose gated
 branches part about 100 ps below their common point, so the 5 % derates
 alone cost about 9 ps a link. Moving those clock gates to other tree nets
-was tried in run r12 and cost more at the crossings than it saved. The input
-ports need about the clock insertion at FF (about 140 ps) of delay, because
-their minimum input delay is zero. Both classes stay as they are.
+was tried in run r12 and cost more at the crossings than it saved. Both
+classes stay as they are.
+
+This record first gave the cause of the input-port class as the clock
+insertion at FF (about 140 ps) against a minimum input delay of zero. That
+was wrong, because the input delay is set against a reference register and
+so launches at that register's clock arrival. A hold report of the release
+layout at FF in func (run r22, the layout of release run r23) shows the real
+cause. axi_wdata[5] launches at the early arrival of the reference register
+u_axi_slave.axi_bresp[1] (130.8 ps), and the capturing register
+u_axi_slave.high_data[5] has a late arrival of 148.4 ps. With 8 ps of
+uncertainty and 6 ps of hold time the port path must take 31.6 ps, which
+the input buffer and one hold buffer give (slack +7.8 ps). pix_in_data[3]
+is alike and needs two hold buffers (slack +14.3 ps). The requirement comes
+from the early and late derates on two clock paths that have no common-path
+credit, and from the skew between the reference register and the capturing
+one, not from the insertion delay. The class counts above are unchanged.
 
 3. Before and after
 ===================
