@@ -59,16 +59,24 @@ the patched RTL and the released final netlist.
    output ports of the two synthesized netlists are compared by simulation
    of 2^20 random patterns, with registers, macros and ports as shared
    inputs. Synthesis restructures logic well away from the change, so
-   structure alone cannot be compared. The decode of one register address
-   is hit about 16 times in that many patterns. An endpoint whose values
-   differ, or that is new, is changed. Every endpoint of the released
-   netlist must still exist, and only register inputs may change.
+   structure alone cannot be compared. An endpoint whose values differ, or
+   that is new, is changed. Every endpoint of the released netlist must
+   still exist, and only register inputs may change. This step is a search,
+   not a proof. A register read of one address is taken in only a handful
+   of those patterns, and a register write of one address in almost none,
+   so a change that shows only on a register write can be missed here. The
+   proof is sign-off's equivalence check of the ECO netlist against the
+   synthesized netlist of the patched RTL, which fails on any endpoint that
+   this step misses.
 2. Cones. The fan-in of each changed endpoint in the new netlist is built
-   into the layout from its leaves. A net is taken from the layout where a
-   net of the layout has the same values over 2^18 patterns and takes each
-   value in at least 64 of them, so that two rare decodes never meet as
-   constants. Input port nets and clock nets are never taken. Otherwise the
-   gate is copied with its master from the new netlist.
+   into the layout from its leaves. A net of the layout with the same values
+   over 2^18 patterns, each value taken in at least 64 of them, is proposed
+   for a net of the new netlist. It is taken only where both cones are equal
+   for every value of their leaves, by exhaustive simulation over at most
+   24 leaves, because nets that agree on every random pattern can still
+   differ on a register write (run r24). A larger cone, or a net with no
+   proposal, is built by copying its gate with its master from the new
+   netlist. Input port nets and clock nets are never taken.
 3. Freed cells. Gates of the released layout that drive nothing after the
    rewiring are freed. A copied gate takes a freed cell of the same master
    where there is one, the nearest to its place, and the rest are removed.

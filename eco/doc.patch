@@ -59,7 +59,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  always in force for a pixel accepted after the edge at which its response is
 diff -ruN orig/doc/plan.rst new/doc/plan.rst
 --- orig/doc/plan.rst	2026-12-26 01:18:09.000000000 +0000
-+++ new/doc/plan.rst	2026-12-26 01:18:58.895910735 +0000
++++ new/doc/plan.rst	2026-12-26 02:06:19.050124567 +0000
 @@ -163,8 +163,10 @@
     clip = 1 if y < 0 or y > 65535, else 0
     out  = min(max(y, 0), 65535)
@@ -94,3 +94,17 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  The weights are formed in dcu_weight_gen from edge 1 and meet the knot words
  at edges 7 and 9. dcu_rotator turns the four phase weights, not the
  448 knot bits, so that bank b receives P[i_b]. Each bank then multiplies its
+@@ -503,8 +519,11 @@
+ The scan chains are stitched by location after global placement and
+ stitched again once the tree is built, in the depth-first order of each
+ tree, so that neighbours on a chain share a leaf and their links need no
+-hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk,
+-of equal length within each clock. The axi_clk tree is delayed by
++hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk.
++The core_clk chains differ in length by at most one flip-flop (310 and 311
++in release 1.0). The revision 1.1 ECO puts each new flip-flop into the chain
++of the register beside it, chain 14 (312) and chain 15 (184), so both of
++these chains change polarity. The axi_clk tree is delayed by
+ a buffer chain so that the crossing registers of both trees are clocked
+ within the 20 ps that the constraints allow, and a scripted change on the
+ routed layout trims that chain and the macro buffers after extraction.

@@ -161,8 +161,9 @@ signoff-eco: $(ECO_FINAL).gds eco-source
 # Hand-off of revision 1.1
 # ------------------------------------------------------------------------------
 # The views of the ECO layout, each read back by its check, and the checks'
-# self-test. The LEF and the pin table must equal those of the released
-# layout, which are built beside them for the comparison.
+# self-test, with the scan chain report of the layout beside them. The LEF
+# and the pin table must equal those of the released layout, which are
+# built beside them for the comparison.
 RELEASED_HANDOFF := $(BUILD_DIR)/handoff_1.0
 ECO_COMPARE      := $(ECO_BUILD)/compare
 
@@ -170,6 +171,7 @@ ECO_COMPARE      := $(ECO_BUILD)/compare
 
 handoff:
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco handoff-views handoff-selftest
+	cp $(ECO_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
 	$(MAKE) --no-print-directory -C $(ROOT) handoff-compare
 
 handoff-compare:
