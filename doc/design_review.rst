@@ -122,3 +122,70 @@ One case did not hold on this flow. It claimed that the tree builder rejects
 ``-max_skew`` in CTS_ARGS. The installed tree builder takes it and reports
 the skew against it (run r15), so no change was made. The skew limit itself
 is settled with the hold buffers (run r12).
+
+4. Revision 1.1 change
+======================
+
+The change plan for revision 1.1 (a new register bit and a new revision
+code, built into the routed layout of release 1.0) was worked through
+concrete cases before it was written down, and five faults (E1 to E5) were
+fixed in the plan. The written plan, the interface manual and the design
+specification of revision 1.1, the RTL patch and the patch that the first
+ECO layout produced were then read against the requirements alone, with
+cases for the cut of the new bit under a write and under each reset, hold
+of the new paths at FF, the clock branch and scan chain of each new flop,
+the router, equivalence of the changed ID and of the new registers, the
+1.0 rebuild and the patch derivation. Five more faults (E6 to E10) were
+found. The cut, hold at FF, the clock branch, the scan links, the router's
+reach, the 1.0 rebuild and the port repeaters held.
+
+.. table:: Revision 1.1 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   E1   high     Spare cells in a new base change the         A functional ECO on the routed 1.0           Release run r25: make signoff from a clean
+                 released flow, and one configuration cannot  database. dcu stays as released, and dcu_eco clone gives SIGNOFF PASS for dcu and for
+                 judge both the 1.0 layout and the changed    includes locked limits equal to dcu's, a     dcu_eco, with frozen applicable.
+                 one (new ID, other RTL).                     frozen table and its own goals.
+   E2   high     ENABLE is taken on the gated stage clock, so The new bit is sampled by an ungated         Sign-off equivalence of dcu_eco (runs r24,
+                 a copy of the new bit taken the same way     register and applied at edge 1. The          r25). Bench run settings: every CONTROL
+                 needs a gated flop that the layout lacks.    specification (section 5.1) argues the cut.  change written twice into a stream of one
+                                                                                                           pixel a cycle, each cut checked.
+   E3   high     The axi_clk to core_clk path of the new bit  Hold is repaired on the new paths only, and  dcu_eco hold at FF in both modes, +7.4 ps
+                 carries 28 ps of hold uncertainty against    the buffers count as added cells.            (run r25). New paths +15.5 ps or more, one
+                 the 1.0 margin of +7.4 ps.                                                                hold buffer (run r24).
+   E4   medium   The router moves neighbouring nets and clock The frozen table keeps placement, ports,     Frozen check, 7 of 7 items; nets_rerouted
+                 trunks, so no plan can promise that only     pins, pin order, outline and the clock       110 (runs r24, r25).
+                 touched nets change.                         tree, and nets_rerouted is reported.
+   E5   medium   A core reset alone never clears the new bit; The tests name an AXI reset alone in         Bench runs settings (AXI reset alone with
+                 a flagged pixel that would clip and flags    mid-stream, a core reset alone, both resets  both bits set, one shared cut), resets (core
+                 with bit 0 clear were not tested.            at minimum length, a flagged pixel that      reset alone keeps the bit, both resets at
+                                                              would clip and flags with bit 0 clear.       minimum length) and datapath (clipping
+                                                                                                           flagged pixels, other flag bits alone).
+   E6   high     Nets were reused where their values agreed   A proposed net is taken only where both      Equivalence failed on the first ECO layout
+                 over 2^18 random patterns. Two of them were  cones are equal for every leaf value (at     and passed after the fix, with four matches
+                 TEMP_WEIGHT1 and LOG_SCALE write decodes, so most 24 leaves). Otherwise the gate is       refused (run r24). The random runs, which
+                 CONTROL = 3 read back 1 and a TEMP_WEIGHT1   copied.                                      write every register, also pass on the ECO
+                 write set SKIP_FLAGGED.                                                                   netlist in gate simulation (run r25).
+   E7   high     The patched copy kept the 1.0 testbench,     The testbench of revision 1.1 is a patch in  Bench of dcu_eco, 12 runs (run r25). Mutants
+                 whose model expects ID 0x44435501 and a      eco/ (model with ID 0x44435502, CONTROL      of the patched RTL 29 of 30 caught, 20 of 20
+                 one-bit CONTROL, and none of the E5 cases    bits 1:0, SKIP_FLAGGED taken at acceptance)  in control logic, the survivor outside the
+                 existed.                                     with the E5 cases.                           change (run r25).
+   E8   medium   The endpoint search compares random          The ECO plan says the search is not a proof. Sign-off equivalence of dcu_eco, which
+                 patterns, in which a register write of one   Sign-off's equivalence against the           fails on any missed endpoint (runs r24,
+                 address almost never occurs, so a change     synthesized netlist of the patched RTL is.   r25). Listed as open in the README.
+                 seen only on a write (ENABLE taken on full
+                 strobes, say) is not found.
+   E9   medium   dcu_eco named the copy's design.json, whose  The sign-off command reads a design.json     dcu_eco bench reads ID 0x44435502 (run r24:
+                 paths from the project's root are the 1.0    beside the copy, with every path from the    with the 1.0 testbench all 12 runs fail on
+                 sources, so its bench and rtl check would    project's root into the copy.                it).
+                 judge the 1.0 RTL.
+   E10  medium   The new flip-flops lengthen chains 14 and 15 The integration notes give the 1.1 chains,   Scan shift simulation of the ECO netlist, 16
+                 to 312 and 184 and flip their polarity,      and the specification (section 7.3) its      chains with 4,849 flip-flops (runs r24, r25).
+                 while the notes still gave the 1.0 chains.   lengths. The chain report of the layout
+                 The specification called the chains equal    goes with the hand-off.
+                 in length, untrue in 1.0 already.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

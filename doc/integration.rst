@@ -32,10 +32,40 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r23, the release run of version
-1.0: a clean ``make signoff`` and ``make handoff`` of commit 3915007, which
-gave SIGNOFF PASS with every check of the project's own and every hand-off
-check passing.
+The figures in these notes come from run r25, the release run of version
+1.1: a clean ``make signoff`` and ``make handoff`` of commit bd1663d, which
+gave SIGNOFF PASS for the released layout (configuration dcu) and for the
+ECO layout (configuration dcu_eco), with every check of the project's own
+and every hand-off check passing.
+
+Release 1.1 is revision 1.1 of the block (CONTROL[1] SKIP_FLAGGED and the
+revision code 0x02 in ID), built into the routed layout of release 1.0 by a
+functional ECO. The table gives what changed for chip integration.
+
+.. table:: Changes from release 1.0 to 1.1
+
+   ==================== ==========================================================
+   View or item         Release 1.1 against 1.0
+   ==================== ==========================================================
+   dcu.lef, pin table   equal, compared by ``make handoff``
+   outline, pins, pin   unchanged, held by the frozen check of sign-off
+   order, placement
+   dcu.gds              14 cells added, 8 removed, 7 rewired in place, 110 nets rerouted
+   dcu.v                two new flip-flops, u_axi_slave.skip_flagged and
+                        u_frontend.skip_sample, on chains 15 and 14
+   dcu.spef             extracted again, changed on the rerouted nets
+   dcu_SS/TT/FF.lib     written again, with the same 268 pins and 403 arcs
+   dcu_func/shift.sdc   written again from the same constraints
+   scan chains          chains 14 and 15 one flip-flop longer, of the other
+                        polarity (section 6), chain report dcu_scan_chains.tsv
+   clock trees          unchanged but for the two new sinks on existing leaves
+   register map         ID 0x44435502, CONTROL[1] SKIP_FLAGGED (interface and
+                        register manual, revision 1.1, section 4.2)
+   ports, budgets,      unchanged
+   resets, latency,
+   throughput, power
+   grid, bank map
+   ==================== ==========================================================
 
 The macro has a typical Liberty view only. Its power, every figure that
 contains it (total power and static drop) and the timing of paths that
@@ -84,28 +114,28 @@ each other at the block's edge, at every corner. The block's constraints
 add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
-The two trees are matched at the 150 core_clk and 98 axi_clk registers
-that cross between the domains. The insertion delays of run r23 are given
+The two trees are matched at the 151 core_clk and 99 axi_clk registers
+that cross between the domains. The insertion delays of run r25 are given
 below. The range over all registers of each tree and the mean at the
 crossing registers come from the project's clock check. The mean at the
 port registers is the clock arrival of the sign-off report, from which the
 port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r23, ps
+.. table:: Clock insertion delay, run r25, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     228.0 to 279.4 258.6         234.6
-   axi_clk  SS     238.9 to 241.0 238.6         240.3
+   core_clk SS     228.0 to 279.5 258.6         234.7
+   axi_clk  SS     239.0 to 241.2 238.7         240.4
    core_clk FF     135.5 to 170.2 155.3         140.2
-   axi_clk  FF     139.1 to 141.1 139.5         140.4
+   axi_clk  FF     139.2 to 141.1 139.6         140.5
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 5.7 ps apart at SS and 0.2 ps
+The crossing registers of the two trees are 5.7 ps apart at SS and 0.3 ps
 at FF, inside the block's own allowance of 20 ps. The timing views are
 written with the propagated trees, so their port arcs include these
-delays. In run r23 the worst setup slack was +20.6 ps at SS and the worst
+delays. In run r25 the worst setup slack was +20.4 ps at SS and the worst
 hold slack +7.4 ps at FF, both in mode func. Paths to and from the macros
 rest on the typical view with a 10 % derate, so their slack is an
 estimate.
@@ -128,8 +158,9 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (runs r14 and r23; in run r23
-every arc agreed within 0.6 ps). Each input pin drives one repeater within
+the block's own timing report, within 1.5 ps (runs r14, r23 and r25; in
+run r25 every setup arc agreed within 0.6 ps and every hold arc within
+0.2 ps). Each input pin drives one repeater within
 20 um, so the model's ideal transition at the pin sees the same wire as the
 block (run r22).
 
@@ -160,28 +191,32 @@ both are held at 1, and clk_core and clk_axi both run at 100 MHz with their
 rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
-Sixteen chains hold all 4,847 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r23, from the chain
-report of the layout flow. Every scan flop (SDFH) passes its QN on, so a
-chain of odd length is inverted. The scan shift simulation of the final
-netlist (711 shifts through every chain) passed with these polarities. An
+Sixteen chains hold all 4,849 flip-flops, and chain i runs from scan_in[i]
+to scan_out[i]. The lengths below are those of run r25, from the chain
+report of the ECO layout, which the hand-off carries as
+dcu_scan_chains.tsv. Every scan flop (SDFH) passes its QN on, so a chain of
+odd length is inverted. The ECO added one flip-flop to chain 14 and one to
+chain 15, so both chains are one longer than in release 1.0 and of the
+other polarity. The scan shift simulation of the final netlist (712 shifts
+through every chain) passed with these polarities. An
 inverted chain returns at scan_out the complement of the bit shifted in.
 The chains follow the clock tree's order, which the layout flow sets after
 the tree is built, so test patterns must be made from the chain report of
 the released layout.
 
-.. table:: Scan chains, run r23
+.. table:: Scan chains, run r25
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
    ======= ============================ ======== ===== ==================
    0       scan_in[0] to scan_out[0]    core_clk 310   direct
-   1 to 14 scan_in[i] to scan_out[i]    core_clk 311   inverted
-   15      scan_in[15] to scan_out[15]  axi_clk  183   inverted
+   1 to 13 scan_in[i] to scan_out[i]    core_clk 311   inverted
+   14      scan_in[14] to scan_out[14]  core_clk 312   direct
+   15      scan_in[15] to scan_out[15]  axi_clk  184   direct
    ======= ============================ ======== ===== ==================
 
 In mode shift the setup slack was +5,701 ps at SS and the hold slack
-+7.4 ps at FF (run r23). The order of the flip-flops on each chain is in
++7.4 ps at FF (run r25). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
@@ -190,11 +225,11 @@ the same chain report.
 The power below was taken over the pixel stream of the testbench's workload
 run (mode func, typical corner, 0.7 V), in which a pixel enters on nearly
 every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r23. Each macro is taken at 3 mW as if read on
+block's M9 pins, both in run r25. Each macro is taken at 3 mW as if read on
 every cycle: its Liberty view charges 2.96 mW on the clock pin, 0.04 mW is
 added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r23
+.. table:: Power over the pixel stream, run r25
 
    ================================ ========= ===========================
    Part                             Power     Basis
@@ -208,7 +243,7 @@ The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
 
-.. table:: Static drop and share of the 3 % limit, run r23 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r25 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
@@ -218,7 +253,7 @@ what the block leaves, measured from the supply to the block's M9 pins.
    ==== ================ =============== ================================
 
 The worst point of both rails lies at the south-west corner of the channel
-between K0.2 and K0.3 (about x = 128.3 um, y = 80.6 um), where a leaf
+between K0.2 and K0.3 (about x = 128.3 um, y = 80.7 um), where a leaf
 buffer of core_clk and the read registers of two banks draw their current
 through the channel's M1 and M2 rails.
 
@@ -230,3 +265,6 @@ and register manual, section 4, and the bank map gives each knot's place in
 the macros. The correction stays off (CONTROL.ENABLE = 0) until the tables
 and registers are loaded. Every table word is written low half first, and a
 word whose high half answers SLVERR must be written again from its low half.
+Firmware can tell the releases apart by the revision code in the low byte
+of ID (0x01 for 1.0, 0x02 for 1.1). SKIP_FLAGGED resets to 0, so firmware
+written for 1.0 sees the behaviour of 1.0.

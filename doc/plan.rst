@@ -425,18 +425,18 @@ placement script computes them from the outline.
 
 .. table:: Macro placement
 
-   ========= ==================== ============== ===========
-   Macro     Instance             Origin x, y    Orientation
-   ========= ==================== ============== ===========
-   G0        g_macro[0]           2.592, 81.648  MY
-   G1        g_macro[1]           2.592, 2.160   MY
-   G2        g_macro[2]           31.104, 2.160  R0
-   K0.0      g_plane[0].g_bank[0] 51.840, 81.648 MY
-   K0.1      g_plane[0].g_bank[1] 88.560, 81.648 R0
+   ========= ==================== =============== ===========
+   Macro     Instance             Origin x, y     Orientation
+   ========= ==================== =============== ===========
+   G0        g_macro[0]           2.592, 81.648   MY
+   G1        g_macro[1]           2.592, 2.160    MY
+   G2        g_macro[2]           31.104, 2.160   R0
+   K0.0      g_plane[0].g_bank[0] 51.840, 81.648  MY
+   K0.1      g_plane[0].g_bank[1] 88.560, 81.648  R0
    K0.2      g_plane[0].g_bank[2] 109.296, 81.648 MY
    K0.3      g_plane[0].g_bank[3] 146.016, 81.648 R0
-   K1.b      g_plane[1].g_bank[b] K0.b x, 2.160  as K0.b
-   ========= ==================== ============== ===========
+   K1.b      g_plane[1].g_bank[b] K0.b x, 2.160   as K0.b
+   ========= ==================== =============== ===========
 
 Each knot channel holds the read and row registers, the write multiplexers,
 the hold buffers and the first amplitude stage (edge 7) of its two banks.

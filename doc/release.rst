@@ -1,9 +1,152 @@
 ==============================
-Saumur-DCU release 1.0
+Saumur-DCU release 1.1
 ==============================
 
 1. Release
 ==========
+
+Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
+SKIP_FLAGGED and the revision code 0x02 in ID) built into the routed layout
+of version 1.0 by a functional ECO. The released sources are unchanged,
+revision 1.1 is the set of patches in eco/, and doc/eco.rst gives the ECO
+plan. The figures come from run r25, a clean ``make signoff`` and
+``make handoff`` of commit bd1663d in a fresh clone. The release commit adds
+only documents, the run records and the recorded figures to that commit.
+``make signoff`` rebuilt and signed off the 1.0 layout, built the ECO layout
+from it and signed that off, and gave the lines below.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   SIGNOFF PASS dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff-eco: the command and every own check passed
+   handoff-selftest: 15 checks failed on their faulty views, as they must
+   PASS  lef_equal  the LEF of 1.1 equals that of 1.0
+   PASS  pin_table_equal  the pin table of 1.1 equals that of 1.0
+
+``make signoff`` took 43 min 42 s on eight threads, for both layouts and
+both sign-offs, and ``make handoff`` took 5 min 32 s.
+
+2. ECO record
+=============
+
+The patch was derived from the synthesized netlist of the patched RTL
+(doc/eco.rst, section 3) and found five changed endpoints: the data inputs
+of the new registers u_axi_slave.skip_flagged and u_frontend.skip_sample,
+of the pixel's enable bit u_frontend.pixel_1[9] and of the read data bits
+u_axi_slave.axi_rdata[1:0]. The table gives the size of the patch as the
+frozen check of sign-off counted it.
+
+.. table:: Size of the patch, run r25
+
+   ============== ====== ====================================================
+   Figure         Value  Cells
+   ============== ====== ====================================================
+   cells_added    14     two SDFHx1 flip-flops, 11 gates (OR5, OR2, OR3,
+                         OA332, NOR2, two AO332, OR4, OA21, two AO32) and
+                         one hold buffer (BUFx2) on skip_sample/D
+   cells_removed  8      _14934_, _14947_, _14948_, _14962_, _14963_,
+                         hold5875, rebuffer1321, rebuffer1337
+   cells_resized  0
+   cells_moved    0
+   nets_rerouted  110    101 nets whose pins changed, and neighbours
+   ============== ====== ====================================================
+
+Seven gates of the released read multiplexer of axi_rdata[1:0] (_14941_,
+_14946_, _14951_, _14961_, _14964_, _14968_ and rebuffer1453) were freed by
+the rewiring and are used again in place, so the eight removed cells are
+the rest of that multiplexer's old logic. patch.txt of the build lists
+every cell, connection and reused net.
+
+The frozen check compares the ECO layout with the routed 1.0 database.
+
+.. table:: Frozen items, run r25
+
+   ============ ======================================================
+   Item         Result
+   ============ ======================================================
+   ports        pass, 0 changes
+   pins         pass, 0 changes
+   pin_order    pass, 0 changes
+   outline      pass, 0 changes
+   placement    pass, 8 changes, the removed cells, all listed
+   clock_tree   pass, 2 changes, the new flip-flops, both listed
+   ============ ======================================================
+
+Worst slack of the ECO layout by mode and corner, in ps, is given below.
+
+.. table:: Slack of the ECO layout, run r25
+
+   ====== ====== ========= =======
+   Mode   Corner Setup     Hold
+   ====== ====== ========= =======
+   func   SS     +20.4     +22.0
+   func   TT     +194.7    +12.9
+   func   FF     +255.2    +7.4
+   shift  SS     +5,701.5  +22.0
+   shift  TT     +5,772.4  +12.9
+   shift  FF     +5,809.7  +7.4
+   ====== ====== ========= =======
+
+3. Views
+========
+
+``make handoff`` builds the views in build/handoff from the ECO layout,
+reads each one back, writes a manifest, runs the self-test and compares the
+LEF and the pin table with those of 1.0. The chain report of the layout,
+dcu_scan_chains.tsv, stands beside the views. The table gives each view
+with its check and the result of run r25.
+
+.. table:: Hand-off views and checks, run r25
+
+   ================= ====================== ==============================================
+   View              Check                  Result
+   ================= ====================== ==============================================
+   dcu.gds           GDS check              pass, 186.624 x 125.820 um, 11 empty macros
+   dcu.lef           LEF check              pass, 268 signal pins, VDD and VSS on M9
+   LEF, DEF, GDS     views agree            pass, outline, 270 pins and 288 shapes equal
+   dcu.lef           equal to 1.0           pass, equal byte for byte
+   pin table         equal to 1.0           pass, generated from both DEFs, equal
+   dcu.v             netlist check          pass, 11 macros, 4,849 scan flops, 32 ports
+   dcu.spef          parasitics check       pass, every loaded net annotated
+   dcu_func.sdc      constraints check      pass, self-contained, every name found
+   dcu_shift.sdc     constraints check      pass, self-contained, every name found
+   dcu_SS.lib        Liberty check          pass, 268 pins, 403 arcs
+   dcu_TT.lib        Liberty check          pass, 268 pins, 403 arcs
+   dcu_FF.lib        Liberty check          pass, 268 pins, 403 arcs
+   dcu_SS.lib        setup arcs             pass, 16 arcs within 0.6 ps of the block
+   dcu_FF.lib        hold arcs              pass, 16 arcs within 0.2 ps of the block
+   all checks        self-test              15 faulty views, each caught
+   ================= ====================== ==============================================
+
+The integration notes give what changed for chip integration.
+
+4. Open items
+=============
+
+The following items are open in this release.
+
+- The ECO's search for changed endpoints compares random patterns and is
+  no proof. Sign-off's equivalence check of the ECO netlist is.
+- The placed design before repair misses the aim of 5 % of the period
+  (-45 ps): the flow's estimate at SS read -134.1 ps after repair and
+  legalization at placement (run r23). Repair after the clock tree closes
+  it.
+- The static drop uses 80 % of the 3 % limit on VSS and 74 % on VDD, which
+  leaves 0.61 % and 0.77 % for the chip's grid (run r25).
+- The macro has a typical view only, so its timing, power and the drop are
+  estimates.
+- One equivalent mutant survives in each configuration, and the
+  equivalence step of CI does not decide a deep multiplier fault within its
+  time limit.
+- The repeaters beside the input pins are placed by the legalizer, so their
+  distance to the pin (at most 14.3 um) is held by the final floorplan
+  check, not by construction.
+
+5. Release 1.0
+==============
+
 
 Version 1.0 of ``dcu`` is the 3:2 layout of the design frozen at commit
 af72274 (knot width 14). Its figures come from run r23, a clean
@@ -25,8 +168,8 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-2. Views
-========
+5.1 Views
+---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
 reads each one back and writes a manifest with the size and hash of each
@@ -57,8 +200,8 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-3. Open items
-=============
+5.2 Open items
+--------------
 
 The following items are open in this release.
 
