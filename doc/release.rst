@@ -129,6 +129,10 @@ The following items are open in this release.
 
 - The ECO's search for changed endpoints compares random patterns and is
   no proof. Sign-off's equivalence check of the ECO netlist is.
+- The tests of revision 1.1 do not cover a core reset while a CONTROL write
+  is in flight, nor SKIP_FLAGGED in scan_mode.
+- The Liberty models and SDC files of 1.1 were read back by their checks
+  but not compared with those of 1.0. The LEF and the pin table were.
 - The placed design before repair misses the aim of 5 % of the period
   (-45 ps): the flow's estimate at SS read -134.1 ps after repair and
   legalization at placement (run r23). Repair after the clock tree closes
