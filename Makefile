@@ -6,7 +6,7 @@ ROOT  := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 BUILD ?= build
 CONFIG = signoff/dcu.toml
 
-.PHONY: all test function model eco-function
+.PHONY: all test function model
 
 all: test
 
@@ -21,15 +21,11 @@ all: test
 # ----------------------------------------------------------------------------
 # Continuous integration: function, model, flow through placement
 # ----------------------------------------------------------------------------
-test: function model ci eco-function
+test: function model ci
 
 # Bench, coverage and mutants on the RTL
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dcu.function
-
-# The same on the patched copy of revision 1.1, and its model
-eco-function: eco-source eco-model
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dcu_eco.function
 
 # Reference model
 model:

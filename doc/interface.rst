@@ -60,7 +60,7 @@ The input beat carries these fields.
    44:32   tile      0 to 4,799, row-major over 80 x 60 tiles of 16 x 16
    45      freq      modulation frequency, 0 or 1
    47:46   sensor    0 to 3
-   59:48   flags     forwarded unchanged
+   59:48   flags     forwarded unchanged, bit 48 read by SKIP_FLAGGED
    63:60   .         reserved, ignored
    ======= ========= =====================================================
 
@@ -82,7 +82,8 @@ The output beat carries these fields.
    47:36   flags     input flags, unchanged
    ======= ========= =====================================================
 
-With correction disabled the phase leaves unchanged and clip is 0.
+With correction disabled, or skipped for a flagged pixel (section 4.2), the
+phase leaves unchanged and clip is 0.
 
 3. Pixel stream
 ===============
@@ -151,8 +152,9 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
    ======= ============= ==== ============ ==========================================
    Offset  Name          Type Reset        Fields
    ======= ============= ==== ============ ==========================================
-   0x000   ID            RO   0x44435501   block identifier and revision
-   0x004   CONTROL       RW   0x00000000   [0] ENABLE: 1 applies the correction
+   0x000   ID            RO   0x44435502   block identifier and revision
+   0x004   CONTROL       RW   0x00000000   [0] ENABLE: 1 applies the correction,
+                                           [1] SKIP_FLAGGED: 1 passes flagged pixels
    0x008   STATUS        RO   see text     [0] TABLE_BUSY, [1] CORE_RESET,
                                            [20:16] KNOT_WIDTH
    0x010   TEMP_WEIGHT0  RW   0x00000000   [8:0] plane 1 weight of sensor 0, 0 to 256
@@ -166,14 +168,22 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 TABLE_BUSY is 1 from the acceptance of a high-half table write until its
 response. CORE_RESET is 1 while the core domain is held in reset.
 KNOT_WIDTH is the knot width K of the build (14 in this release).
+The low byte of ID is the revision, 0x02 for revision 1.1 of this manual
+(0x01 for 1.0).
+
+With SKIP_FLAGGED at 1, a pixel whose flags bit 0 (pix_in_data[48]) is 1
+leaves with its input phase and clip 0, exactly as with ENABLE at 0. Every
+other pixel is corrected as ENABLE selects. SKIP_FLAGGED has no effect while
+ENABLE is 0.
 
 A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
 Register writes honour axi_wstrb byte by byte, and a write with no strobe
 set changes nothing and answers OKAY. Any other offset in 0x0000 to 0x0FFF
 is unmapped.
 
-A pixel is corrected with the values of ENABLE, its sensor's TEMP_WEIGHT,
-LOG_BASE and LOG_SCALE in force at the edge at which it is accepted, and
+A pixel is corrected with the values of ENABLE, SKIP_FLAGGED, its sensor's
+TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at the edge at which it is
+accepted, and
 these travel with it. A register write is never in force for a pixel
 accepted at or before the edge at which the write's data is accepted, and is
 always in force for a pixel accepted after the edge at which its response is

@@ -163,8 +163,10 @@ The error is subtracted from the phase with saturation:
    clip = 1 if y < 0 or y > 65535, else 0
    out  = min(max(y, 0), 65535)
 
-With ENABLE at 0 the output phase is p and clip is 0. ENABLE, tw,
-LOG_BASE and LOG_SCALE are the values in force when the pixel is accepted.
+With ENABLE at 0 the output phase is p and clip is 0, and so it is with
+SKIP_FLAGGED at 1 for a pixel whose flags bit 0 is 1. ENABLE, SKIP_FLAGGED,
+tw, LOG_BASE and LOG_SCALE are the values in force when the pixel is
+accepted.
 
 3.6 Widths
 ----------
@@ -262,6 +264,20 @@ flow, one module a file.
    14     subtraction with saturation, written to the queue     dcu_blend
    15     first edge at which the beat can leave                dcu_out_fifo
    ====== ===================================================== ================
+
+ENABLE and the other settings are captured at edge 0 by the input
+register's gated clock. SKIP_FLAGGED (revision 1.1) is added to the routed
+layout as an ECO, so it is sampled instead by one ungated register on every
+edge of clk_core and applied at edge 1, where the pixel's enable bit is
+formed as ENABLE and not (SKIP_FLAGGED and flags bit 0). The pipeline never
+stalls, so edge 1 of a pixel always follows its edge 0 by exactly one
+cycle, and the value that the ungated register holds between them is the
+one that it sampled at edge 0. The pixel therefore sees SKIP_FLAGGED as it
+stood at its acceptance, exactly as it sees ENABLE, and a write or an AXI
+reset makes one cut that is shared by both bits. The register takes no
+reset and follows CONTROL[1] one core edge later in every state, so a core
+reset alone keeps the bit, as it keeps every register, and an AXI reset
+clears it with the same cut as ENABLE.
 
 The weights are formed in dcu_weight_gen from edge 1 and meet the knot words
 at edges 7 and 9. dcu_rotator turns the four phase weights, not the
@@ -503,8 +519,11 @@ are measured again on the routed layout.
 The scan chains are stitched by location after global placement and
 stitched again once the tree is built, in the depth-first order of each
 tree, so that neighbours on a chain share a leaf and their links need no
-hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk,
-of equal length within each clock. The axi_clk tree is delayed by
+hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk.
+The core_clk chains differ in length by at most one flip-flop (310 and 311
+in release 1.0). The revision 1.1 ECO puts each new flip-flop into the chain
+of the register beside it, chain 14 (312) and chain 15 (184), so both of
+these chains change polarity. The axi_clk tree is delayed by
 a buffer chain so that the crossing registers of both trees are clocked
 within the 20 ps that the constraints allow, and a scripted change on the
 routed layout trims that chain and the macro buffers after extraction.

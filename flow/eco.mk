@@ -1,9 +1,12 @@
 # ==============================================================================
-# eco.mk : revision 1.1 as a functional ECO on the routed layout
+# eco.mk : functional ECO on the routed layout
 # ==============================================================================
-# The released sources stay as they are. Revision 1.1 is the set of patches
-# in eco/, applied to a copy in build/dcu_eco/source, which is synthesized on
-# its own and then built into the routed 1.0 database by a scripted stage.
+# The released sources stay as they are. A change is a set of patches in
+# eco/, applied to a copy in build/dcu_eco/source, which is synthesized on
+# its own and then built into the routed database by a scripted stage. Its
+# sign-off configuration is signoff/dcu_eco.toml, written for the change with
+# a [frozen] table that starts from the released layout. With eco/ empty,
+# none of these targets is part of make test, make signoff or make handoff.
 
 ECO_BUILD      := $(BUILD_DIR)/dcu_eco
 ECO_SOURCE     := $(ECO_BUILD)/source
@@ -99,19 +102,6 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/layout.hash
 eco-layout: $(ECO_FINAL).gds
 
 # ------------------------------------------------------------------------------
-# Sign-off of both layouts
-# ------------------------------------------------------------------------------
-# The released layout is rebuilt and signed off first, and the ECO then
-# starts from it. Both run even where the first fails.
-.PHONY: signoff
-
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory -C $(ROOT) signoff-dcu || status=1; \
-	$(MAKE) --no-print-directory -C $(ROOT) signoff-eco || status=1; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
 # Sign-off of the ECO layout
 # ------------------------------------------------------------------------------
 # The command with configuration dcu_eco, then the project's own checks on
@@ -157,34 +147,4 @@ signoff-eco: $(ECO_FINAL).gds eco-source
 	if [ -n "$$open" ]; then echo "signoff-eco: the command passed, own checks open:$$open (signoff/pending)"; exit 0; fi; \
 	echo "signoff-eco: the command and every own check passed"
 
-# ------------------------------------------------------------------------------
-# Hand-off of revision 1.1
-# ------------------------------------------------------------------------------
-# The views of the ECO layout, each read back by its check, and the checks'
-# self-test, with the scan chain report of the layout beside them. The LEF
-# and the pin table must equal those of the released layout, which are
-# built beside them for the comparison.
-RELEASED_HANDOFF := $(BUILD_DIR)/handoff_1.0
-ECO_COMPARE      := $(ECO_BUILD)/compare
-
-.PHONY: handoff handoff-compare
-
-handoff:
-	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco handoff-views handoff-selftest
-	cp $(ECO_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
-	$(MAKE) --no-print-directory -C $(ROOT) handoff-compare
-
-handoff-compare:
-	$(MAKE) --no-print-directory -C $(ROOT) HANDOFF_DIR=$(RELEASED_HANDOFF) $(RELEASED_HANDOFF)/dcu.lef
-	rm -rf $(ECO_COMPARE)
-	mkdir -p $(ECO_COMPARE)
-	$(PYTHON_EXE) $(ROOT)/flow/pin_table.py $(FINAL).def $(FINAL).v $(ECO_COMPARE)/pins_1.0.rst --run compared
-	$(PYTHON_EXE) $(ROOT)/flow/pin_table.py $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_COMPARE)/pins_1.1.rst --run compared
-	failed=0; \
-	if cmp $(RELEASED_HANDOFF)/dcu.lef $(HANDOFF_DIR)/dcu.lef; then echo "PASS  lef_equal  the LEF of 1.1 equals that of 1.0"; \
-	else echo "FAIL  lef_equal  the LEF of 1.1 differs from that of 1.0"; failed=1; fi; \
-	if cmp $(ECO_COMPARE)/pins_1.0.rst $(ECO_COMPARE)/pins_1.1.rst; then \
-	  echo "PASS  pin_table_equal  the pin table of 1.1 equals that of 1.0"; \
-	else echo "FAIL  pin_table_equal  the pin table of 1.1 differs from that of 1.0"; failed=1; fi; \
-	exit $$failed
 endif

@@ -55,7 +55,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff-dcu vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
+        signoff signoff-dcu vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
 
 ci: synth place check-floorplan early equivalence
 
@@ -298,6 +298,8 @@ floorplan-final: $(FINAL).gds
 
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
+
+signoff: signoff-dcu
 
 signoff-dcu: $(FINAL).gds
 	cd $(ROOT); failed=""; open=""; \

@@ -60,7 +60,12 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
               $(addprefix $(STAMPS)/handoff_,lib_$(corner).hash check_liberty_$(corner).hash)) \
             $(STAMPS)/handoff_port_report_SS.hash $(STAMPS)/handoff_port_report_FF.hash
 
-.PHONY: handoff-views handoff-selftest readme-picture pin-table
+.PHONY: handoff handoff-views handoff-selftest readme-picture pin-table
+
+# The views and the checks' self-test, with the scan chain report of the
+# layout beside them
+handoff: handoff-views handoff-selftest
+	cp $(FLOW_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 

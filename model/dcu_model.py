@@ -30,11 +30,11 @@ TEMP_WEIGHT = (0x010, 0x014, 0x018, 0x01C)
 LOG_BASE    = 0x020
 LOG_SCALE   = 0x024
 
-ID_VALUE        = 0x44435501
+ID_VALUE        = 0x44435502
 TEMP_WEIGHT_MAX = 256
 
 FIELD_MASK = {
-    CONTROL:        0x001,
+    CONTROL:        0x003,
     TEMP_WEIGHT[0]: 0x1FF,
     TEMP_WEIGHT[1]: 0x1FF,
     TEMP_WEIGHT[2]: 0x1FF,
@@ -368,7 +368,9 @@ class DcuModel:
         pixel = unpack_input(beat)
         phase = pixel["phase"]
         clip = 0
-        if self.registers[CONTROL] & 1:
+        enable = self.registers[CONTROL] & 1
+        skip = (self.registers[CONTROL] >> 1) & 1
+        if enable and not (skip and pixel["flags"] & 1):
             trace = self.trace(beat)
             phase = trace["out"]
             clip = trace["clip"]

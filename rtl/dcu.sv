@@ -80,6 +80,7 @@ module dcu #(
   // --------------------------------------------------------------------------
 
   logic            setting_enable;
+  logic            setting_skip;
   logic [3:0][8:0] setting_weight;
   logic [11:0]     setting_base;
   logic [11:0]     setting_scale;
@@ -113,6 +114,7 @@ module dcu #(
     .axi_rvalid    (axi_rvalid),
     .axi_rready    (axi_rready),
     .enable        (setting_enable),
+    .skip_flagged  (setting_skip),
     .temp_weight   (setting_weight),
     .log_base      (setting_base),
     .log_scale     (setting_scale),
@@ -169,6 +171,7 @@ module dcu #(
     .pix_in_ready       (pix_in_ready),
     .pix_in_data        (pix_in_data),
     .enable             (setting_enable),
+    .skip_flagged       (setting_skip),
     .temp_weight        (setting_weight),
     .log_base           (setting_base),
     .log_scale          (setting_scale),

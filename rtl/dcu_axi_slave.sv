@@ -33,6 +33,7 @@ module dcu_axi_slave #(
   input  logic             axi_rready,
 
   output logic             enable,
+  output logic             skip_flagged,
   output logic [3:0][8:0]  temp_weight,
   output logic [11:0]      log_base,
   output logic [11:0]      log_scale,
@@ -188,12 +189,14 @@ module dcu_axi_slave #(
 
   // Register values merged with the strobes
   logic        enable_merged;
+  logic        skip_merged;
   logic [11:0] base_merged;
   logic [11:0] scale_merged;
   logic [1:0]  weight_index;
   logic [8:0]  weight_merged;
 
   assign enable_merged = (enable & ~strobe_mask[0]) | (axi_wdata[0] & strobe_mask[0]);
+  assign skip_merged   = (skip_flagged & ~strobe_mask[0]) | (axi_wdata[1] & strobe_mask[0]);
   assign base_merged   = (log_base & ~strobe_mask) | (axi_wdata[11:0] & strobe_mask);
   assign scale_merged  = (log_scale & ~strobe_mask) | (axi_wdata[11:0] & strobe_mask);
   assign weight_index  = write_offset[1:0];
@@ -207,6 +210,7 @@ module dcu_axi_slave #(
       low_valid     <= 1'b0;
       table_request <= 1'b0;
       enable        <= 1'b0;
+      skip_flagged  <= 1'b0;
       temp_weight   <= '0;
       log_base      <= '0;
       log_scale     <= 12'h040;
@@ -240,7 +244,8 @@ module dcu_axi_slave #(
       end
 
       if (write_take & control_write) begin
-        enable <= enable_merged;
+        enable       <= enable_merged;
+        skip_flagged <= skip_merged;
       end
 
       if (write_take & weight_write) begin
@@ -293,7 +298,7 @@ module dcu_axi_slave #(
     register_value = '0;
     case (read_offset)
       ID_OFFSET:          register_value = BLOCK_ID;
-      CONTROL_OFFSET:     register_value = {31'd0, enable};
+      CONTROL_OFFSET:     register_value = {30'd0, skip_flagged, enable};
       STATUS_OFFSET:      register_value = {11'd0, 5'(KNOT_WIDTH), 14'd0, core_reset, table_request};
       WEIGHT0_OFFSET:     register_value = {23'd0, temp_weight[0]};
       WEIGHT1_OFFSET:     register_value = {23'd0, temp_weight[1]};

@@ -12,6 +12,7 @@ module dcu_frontend (
   input  logic [63:0]     pix_in_data,
 
   input  logic            enable,
+  input  logic            skip_flagged,
   input  logic [3:0][8:0] temp_weight,
   input  logic [11:0]     log_base,
   input  logic [11:0]     log_scale,
@@ -94,6 +95,15 @@ module dcu_frontend (
     setting_scale  <= log_scale;
   end
 
+  // SKIP_FLAGGED is sampled on every edge, ungated, and used at edge 1 only.
+  // Stage 1 always follows the acceptance by one cycle, so the pixel sees
+  // the value of edge 0, as it does for ENABLE.
+  logic skip_sample;
+
+  always_ff @(posedge clk) begin
+    skip_sample <= skip_flagged;
+  end
+
   logic [15:0] beat_phase;
   logic [15:0] beat_amplitude;
   logic [12:0] beat_tile;
@@ -155,7 +165,7 @@ module dcu_frontend (
     pixel_1.beat.freq      <= beat_freq;
     pixel_1.beat.amplitude <= beat_amplitude;
     pixel_1.beat.phase     <= beat_phase;
-    pixel_1.beat.enable    <= setting_enable;
+    pixel_1.beat.enable    <= setting_enable & ~(skip_sample & beat_flags[0]);
     pixel_1.temp_weight    <= setting_weight[beat_sensor];
   end
 

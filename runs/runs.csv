@@ -30,3 +30,4 @@ r22,14,GDS and sign-off (repeater beside every input pin),+20.6,0,+7.4,0,0,5527,
 r23,14,GDS and sign-off (release 1.0; clean clone of 3915007),+20.6,0,+7.4,0,0,5527,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass,r23_release.rst
 r24,14,ECO of revision 1.1 on the routed 1.0 layout,+20.4,0,+7.4,-,0,5528,sign-off of dcu_eco by parts (--only); the first ECO layout failed equivalence and the second passed,r24_eco_revision_1_1.rst
 r25,14,GDS and sign-off of dcu and of the ECO layout dcu_eco (release 1.1; clean clone of bd1663d),+20.4,0,+7.4,0,0,5528,sign-off SS and FF; SIGNOFF PASS for dcu and dcu_eco; hand-off and self-test pass; LEF and pin table equal to 1.0,r25_release.rst
+r26,14,function of the sources with revision 1.1 folded in (909 ps),-,-,-,-,-,-,lock; bench 16/16; coverage 100 %; mutants 29/30; model,r26_fold_1_1.rst
