@@ -19,8 +19,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_axi", "period_ns": 1.818, "target_ns": 1.818}
+    {"port": "clk_core", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "clk_axi", "period_ns": 1.6, "target_ns": 1.6}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

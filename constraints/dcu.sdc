@@ -7,8 +7,8 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
-set core_period 909
-set axi_period  1818
+set core_period 800
+set axi_period  1600
 
 source $constraints_dir/clocks.tcl
 source $constraints_dir/ports.tcl

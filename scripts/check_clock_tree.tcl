@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 source $::env(DCU_ROOT)/constraints/dcu_func.sdc
 set_propagated_clock [all_clocks]
 
-set core_period 909.0
+set core_period [get_property [get_clocks core_clk] period]
 set failures 0
 
 # ------------------------------------------------------------------------------

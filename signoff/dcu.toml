@@ -62,15 +62,24 @@ model = ["sim/fakeram_256x64.v"]
 # ------------------------------------------------------------------------------
 # The drop is judged over the pixel stream of the workload, in which a pixel
 # enters on nearly every cycle, and not over the bring-up and table load
-# before it. Each macro is taken at 3 mW, as if read on every cycle. Its
-# Liberty view charges 2 x 1.345 pJ a cycle on the clock pin whether it reads
-# or not, 2.96 mW at 1.1 GHz, so the remaining 0.04 mW is added to each
-# instance. The view's leakage of 0.129 mW comes on top.
+# before it. Each macro is taken at 2.73 pJ a read, read on every cycle,
+# which is 3.41 mW at 1.25 GHz. Its Liberty view charges 2 x 1.345 pJ a
+# cycle on the clock pin whether it reads or not, 3.36 mW at 1.25 GHz, so
+# the remaining 0.047 mW is added to each instance. The view's leakage of
+# 0.129 mW comes on top.
 [power]
 workload                = "test=workload"
 from_ns                 = "stream_start_ns"
 to_ns                   = "stream_end_ns"
-macro_mw.fakeram_256x64 = 0.04
+macro_mw.fakeram_256x64 = 0.047
+
+# ------------------------------------------------------------------------------
+# Goals of the 1.25 GHz grade
+# ------------------------------------------------------------------------------
+# The workload at 800 ps, with one pixel accepted on nearly every cycle
+[[goal]]
+figure = "bench_throughput_mpxs"
+min    = 1180
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -5,9 +5,10 @@
 ROOT          ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BENCH_DIR     := $(ROOT)/build/bench
 BENCH_TOP     := dcu_tb
-BENCH_PERIOD  := 0.909
 BENCH_SEEDS   := 1 2 3
 BENCH_JSON     = python3 -c 'import json, sys; print(" ".join(json.load(open("$(ROOT)/design.json"))[sys.argv[1]]))'
+BENCH_CLOCK   := $(shell python3 -c 'import json; print(json.load(open("$(ROOT)/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+BENCH_PERIOD   = $(or $(BENCH_CLOCK),$(error tb/bench.mk: design.json gives no period_ns for the first clock))
 BENCH_RTL     := $(addprefix $(ROOT)/,$(shell $(BENCH_JSON) files 2>/dev/null))
 BENCH_MODELS  := $(ROOT)/sim/fakeram_256x64.v $(ROOT)/sim/ICGx1_ASAP7_75t_L.v
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(ROOT)/tb/dcu_tb.sv
