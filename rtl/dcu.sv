@@ -155,7 +155,7 @@ module dcu #(
   // Front end, edges 0 to 3
   // --------------------------------------------------------------------------
 
-  logic [13:1] stage_valid;
+  logic [15:1] stage_valid;
   logic [9:0]  group_word;
   logic [4:0]  group_bit;
   logic        group_mapped;
@@ -255,7 +255,7 @@ module dcu #(
   );
 
   // --------------------------------------------------------------------------
-  // Bank products, edges 7 to 10, instance 4z + b
+  // Bank products, edges 7 to 11, instance 4z + b
   // --------------------------------------------------------------------------
 
   logic [1:0][3:0][K+7:0] partial_sum;
@@ -266,7 +266,7 @@ module dcu #(
     ) u_bank_mac (
       .clk          (clk_core),
       .scan_en      (scan_en),
-      .stage_valid  (stage_valid[9:6]),
+      .stage_valid  (stage_valid[10:6]),
       .knot_word    (knot_word[mac/4][mac%4]),
       .weight_a0    (amplitude_weight_0),
       .weight_a1    (amplitude_weight_1),
@@ -277,7 +277,7 @@ module dcu #(
   end
 
   // --------------------------------------------------------------------------
-  // Blend and output, edges 11 to 15
+  // Blend and output, edges 12 to 17
   // --------------------------------------------------------------------------
 
   logic [47:0] result;
@@ -287,7 +287,7 @@ module dcu #(
   ) u_blend (
     .clk         (clk_core),
     .scan_en     (scan_en),
-    .stage_valid (stage_valid[12:3]),
+    .stage_valid (stage_valid[14:3]),
     .pixel       (pixel),
     .partial_sum (partial_sum),
     .result      (result)
@@ -298,7 +298,7 @@ module dcu #(
     .reset         (core_reset),
     .port_hold     (core_hold),
     .scan_en       (scan_en),
-    .push          (stage_valid[13]),
+    .push          (stage_valid[15]),
     .push_data     (result),
     .accept        (accept),
     .force_slot    (force_slot),

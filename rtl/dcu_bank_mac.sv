@@ -7,7 +7,7 @@ module dcu_bank_mac #(
 ) (
   input  logic                    clk,
   input  logic                    scan_en,
-  input  logic [9:6]              stage_valid,
+  input  logic [10:6]             stage_valid,
   input  logic [4*KNOT_WIDTH-1:0] knot_word,
   input  logic [12:0]             weight_a0,
   input  logic [12:0]             weight_a1,
@@ -23,7 +23,7 @@ module dcu_bank_mac #(
   localparam int AMPLITUDE_WIDTH  = K + 14;
   localparam int AMPLITUDE_ROWS   = 23;
   localparam int AMPLITUDE_LEVELS = tree_levels(AMPLITUDE_ROWS);
-  localparam int AMPLITUDE_SPLIT  = 5;
+  localparam int AMPLITUDE_SPLIT  = 6;
   localparam int AMPLITUDE_KEPT   = rows_after(AMPLITUDE_ROWS, AMPLITUDE_SPLIT);
 
   localparam int PHASE_WIDTH      = K + 21;
@@ -55,12 +55,12 @@ module dcu_bank_mac #(
   localparam logic [PHASE_WIDTH-1:0]     PHASE_OFFSET     = PHASE_WIDTH'(phase_offset(K));
 
   // --------------------------------------------------------------------------
-  // Stage clocks, edges 7 to 10
+  // Stage clocks, edges 7 to 11
   // --------------------------------------------------------------------------
 
-  logic [10:7] stage_clk;
+  logic [11:7] stage_clk;
 
-  for (genvar stage = 7; stage <= 10; stage++) begin : g_gate
+  for (genvar stage = 7; stage <= 11; stage++) begin : g_gate
     dcu_clock_gate u_gate (
       .clk       (clk),
       .enable    (stage_valid[stage-1]),
@@ -70,14 +70,20 @@ module dcu_bank_mac #(
   end
 
   // --------------------------------------------------------------------------
-  // Edge 7: amplitude partial products
+  // Edge 7: knot differences and the bank's own copy of the weights
   // --------------------------------------------------------------------------
 
   // The weight A2 is never formed. Since the four amplitude weights add up to
   // 8192 exactly, A = 8192 c2 + (c0 - c2) A0 + (c1 - c2) A1 + (c3 - c2) A3,
   // which is the same integer with one product fewer.
+  //
+  // The weights come from the weight generator in the west band and reach
+  // all eight banks. Each bank registers them beside its knot differences,
+  // so that the products of edge 8 start from local flops.
   logic [3:0][K-1:0] knot;
   logic [2:0][K:0]   difference;
+  logic [2:0][K:0]   difference_7;
+  logic [K-1:0]      base_7;
   logic [2:0][12:0]  amplitude_weight;
 
   assign knot = knot_word;
@@ -86,9 +92,17 @@ module dcu_bank_mac #(
   assign difference[1] = {knot[1][K-1], knot[1]} - {knot[2][K-1], knot[2]};
   assign difference[2] = {knot[3][K-1], knot[3]} - {knot[2][K-1], knot[2]};
 
-  assign amplitude_weight[0] = weight_a0;
-  assign amplitude_weight[1] = weight_a1;
-  assign amplitude_weight[2] = weight_a3;
+  always_ff @(posedge stage_clk[7]) begin
+    difference_7        <= difference;
+    base_7              <= knot[2];
+    amplitude_weight[0] <= weight_a0;
+    amplitude_weight[1] <= weight_a1;
+    amplitude_weight[2] <= weight_a3;
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 8: amplitude partial products
+  // --------------------------------------------------------------------------
 
   logic [AMPLITUDE_ROWS-1:0][AMPLITUDE_WIDTH-1:0] amplitude_rows;
 
@@ -104,8 +118,8 @@ module dcu_bank_mac #(
       logic [AMPLITUDE_WIDTH-1:0] row;
 
       assign select   = booth_select(multiplier[2*digit +: 3]);
-      assign multiple = select.once  ? {difference[product][K], difference[product]} :
-                        select.twice ? {difference[product], 1'b0} :
+      assign multiple = select.once  ? {difference_7[product][K], difference_7[product]} :
+                        select.twice ? {difference_7[product], 1'b0} :
                                        '0;
       assign term     = multiple ^ {(K + 2){select.negate}};
       assign row      = AMPLITUDE_WIDTH'({~term[K+1], term[K:0]}) << (2 * digit);
@@ -120,11 +134,11 @@ module dcu_bank_mac #(
     end
   end
 
-  assign amplitude_rows[21] = AMPLITUDE_WIDTH'({~knot[2][K-1], knot[2][K-2:0]}) << 13;
+  assign amplitude_rows[21] = AMPLITUDE_WIDTH'({~base_7[K-1], base_7[K-2:0]}) << 13;
   assign amplitude_rows[22] = AMPLITUDE_OFFSET;
 
   // --------------------------------------------------------------------------
-  // Edges 7 and 8: amplitude tree, split by the stage register
+  // Edges 8 and 9: amplitude tree, split by the stage register
   // --------------------------------------------------------------------------
 
   logic [AMPLITUDE_KEPT-1:0][AMPLITUDE_WIDTH-1:0] amplitude_kept;
@@ -161,7 +175,7 @@ module dcu_bank_mac #(
     end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
+  always_ff @(posedge stage_clk[8]) begin
     amplitude_kept <= g_amplitude_level[AMPLITUDE_SPLIT-1].out_rows;
   end
 
@@ -177,18 +191,26 @@ module dcu_bank_mac #(
   assign amplitude_carry = g_amplitude_level[AMPLITUDE_LEVELS-1].out_rows[1];
   assign amplitude_total = amplitude_sum + amplitude_carry;
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge stage_clk[9]) begin
     rounded <= amplitude_total[AMPLITUDE_WIDTH-1:6];
   end
 
+  // The phase weight comes from the rotator in the west band, and the bank
+  // takes its own copy one edge ahead of the product.
+  logic [12:0] phase_weight_9;
+
+  always_ff @(posedge stage_clk[9]) begin
+    phase_weight_9 <= phase_weight;
+  end
+
   // --------------------------------------------------------------------------
-  // Edge 9: phase product in carry-save form
+  // Edge 10: phase product in carry-save form
   // --------------------------------------------------------------------------
 
   logic [PHASE_ROWS-1:0][PHASE_WIDTH-1:0] phase_rows;
   logic [14:0]                            phase_multiplier;
 
-  assign phase_multiplier = {1'b0, phase_weight, 1'b0};
+  assign phase_multiplier = {1'b0, phase_weight_9, 1'b0};
 
   for (genvar digit = 0; digit < 7; digit++) begin : g_phase_digit
     booth_t                 select;
@@ -258,17 +280,17 @@ module dcu_bank_mac #(
   logic [SUM_WIDTH-1:0] high_carry;
   logic                 low_carry;
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage_clk[10]) begin
     high_sum   <= phase_sum[PHASE_WIDTH-1:13];
     high_carry <= phase_carry[PHASE_WIDTH-1:13];
     low_carry  <= phase_low[13];
   end
 
   // --------------------------------------------------------------------------
-  // Edge 10: Q
+  // Edge 11: Q
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge stage_clk[10]) begin
+  always_ff @(posedge stage_clk[11]) begin
     partial_sum <= high_sum + high_carry + SUM_WIDTH'(low_carry);
   end
 

@@ -7,7 +7,7 @@ module dcu_blend #(
 ) (
   input  logic                            clk,
   input  logic                            scan_en,
-  input  logic [12:3]                     stage_valid,
+  input  logic [14:3]                     stage_valid,
 
   input  dcu_pkg::pixel_t                 pixel,
   input  logic [1:0][3:0][KNOT_WIDTH+7:0] partial_sum,
@@ -39,12 +39,12 @@ module dcu_blend #(
   localparam logic [BLEND_WIDTH-1:0] BLEND_OFFSET = BLEND_WIDTH'(blend_offset(K));
 
   // --------------------------------------------------------------------------
-  // Stage clocks, edges 4 to 13
+  // Stage clocks, edges 4 to 15
   // --------------------------------------------------------------------------
 
-  logic [13:4] stage_clk;
+  logic [15:4] stage_clk;
 
-  for (genvar stage = 4; stage <= 13; stage++) begin : g_gate
+  for (genvar stage = 4; stage <= 15; stage++) begin : g_gate
     dcu_clock_gate u_gate (
       .clk       (clk),
       .enable    (stage_valid[stage-1]),
@@ -57,12 +57,12 @@ module dcu_blend #(
   // Fields that travel with the pixel
   // --------------------------------------------------------------------------
 
-  pixel_t [10:3]  pixel_delay;
-  beat_t  [13:10] beat_delay;
+  pixel_t [12:3]  pixel_delay;
+  beat_t  [15:12] beat_delay;
 
   assign pixel_delay[3] = pixel;
 
-  for (genvar stage = 4; stage <= 10; stage++) begin : g_pixel_delay
+  for (genvar stage = 4; stage <= 12; stage++) begin : g_pixel_delay
     pixel_t value;
 
     always_ff @(posedge stage_clk[stage]) begin
@@ -72,10 +72,10 @@ module dcu_blend #(
     assign pixel_delay[stage] = value;
   end
 
-  // The temperature weight leaves at edge 11 for the blend.
-  assign beat_delay[10] = pixel_delay[10].beat;
+  // The temperature weight leaves at edge 13 for the blend.
+  assign beat_delay[12] = pixel_delay[12].beat;
 
-  for (genvar stage = 11; stage <= 13; stage++) begin : g_beat_delay
+  for (genvar stage = 13; stage <= 15; stage++) begin : g_beat_delay
     beat_t value;
 
     always_ff @(posedge stage_clk[stage]) begin
@@ -86,7 +86,20 @@ module dcu_blend #(
   end
 
   // --------------------------------------------------------------------------
-  // Edge 11: S of each plane
+  // Edge 12: Q of each bank, taken into the east strip
+  // --------------------------------------------------------------------------
+
+  // The banks lie across the middle band, up to 100 um from the blend. Their
+  // sums are registered here as they arrive, so that the four-way sum of
+  // edge 13 starts from local flops.
+  logic [1:0][3:0][K+7:0] partial_sum_12;
+
+  always_ff @(posedge stage_clk[12]) begin
+    partial_sum_12 <= partial_sum;
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 13: S of each plane
   // --------------------------------------------------------------------------
 
   logic [1:0][SUM_WIDTH-1:0] plane_sum;
@@ -96,22 +109,22 @@ module dcu_blend #(
     logic [3:0][SUM_WIDTH-1:0] term;
 
     for (genvar b = 0; b < 4; b++) begin : g_term
-      assign term[b] = SUM_WIDTH'($signed(partial_sum[z][b]));
+      assign term[b] = SUM_WIDTH'($signed(partial_sum_12[z][b]));
     end
 
-    always_ff @(posedge stage_clk[11]) begin
+    always_ff @(posedge stage_clk[13]) begin
       plane_sum[z] <= term[0] + term[1] + term[2] + term[3];
     end
   end
 
   // E = S0 (256 - tw) + S1 tw, the same integer as 256 S0 + (S1 - S0) tw
-  always_ff @(posedge stage_clk[11]) begin
-    plane_weight[0] <= 9'd256 - pixel_delay[10].temp_weight;
-    plane_weight[1] <= pixel_delay[10].temp_weight;
+  always_ff @(posedge stage_clk[13]) begin
+    plane_weight[0] <= 9'd256 - pixel_delay[12].temp_weight;
+    plane_weight[1] <= pixel_delay[12].temp_weight;
   end
 
   // --------------------------------------------------------------------------
-  // Edge 12: blend products in carry-save form
+  // Edge 14: blend products in carry-save form
   // --------------------------------------------------------------------------
 
   logic [BLEND_ROWS-1:0][BLEND_WIDTH-1:0] blend_rows;
@@ -190,24 +203,24 @@ module dcu_blend #(
   logic [ERROR_WIDTH-1:0] high_carry;
   logic                   low_carry;
 
-  always_ff @(posedge stage_clk[12]) begin
+  always_ff @(posedge stage_clk[14]) begin
     high_sum   <= blend_sum[BLEND_WIDTH-1:15];
     high_carry <= blend_carry[BLEND_WIDTH-1:15];
     low_carry  <= blend_low[15];
   end
 
   // --------------------------------------------------------------------------
-  // Edge 13: err
+  // Edge 15: err
   // --------------------------------------------------------------------------
 
   logic [ERROR_WIDTH-1:0] phase_error;
 
-  always_ff @(posedge stage_clk[13]) begin
+  always_ff @(posedge stage_clk[15]) begin
     phase_error <= high_sum + high_carry + ERROR_WIDTH'(low_carry);
   end
 
   // --------------------------------------------------------------------------
-  // Edge 14: subtraction with saturation, into the output queue
+  // Edge 16: subtraction with saturation, into the output queue
   // --------------------------------------------------------------------------
 
   beat_t       beat;
@@ -217,7 +230,7 @@ module dcu_blend #(
   logic [15:0] phase_out;
   logic        clip;
 
-  assign beat      = beat_delay[13];
+  assign beat      = beat_delay[15];
   assign corrected = {2'b00, beat.phase} - 18'($signed(phase_error));
   assign below     = corrected[17];
   assign above     = ~corrected[17] & corrected[16];

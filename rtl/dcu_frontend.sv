@@ -18,7 +18,7 @@ module dcu_frontend (
   input  logic [11:0]     log_scale,
 
   output logic            accept,
-  output logic [13:1]     stage_valid,
+  output logic [15:1]     stage_valid,
 
   output logic [9:0]      group_word,
   output logic [4:0]      group_bit,
@@ -41,17 +41,17 @@ module dcu_frontend (
 
   assign accept = pix_in_valid & pix_in_ready;
 
-  logic [13:0] valid;
+  logic [15:0] valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= {valid[12:0], accept};
+      valid <= {valid[14:0], accept};
     end
   end
 
-  assign stage_valid = valid[13:1];
+  assign stage_valid = valid[15:1];
 
   logic [3:0] stage_clk;
 

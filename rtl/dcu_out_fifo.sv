@@ -31,54 +31,67 @@ module dcu_out_fifo (
   // Port handshakes
   // --------------------------------------------------------------------------
 
+  // Every register that a pop changes takes one of two next values, formed
+  // from registers for pix_out_ready low and high, and the port only picks
+  // between them in dcu_port_select. This keeps pix_out_ready one gate from
+  // its flip-flops and clock-gate enables.
   logic ready;
   logic head_valid;
-  logic pop;
+  logic can_pop;
 
   assign pix_in_ready  = ready & ~port_hold;
   assign pix_out_valid = head_valid & ~port_hold;
-  assign pop           = pix_out_valid & pix_out_ready;
+  assign can_pop       = head_valid & ~port_hold;
 
   // --------------------------------------------------------------------------
   // Credit: beats accepted and not yet taken
   // --------------------------------------------------------------------------
 
   // Ready is high only while one more beat fits behind all those in flight,
-  // so the pipeline never has to stall. The port inputs only choose between
-  // values formed from registers, which keeps each port one gate from its
-  // flip-flops.
+  // so the pipeline never has to stall.
   logic [COUNT_WIDTH-1:0] credit;
   logic [COUNT_WIDTH-1:0] credit_up;
   logic [COUNT_WIDTH-1:0] credit_down;
+  logic [COUNT_WIDTH-1:0] credit_kept;
+  logic [COUNT_WIDTH-1:0] credit_popped;
   logic                   room;
   logic                   room_after_accept;
-  logic                   ready_next;
+  logic                   ready_kept;
+  logic                   ready_popped;
+  logic [1:0][COUNT_WIDTH-1:0] credit_choice;
+  logic [1:0]                  ready_choice;
 
   assign credit_up         = credit + 1'b1;
   assign credit_down       = credit - 1'b1;
   assign room              = credit < COUNT_WIDTH'(QUEUE_DEPTH);
   assign room_after_accept = credit < COUNT_WIDTH'(QUEUE_DEPTH - 1);
 
-  always_comb begin
-    case ({accept, pop})
-      2'b10:   ready_next = room_after_accept;
-      2'b01:   ready_next = 1'b1;
-      default: ready_next = room;
-    endcase
-  end
+  // Next values without a pop and with one
+  assign credit_kept   = reset ? '0 : accept ? credit_up : credit;
+  assign credit_popped = reset ? '0 : accept ? credit : credit_down;
+  assign ready_kept    = ~reset & ~force_slot & (accept ? room_after_accept : room);
+  assign ready_popped  = ~reset & ~force_slot & (accept ? room : 1'b1);
+
+  assign credit_choice[1] = can_pop ? credit_popped : credit_kept;
+  assign credit_choice[0] = credit_kept;
+  assign ready_choice[1]  = can_pop ? ready_popped : ready_kept;
+  assign ready_choice[0]  = ready_kept;
+
+  logic [COUNT_WIDTH-1:0] credit_next;
+  logic                   ready_next;
+
+  dcu_port_select #(
+    .WIDTH (COUNT_WIDTH + 1)
+  ) u_credit_select (
+    .select    (pix_out_ready),
+    .when_high ({ready_choice[1], credit_choice[1]}),
+    .when_low  ({ready_choice[0], credit_choice[0]}),
+    .chosen    ({ready_next, credit_next})
+  );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      credit <= '0;
-      ready  <= 1'b0;
-    end else begin
-      if (accept & ~pop) begin
-        credit <= credit_up;
-      end else if (pop & ~accept) begin
-        credit <= credit_down;
-      end
-      ready <= ready_next & ~force_slot;
-    end
+    credit <= credit_next;
+    ready  <= ready_next;
   end
 
   // --------------------------------------------------------------------------
@@ -87,50 +100,100 @@ module dcu_out_fifo (
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer_next;
+  logic [POINTER_WIDTH-1:0] read_pointer_next;
   logic                     write_lap;
   logic                     read_lap;
+  logic                     write_lap_next;
+  logic                     read_lap_next;
   logic                     store_empty;
-  logic                     take;
-  logic                     put;
-  logic                     head_load;
+  logic [1:0]               take;
+  logic [1:0]               put;
+  logic [1:0]               head_load;
+  logic [1:0]               head_valid_next;
 
   // A beat moves from the store to the head (take) or from the pipeline into
-  // the store (put). Both are formed for either value of pop first. The lap
-  // bits tell an empty store from a full one.
+  // the store (put). Index 1 of each pair is the value for a pop, index 0
+  // the value without one. The lap bits tell an empty store from a full one.
   assign store_empty = (write_pointer == read_pointer) & (write_lap == read_lap);
-  assign take        = pop ? ~store_empty : ~head_valid & ~store_empty;
-  assign put         = pop ? push & ~store_empty : push & (head_valid | ~store_empty);
-  assign head_load   = pop ? push | ~store_empty : ~head_valid & (push | ~store_empty);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_valid    <= 1'b0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      write_lap     <= 1'b0;
-      read_lap      <= 1'b0;
-    end else begin
-      head_valid <= pop ? push | ~store_empty : head_valid | push | ~store_empty;
+  assign take[1]            = can_pop ? ~store_empty : ~head_valid & ~store_empty;
+  assign take[0]            = ~head_valid & ~store_empty;
+  assign put[1]             = can_pop ? push & ~store_empty : push & (head_valid | ~store_empty);
+  assign put[0]             = push & (head_valid | ~store_empty);
+  assign head_load[1]       = can_pop ? push | ~store_empty : ~head_valid & (push | ~store_empty);
+  assign head_load[0]       = ~head_valid & (push | ~store_empty);
+  assign head_valid_next[1] = can_pop ? push | ~store_empty : head_valid | push | ~store_empty;
+  assign head_valid_next[0] = head_valid | push | ~store_empty;
 
-      if (put) begin
-        if (write_pointer == POINTER_WIDTH'(STORE_DEPTH - 1)) begin
-          write_pointer <= '0;
-          write_lap     <= ~write_lap;
-        end else begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-      end
+  always_comb begin
+    write_pointer_next = write_pointer + 1'b1;
+    write_lap_next     = write_lap;
+    if (write_pointer == POINTER_WIDTH'(STORE_DEPTH - 1)) begin
+      write_pointer_next = '0;
+      write_lap_next     = ~write_lap;
+    end
 
-      if (take) begin
-        if (read_pointer == POINTER_WIDTH'(STORE_DEPTH - 1)) begin
-          read_pointer <= '0;
-          read_lap     <= ~read_lap;
-        end else begin
-          read_pointer <= read_pointer + 1'b1;
-        end
-      end
+    read_pointer_next = read_pointer + 1'b1;
+    read_lap_next     = read_lap;
+    if (read_pointer == POINTER_WIDTH'(STORE_DEPTH - 1)) begin
+      read_pointer_next = '0;
+      read_lap_next     = ~read_lap;
     end
   end
+
+  logic [1:0][POINTER_WIDTH-1:0] write_pointer_choice;
+  logic [1:0][POINTER_WIDTH-1:0] read_pointer_choice;
+  logic [1:0]                    write_lap_choice;
+  logic [1:0]                    read_lap_choice;
+  logic [1:0]                    head_valid_choice;
+
+  for (genvar popped = 0; popped < 2; popped++) begin : g_choice
+    assign write_pointer_choice[popped] = reset ? '0 : put[popped] ? write_pointer_next : write_pointer;
+    assign write_lap_choice[popped]     = ~reset & (put[popped] ? write_lap_next : write_lap);
+    assign read_pointer_choice[popped]  = reset ? '0 : take[popped] ? read_pointer_next : read_pointer;
+    assign read_lap_choice[popped]      = ~reset & (take[popped] ? read_lap_next : read_lap);
+    assign head_valid_choice[popped]    = ~reset & head_valid_next[popped];
+  end
+
+  localparam int STATE_WIDTH = 2 * POINTER_WIDTH + 3;
+
+  logic [STATE_WIDTH-1:0] state_next;
+  logic [STORE_DEPTH-1:0] entry_enable;
+  logic                   head_enable;
+
+  dcu_port_select #(
+    .WIDTH (STATE_WIDTH)
+  ) u_state_select (
+    .select    (pix_out_ready),
+    .when_high ({head_valid_choice[1], write_lap_choice[1], read_lap_choice[1],
+                 write_pointer_choice[1], read_pointer_choice[1]}),
+    .when_low  ({head_valid_choice[0], write_lap_choice[0], read_lap_choice[0],
+                 write_pointer_choice[0], read_pointer_choice[0]}),
+    .chosen    (state_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {head_valid, write_lap, read_lap, write_pointer, read_pointer} <= state_next;
+  end
+
+  // Clock-gate enables of the store words and the head register
+  logic [STORE_DEPTH-1:0] entry_put_popped;
+  logic [STORE_DEPTH-1:0] entry_put_kept;
+
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry_enable
+    assign entry_put_popped[entry] = (write_pointer == POINTER_WIDTH'(entry)) & put[1];
+    assign entry_put_kept[entry]   = (write_pointer == POINTER_WIDTH'(entry)) & put[0];
+  end
+
+  dcu_port_select #(
+    .WIDTH (STORE_DEPTH + 1)
+  ) u_enable_select (
+    .select    (pix_out_ready),
+    .when_high ({head_load[1], entry_put_popped}),
+    .when_low  ({head_load[0], entry_put_kept}),
+    .chosen    ({head_enable, entry_enable})
+  );
 
   // --------------------------------------------------------------------------
   // Storage, one clock gate a word
@@ -143,7 +206,7 @@ module dcu_out_fifo (
 
     dcu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (put & (write_pointer == POINTER_WIDTH'(entry))),
+      .enable    (entry_enable[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -165,7 +228,7 @@ module dcu_out_fifo (
 
   dcu_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_enable),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
