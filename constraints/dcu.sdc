@@ -18,3 +18,10 @@ source $constraints_dir/ports.tcl
 # that its fan-out into both domains' resets does not set the clock of
 # synthesis and repair. Paths from the reset pins through the bypass stay timed.
 set_false_path -from [get_ports scan_mode]
+
+# scan_en changes only between shift and capture, and the tester gives it
+# the shift clock's time. Sign-off times its setup in mode shift at 10 ns,
+# and holds it at 0 in mode func. At the functional period its setup is no
+# requirement, so it is not timed here; its hold stays timed, so that the
+# shift paths get their hold repair.
+set_false_path -setup -from [get_ports scan_en]

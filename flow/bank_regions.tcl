@@ -1,5 +1,5 @@
 # ==============================================================================
-# bank_regions.tcl : placement regions of the bank MACs beside their channels
+# bank_regions.tcl : placement regions of the bank MACs and the blend
 # ==============================================================================
 # Each knot pair's channel holds the read and address registers and the first
 # multiplier stage, but not two whole bank MACs. The two MACs of a pair are
@@ -169,3 +169,48 @@ dict for {key entries} $pairs {
   }
   puts "bank_regions: region bank_pair_${plane}_$pair holds $count cells of [expr {[llength $entries] / 2}] bank MACs and $store knot store cells"
 }
+
+# ------------------------------------------------------------------------------
+# East strip: the plane sums and the blend
+# ------------------------------------------------------------------------------
+# The blend takes the eight bank sums at edge 12 and forms the plane sums,
+# the blend products and err from there. Those registers are confined to
+# the part of the east strip beside the middle band, between the macros and
+# the core's east edge, so that the sums cross the middle band on the
+# transfer of edge 12 alone, and the blend stays as compact as the bank
+# MACs. The output queue takes the rest of the strip.
+set core       [$block getCoreArea]
+set macro_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_east [expr {max($macro_east, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set strip_left  [expr {$macro_east + $halo}]
+set strip_right [expr {[$core xMax] / double($dbu)}]
+if {$strip_right - $strip_left < 10.0} {
+  utl::error FLW 122 [format "the east strip is %.1f um wide, too narrow for the blend" [expr {$strip_right - $strip_left}]]
+}
+
+set region [odb::dbRegion_create $block "blend"]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu $strip_left] [to_dbu $band_bottom] [to_dbu $strip_right] [to_dbu $band_top]
+set group [odb::dbGroup_create $region "blend"]
+set blend_registers {partial_sum_12 plane_sum plane_weight high_sum high_carry low_carry phase_error}
+set count 0
+foreach cell [$block getInsts] {
+  if {[$cell getGroup] ne "NULL"} continue
+  set name [plain [$cell getName]]
+  foreach register $blend_registers {
+    if {[string first "u_blend.$register" $name] == 0} {
+      $group addInst $cell
+      incr count
+      break
+    }
+  }
+}
+if {$count == 0} {
+  utl::error FLW 123 "no register carries the path of the blend's sums, so the blend has no region"
+}
+puts [format "bank_regions: region blend (x %.1f to %.1f, y %.1f to %.1f um) holds %d blend registers" \
+        $strip_left $strip_right $band_bottom $band_top $count]

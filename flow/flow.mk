@@ -17,6 +17,7 @@ FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/dcu/base
 STAMPS        := $(DESIGN_BUILD)/stamps
 RTL_FILES     ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FLOW_SDC      := $(ROOT)/constraints/dcu.sdc
+SYNTH_SDC     := $(ROOT)/constraints/dcu_synth.sdc
 CONSTRAINTS   := $(sort $(wildcard $(ROOT)/constraints/*))
 
 PLACE_STAGES  := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -35,7 +36,7 @@ LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WO
   DCU_ROOT=$(ROOT) DCU_SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_HOME)
 
 PLACE_HOOKS   := $(addprefix $(ROOT)/flow/,floorplan_setup.tcl scan_swap.tcl macro_place.tcl bank_regions.tcl \
-                 pdn.tcl check_grid.tcl scan_stitch.tcl pins.tcl save_stage.tcl check_placed.tcl)
+                 pdn.tcl check_grid.tcl scan_stitch.tcl pins.tcl pin_positions.tcl save_stage.tcl check_placed.tcl)
 
 # $(call settings,OUT,SECTIONS): the sections of config.mk that a stage reads,
 # by their ruled titles, so that a stage runs again only when its own
@@ -55,7 +56,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff signoff-dcu vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
+        signoff signoff-dcu placed-timing port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
 
 ci: synth place check-floorplan early equivalence
 
@@ -80,7 +81,7 @@ $(STAMPS)/synth.hash: FORCE $(PLATFORM_HOME)/.ready
 $(SYNTH_DIR)/dcu.v: $(STAMPS)/synth.hash $(PLATFORM_HOME)/.ready
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES))
 	$(ROOT)/scripts/check_no_256x128.sh $@
 	tclsh $(ROOT)/scripts/compute_outline.tcl $(SYNTH_DIR)/cells.txt $(PLATFORM_HOME)/lef/fakeram_256x64.lef \
 	  | tee $(SYNTH_DIR)/outline.txt
@@ -234,6 +235,15 @@ hold-classes:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$(HOLD_STAGE) \
 	  STAGE=$(HOLD_STAGE)
 
+# Setup paths of a saved stage by pipeline stage, at the slow corner:
+# make placed-timing TIMING_STAGE=3_3_place_gp
+TIMING_STAGE ?= 3_5_place_dp
+
+placed-timing:
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_$(TIMING_STAGE) \
+	  STAGE=$(TIMING_STAGE)
+	grep -E '^placed_timing:' $(FLOW_LOGS)/placed_timing_$(TIMING_STAGE).log
+
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(PLACED).def IMAGE=$(DESIGN_BUILD)/placement.png \
 	  openroad -exit -no_init $(ROOT)/flow/picture.tcl
@@ -282,7 +292,7 @@ drop-compare:
 # SIGNOFF_TESTS names the simulations of the testbench that join them.
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= bench-xcheck bench-bank-map scan-shift xcheck-netlist
-OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree $(SIGNOFF_TESTS)
+OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree port-levels $(SIGNOFF_TESTS)
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
@@ -295,6 +305,13 @@ floorplan-final: $(FINAL).gds
 	  STAGE=1_synth; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	  STAGE=6_final; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_final.log
+
+# Gate levels between the pixel ports and their registers, on a saved stage
+PORT_STAGE ?= 6_final
+
+port-levels:
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_port_levels.tcl RUN_LOG_NAME_STEM=check_port_levels_$(PORT_STAGE) \
+	  STAGE=$(PORT_STAGE); $(ROOT)/scripts/own_check.sh ports $$? $(FLOW_LOGS)/check_port_levels_$(PORT_STAGE).log
 
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree

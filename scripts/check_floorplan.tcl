@@ -2,7 +2,7 @@
 # check_floorplan.tcl : placed design against the floorplan and scan targets
 # ==============================================================================
 # Runs in the layout flow's environment on one saved stage (STAGE). On the
-# synthesized netlist it checks the starting utilization against CORE_AREA;
+# synthesized netlist it checks the outline and reports the utilization;
 # on a placed stage the macros, halos, pins, scan chains and routing layers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,10 +33,26 @@ proc plain {name} {
 }
 
 # ------------------------------------------------------------------------------
-# Starting utilization, on the synthesized netlist
+# Outline and utilization, on the synthesized netlist
 # ------------------------------------------------------------------------------
+# The outline was fixed at the RTL freeze of release 1.0 and every later
+# release keeps it, so that the block keeps its place in the chip
+# floorplan. Utilization is reported, and the placer needs room above it:
+# the cells of the netlist must stay below the global placement density.
 if {$stage eq "1_synth"} {
-  set target 56.0
+  set released_die  {0 0 186.624 125.820}
+  set released_core {2.160 2.160 184.464 123.660}
+  set die_ok 1
+  set core_ok 1
+  foreach given $::env(DIE_AREA) released $released_die {
+    if {abs($given - $released) > 0.0005} { set die_ok 0 }
+  }
+  foreach given $::env(CORE_AREA) released $released_core {
+    if {abs($given - $released) > 0.0005} { set core_ok 0 }
+  }
+  check outline [expr {$die_ok && $core_ok}] \
+    "die {$::env(DIE_AREA)}, core {$::env(CORE_AREA)} (released die {$released_die}, core {$released_core})"
+
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,9 +60,10 @@ if {$stage eq "1_synth"} {
   }
   lassign $::env(CORE_AREA) left bottom right top
   set utilization [expr {100.0 * $area / (($right - $left) * ($top - $bottom))}]
+  set density [expr {100.0 * $::env(PLACE_DENSITY)}]
+  check utilization [expr {$utilization < $density}] \
+    [format "%.2f %% of the core (below the placement density of %.0f %%)" $utilization $density]
   set aspect [expr {($right - $left) / ($top - $bottom)}]
-  check utilization [expr {abs($utilization - $target) <= 1.0}] \
-    [format "%.2f %% of the core (target %.0f %% within 1)" $utilization $target]
   # About 3:2, taken as within 5 % of 1.5, wider east-west
   check aspect [expr {abs($aspect - 1.5) <= 0.075}] [format "%.3f : 1 (target 1.5 within 0.075)" $aspect]
   exit [expr {$failures ? 1 : 0}]
