@@ -68,7 +68,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]
 
 # So do the port selects of the output queue, which keep pix_out_ready one
 # gate from its registers.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_L"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == AO222x2_ASAP7_75t_L"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == INVx1_ASAP7_75t_L"]
 
 synthesize -stages $out_dir/stages
