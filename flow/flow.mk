@@ -223,9 +223,10 @@ early: $(PLACED).def
 # A failing item listed in signoff/pending as floorplan/ITEM is reported open.
 check-floorplan: $(PLACED).def
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  STAGE=1_synth; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
+	  STAGE=2_1_floorplan; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  STAGE=3_3_place_gp; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_floorplan.log
+	$(MAKE) --no-print-directory -C $(ROOT) port-levels PORT_STAGE=3_3_place_gp
 
 # Hold buffers by the class of path that they repair, on a saved stage:
 # make hold-classes HOLD_STAGE=4_cts. It fails where a buffer has no class.
@@ -302,7 +303,7 @@ no-256x128: $(FINAL).gds
 
 floorplan-final: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
-	  STAGE=1_synth; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
+	  STAGE=2_1_floorplan; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	  STAGE=6_final; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_final.log
 

@@ -299,8 +299,10 @@ puts [format "post_cts: crossing registers at core_clk %.1f ps, axi_clk %.1f ps 
 # repairs had taken out the port buffers of four scan inputs (placement and
 # the setup repair after the tree) and moved hold buffers up to the pins. So
 # each input port that does not drive one repeater within reach of its pin
-# gets one there, and every input port's own net is kept out of later
-# repairs, which may still resize its repeater.
+# gets one there, and every input port's own net and its repeater are kept
+# out of later repairs. In run r28 the repair after the tree moved the
+# repeater of pix_in_valid 25 um towards the output queue, which the port
+# also reaches, so the repeaters are fixed in place before it.
 set port_buffer BUFx4_ASAP7_75t_L
 set port_reach  10.0
 set clock_ports {}
@@ -312,6 +314,7 @@ foreach clock [all_clocks] {
 set core [$block getCoreArea]
 set added {}
 set kept 0
+set port_repeaters {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
@@ -340,6 +343,15 @@ foreach bterm [$block getBTerms] {
     incr kept
   }
   $net setDoNotTouch 1
+  lappend port_repeaters [[lindex [$net getITerms] 0] getInst]
+}
+
+# The repeaters are legalized where they stand and then kept there, so that
+# the repair below cannot move them towards their loads.
+detailed_placement
+foreach repeater $port_repeaters {
+  $repeater setDoNotTouch 1
+  $repeater setPlacementStatus FIRM
 }
 puts "post_cts: [llength $added] input ports given a repeater beside the pin ([join $added {, }]),\
   $kept had one within $port_reach um"

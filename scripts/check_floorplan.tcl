@@ -2,7 +2,7 @@
 # check_floorplan.tcl : placed design against the floorplan and scan targets
 # ==============================================================================
 # Runs in the layout flow's environment on one saved stage (STAGE). On the
-# synthesized netlist it checks the outline and reports the utilization;
+# floorplan it checks the outline and reports the utilization;
 # on a placed stage the macros, halos, pins, scan chains and routing layers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,13 +33,14 @@ proc plain {name} {
 }
 
 # ------------------------------------------------------------------------------
-# Outline and utilization, on the synthesized netlist
+# Outline and utilization, on the floorplan
 # ------------------------------------------------------------------------------
 # The outline was fixed at the RTL freeze of release 1.0 and every later
 # release keeps it, so that the block keeps its place in the chip
 # floorplan. Utilization is reported, and the placer needs room above it:
-# the cells of the netlist must stay below the global placement density.
-if {$stage eq "1_synth"} {
+# the cells of the floorplan, with the scan flops swapped in, must stay
+# below the global placement density.
+if {$stage eq "2_1_floorplan"} {
   set released_die  {0 0 186.624 125.820}
   set released_core {2.160 2.160 184.464 123.660}
   set die_ok 1
@@ -62,7 +63,7 @@ if {$stage eq "1_synth"} {
   set utilization [expr {100.0 * $area / (($right - $left) * ($top - $bottom))}]
   set density [expr {100.0 * $::env(PLACE_DENSITY)}]
   check utilization [expr {$utilization < $density}] \
-    [format "%.2f %% of the core (below the placement density of %.0f %%)" $utilization $density]
+    [format "%.2f %% of the core (placement density %.0f %%)" $utilization $density]
   set aspect [expr {($right - $left) / ($top - $bottom)}]
   # About 3:2, taken as within 5 % of 1.5, wider east-west
   check aspect [expr {abs($aspect - 1.5) <= 0.075}] [format "%.3f : 1 (target 1.5 within 0.075)" $aspect]
