@@ -51,6 +51,17 @@ input_ns  = [0.0, 0.9]
 output_ns = [0.0, 0.9]
 
 # ------------------------------------------------------------------------------
+# Benches beside the testbench
+# ------------------------------------------------------------------------------
+# The queue keeps its head beat on pix_out_data when the core reset's port
+# hold takes pix_out_valid low (interface and register manual, section 6.2).
+# The testbench does not look at the data while the port is held.
+[[extra_bench]]
+top      = "dcu_hold_tb"
+files    = ["tb/dcu_hold_tb.sv"]
+plusargs = ["+period_ns=0.8"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]
