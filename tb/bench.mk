@@ -31,7 +31,7 @@ define bench_loop
 	done; exit $$failed
 endef
 
-.PHONY: bench bench-sim bench-random-start bench-xcheck bench-bank-map
+.PHONY: bench bench-sim bench-random-start bench-xcheck bench-bank-map bench-hold
 
 # ------------------------------------------------------------------------------
 # Verilator, as the sign-off bench check builds it
@@ -108,4 +108,27 @@ bench-bank-map: $(BANK_MAP_BINARY) $(BANK_MAP_LIST)
 	  else \
 	    echo "FAIL  bank_map $$simulator: $$(grep -m 1 -e '^BENCH FAIL' -e '^BANKMAP FAIL' $$log)"; failed=1; \
 	  fi; \
+	done; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Output port across a core reset and with pix_out_ready unknown, in four states
+# ------------------------------------------------------------------------------
+
+HOLD_TOP     := dcu_hold_tb
+HOLD_DIR     := $(BENCH_DIR)/hold
+HOLD_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(ROOT)/tb/dcu_hold_tb.sv
+HOLD_LIST    := $(HOLD_DIR)/sources.f
+
+$(HOLD_LIST): $(HOLD_SOURCES)
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(HOLD_SOURCES) > $@
+
+bench-hold: $(HOLD_LIST)
+	@cd $(ROOT); failed=0; \
+	$(call bench_simulate,$(HOLD_LIST),$(HOLD_TOP),1,+period_ns=$(BENCH_PERIOD)) > $(HOLD_DIR)/hold.log 2>&1; \
+	$(call bench_simulate,$(HOLD_LIST),$(HOLD_TOP),1,+case=xready +period_ns=$(BENCH_PERIOD)) > $(HOLD_DIR)/hold_xready.log 2>&1; \
+	for run in hold hold_xready; do \
+	  name=$$(echo $$run | tr _ ' '); \
+	  if grep -v '^- ' $(HOLD_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS $$name"; \
+	  else echo "FAIL $$name: $$(grep -m 1 -e 'FAIL' $(HOLD_DIR)/$$run.log || tail -n 1 $(HOLD_DIR)/$$run.log)"; failed=1; fi; \
 	done; exit $$failed

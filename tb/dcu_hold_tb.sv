@@ -1,5 +1,5 @@
 // ============================================================================
-// dcu_hold_tb.sv : output port hold ahead of a core reset
+// dcu_hold_tb.sv : output port across a core reset and unknown ready
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -76,6 +76,9 @@ module dcu_hold_tb;
   localparam int     LATER_BEATS    = 4;
   localparam int     LAST_OFFSET    = 11;
   localparam int     WAIT_LIMIT     = 200;
+  localparam int     UNKNOWN_CYCLES = 8;
+  localparam int     STREAM_BEATS   = 24;
+  localparam int     FLIGHT_BEATS   = 4;
   localparam int     FAIL_LIMIT     = 10;
   localparam longint EDGE_LIMIT     = 20000;
 
@@ -84,6 +87,8 @@ module dcu_hold_tb;
   int     fail_count = 0;
   string  first_failure = "";
   bit     finishing = 1'b0;
+  string  case_name = "hold";
+  int     case_count = 0;
 
   function automatic void fail(string message);
     fail_count++;
@@ -193,6 +198,14 @@ module dcu_hold_tb;
   int          case_out_before;
   int          case_dropped;
 
+  // Case xready: a window with pix_out_ready driven unknown, and input
+  // cycles offered but not taken while the core is out of reset
+  bit          unknown_window;
+  int          window_unknowns;
+  bit          count_stalls;
+  int          stalls;
+  longint      ready_rise;
+
   function automatic bit core_quiet(longint k);
     return core_reset_seen && k >= core_r + 2 && (core_pin_low || k <= core_q + 3);
   endfunction
@@ -211,6 +224,7 @@ module dcu_hold_tb;
     end else if (pin && core_pin_low) begin
       core_q = k;
       core_pin_low = 1'b0;
+      ready_rise = -1;
     end
     if (core_reset_seen && k >= core_r + 2)
       core_defined = 1'b1;
@@ -228,8 +242,16 @@ module dcu_hold_tb;
       in_fire = 1'b0;
       out_fire = 1'b0;
     end
-    if ($isunknown(pix_out_valid) || $isunknown(pix_in_ready))
-      fail($sformatf("unknown control output: pix_in_ready %b pix_out_valid %b", pix_in_ready, pix_out_valid));
+    if ($isunknown(pix_out_valid) || $isunknown(pix_in_ready)) begin
+      if (unknown_window)
+        window_unknowns++;
+      else
+        fail($sformatf("unknown control output: pix_in_ready %b pix_out_valid %b", pix_in_ready, pix_out_valid));
+    end
+    if (!core_pin_low && ready_rise < 0 && pix_in_ready === 1'b1)
+      ready_rise = k;
+    if (count_stalls && pix_in_valid === 1'b1 && !in_fire && !core_quiet(k))
+      stalls++;
 
     check_held(k);
     if (out_fire)
@@ -425,6 +447,110 @@ module dcu_hold_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case xready: pix_out_ready unknown over an empty queue
+  // --------------------------------------------------------------------------
+  // While nothing can be popped, both next values of every queue register
+  // agree, so the registers must stay known whatever pix_out_ready is. Each
+  // step ends with pix_out_ready at 1 and a stream through the queue, and
+  // from then on no unknown control output is allowed. The input is either
+  // idle through the unknown window or offers beats during it, since an
+  // unknown pix_in_ready then turns into an unknown acceptance.
+
+  task automatic start_step();
+    case_out = 0;
+    window_unknowns = 0;
+    stalls = 0;
+    count_stalls = 1'b1;
+  endtask
+
+  task automatic end_window();
+    pix_out_ready = 1'b1;
+    unknown_window = 1'b0;
+  endtask
+
+  task automatic end_step(string name, bit after_reset);
+    wait_delivered();
+    repeat (4)
+      next_cycle();
+    count_stalls = 1'b0;
+    if (case_out != STREAM_BEATS)
+      fail($sformatf("%s: %0d of %0d beats left", name, case_out, STREAM_BEATS));
+    if (stalls > 0)
+      fail($sformatf("%s: %0d cycles with pix_in_valid high and no beat accepted out of reset (interface manual, section 3.2)",
+                     name, stalls));
+    $display("%s: %0d beats out, %0d cycles offered and not taken, %0d cycles with an unknown control output in the window%s",
+             name, case_out, stalls, window_unknowns,
+             !after_reset ? "" : ready_rise < 0 ? ", pix_in_ready never high after the release" :
+             $sformatf(", pix_in_ready high from q + %0d", ready_rise - core_q));
+    case_count++;
+  endtask
+
+  // Both pins low for the minimum length with pix_out_ready unknown, and
+  // unknown for UNKNOWN_CYCLES more after the release
+  task automatic xready_reset(bit offered);
+    string name;
+    name = offered ? "reset, input offered" : "reset, input idle";
+    start_step();
+    pix_out_ready = 1'bx;
+    unknown_window = 1'b1;
+    pix_in_valid = 1'b0;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    repeat (RESET_CYCLES)
+      next_cycle();
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+
+    fork
+      if (offered)
+        send_beats(STREAM_BEATS);
+      begin
+        repeat (UNKNOWN_CYCLES)
+          next_cycle();
+        end_window();
+      end
+    join
+    if (!offered) begin
+      wait_ready();
+      send_beats(STREAM_BEATS);
+    end
+    end_step(name, 1'b1);
+  endtask
+
+  // One cycle of unknown pix_out_ready after a reset with known inputs,
+  // while the queue is empty and pix_out_valid low
+  task automatic xready_single(bit offered);
+    string name;
+    name = offered ? "one cycle, beats in flight" : "one cycle, input idle";
+    fresh_start();
+    pix_out_ready = 1'b1;
+    repeat (4)
+      next_cycle();
+    start_step();
+
+    fork
+      if (offered)
+        send_beats(STREAM_BEATS);
+      begin
+        if (offered)
+          repeat (FLIGHT_BEATS)
+            next_cycle();
+        if (pix_out_valid !== 1'b0)
+          fail($sformatf("%s: pix_out_valid %b ahead of the unknown cycle, the queue must be empty", name, pix_out_valid));
+        pix_out_ready = 1'bx;
+        unknown_window = 1'b1;
+        next_cycle();
+        end_window();
+      end
+    join
+    if (!offered) begin
+      wait_ready();
+      send_beats(STREAM_BEATS);
+    end
+    end_step(name, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Start and end
   // --------------------------------------------------------------------------
 
@@ -433,7 +559,7 @@ module dcu_hold_tb;
     if (reason != "")
       fail(reason);
     $display("beats in %0d, out %0d, dropped by core resets %0d, hold windows %0d, longest %0d cycles, %0d cases in %0.1f ns",
-             beats_in, beats_out, beats_dropped, hold_windows, hold_longest, LAST_OFFSET + 1, $realtime);
+             beats_in, beats_out, beats_dropped, hold_windows, hold_longest, case_count, $realtime);
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -465,16 +591,33 @@ module dcu_hold_tb;
     held_word = '0;
     hold_windows = 0;
     hold_longest = 0;
+    unknown_window = 1'b0;
+    window_unknowns = 0;
+    count_stalls = 1'b0;
+    stalls = 0;
+    ready_rise = -1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8;
-    $display("test hold, core period %0.3f ns", period_ns);
+    void'($value$plusargs("case=%s", case_name));
 
-    for (int offset = 0; offset <= LAST_OFFSET; offset++)
-      run_case(offset);
+    if (case_name == "hold") begin
+      $display("test hold, core period %0.3f ns", period_ns);
+      for (int offset = 0; offset <= LAST_OFFSET; offset++)
+        run_case(offset);
+      case_count = LAST_OFFSET + 1;
 
-    // The check must have seen the hold over a queued beat.
-    if (hold_windows == 0)
-      fail("the hold never took pix_out_valid low over a queued beat, so the held beat was never checked");
+      // The check must have seen the hold over a queued beat.
+      if (hold_windows == 0)
+        fail("the hold never took pix_out_valid low over a queued beat, so the held beat was never checked");
+    end else if (case_name == "xready") begin
+      $display("test hold, case xready, core period %0.3f ns", period_ns);
+      xready_reset(1'b0);
+      xready_single(1'b0);
+      xready_reset(1'b1);
+      xready_single(1'b1);
+    end else begin
+      fail($sformatf("unknown case %s", case_name));
+    end
     finish_run("");
   end
 
