@@ -292,7 +292,7 @@ drop-compare:
 # SIGNOFF_ARGS takes options of the command, such as --record.
 # SIGNOFF_TESTS names the simulations of the testbench that join them.
 SIGNOFF_ARGS  ?=
-SIGNOFF_TESTS ?= bench-xcheck bench-bank-map scan-shift xcheck-netlist
+SIGNOFF_TESTS ?= bench-xcheck bench-bank-map bench-hold scan-shift xcheck-netlist
 OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree port-levels $(SIGNOFF_TESTS)
 
 vt-mix: $(FINAL).gds
