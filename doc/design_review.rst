@@ -189,3 +189,76 @@ reach, the 1.0 rebuild and the port repeaters held.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+5. Revision 2.0 change
+======================
+
+The plan for the 1.25 GHz grade was reviewed before it was filed, and five
+faults (S1 to S5) were fixed in it. The specification with the 2.0 change,
+the interface manual, the RTL change and the placed paths of the trial at
+800 ps (run r27) were then read against the requirements and the locked
+testbench, with cases for the new stages against the bench, the copies and
+clock gates in shift mode, the queue's ports in four states, the crossings
+at 625 MHz and 1.25 GHz, the clock tree, the drop at 3.41 mW a macro and
+the fold. Six more faults (F1 to F6) were found. The locked bench on the
+2.0 RTL (1,187 Mpx/s, latency 17), the four-state and random-start reset
+runs, and a proof in a scratch copy that the reviewed queue equals the 1.1
+queue cycle by cycle for every combination of its inputs held. The port
+selects on kit cells that F1 and F2 brought compute the same functions. A
+survivor of the mutant check (M1) was answered by a bench of its own.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 2.0 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   S1   high     At 3.41 mW a macro the power rises to about  The aim is the 1.x share, 2.23 % on VDD and  Sign-off ir at 800 ps: 1.77 % VDD, 1.66 % VSS
+                 71 mW, and a drop scaled from 1.1 leaves the 2.39 % on VSS, with straps below M9 where    with the grid of 1.1 (run r28), so no strap
+                 chip 0.30 % of its share on VSS.             needed. The limit stays 3 %.                 was added. Pin table equal to 1.1's (make
+                                                                                                           handoff, pin_table_equal).
+   S2   high     The weights reach edge 7 of eight banks from Each bank registers its own copy of the      Placed timing at SS after placement repair:
+                 one register in the west band, about -250 ps weights (and the knot differences) at a new  -139.3 ps (run r27), +18.2 ps (run r28), +22.7
+                 at 800 ps.                                   edge 7. The rule against added logic is      ps (run r29), by stage in the records.
+                                                              withdrawn.
+   S3   medium   Only target_ns was set, so the workload and  design.json gives period_ns and target_ns of Bench throughput 1,187 Mpx/s against the goal
+                 the power run would stay at 909 ps.          0.8 and 1.6, and the own benches read the    of 1,180, and the power run at 0.8 ns (sign-
+                                                              period from it.                              off power, run r28).
+   S4   medium   The clock check held insertion to 303 ps and The insertion limit is a third of the period Clock check: fails on the 1.1 layout at 800 ps
+                 the floorplan check utilization to 56 +/- 1  (266.7 ps), and the floorplan check holds    (275.4 ps), passes on 2.0 (256.9 ps, run r29).
+                 %, both from 1.x.                            the outline to 1.1's and the utilization     Floorplan check: fails on a core wider by one
+                                                              below the placement density.                 step and on a density of 60 %.
+   S5   medium   With revision 1.1 folded in, make test would The fold moves the patches out of eco/ and   CI of the fold commit; make signoff signs off
+                 apply the eco/ patches a second time and     removes the targets that apply them, and 1.x dcu alone (runs r26, r28).
+                 fail.                                        is rebuilt from its tag.
+   F1   medium   pix_out_ready unknown through a core reset,  The port select is a three-term AND-OR cell  Output-port bench, case xready, in the four-
+                 or for one cycle with the queue empty, left  whose third term is both choices, so the     state simulator (make bench-hold, in make
+                 the queue's credit, ready and pointers       result stays known where they agree.         signoff). It fails on the two-term cell.
+                 unknown in four-state RTL simulation, for
+                 good where beats were offered.
+   F2   medium   The queue's selects did not survive          The selects are kit cells in                 Port-level check in make signoff and in CI:
+                 synthesis: pix_out_ready still met its       dcu_port_select, kept by synthesis and the   pix_out_ready one level (run r29), five levels
+                 registers through five gates, and no target  layout flow. pix_in_valid cannot also get    on the 1.1 layout. pix_in_valid (six levels)
+                 ran the port-level check.                    one level, since credit depends on both      stands as an open item.
+                                                              ports through one binate function.
+   F3   medium   The 1.1 tree reaches 279.5 ps against the    The specification derives the limit (section Clock check of runs r28 and r29: 235.5 and
+                 266.7 ps limit, and 2.0 adds 956 registers   7.3). The 2.0 tree, built with the 1.1       256.9 ps at SS.
+                 to the same tree.                            settings, stays below it.
+   F4   medium   The drop, scaled with power from 1.1, would  The measured drop is judged, and the         Sign-off ir of run r28, below the 1.x share.
+                 reach about 2.70 % on VSS and 2.52 % on VDD, integration notes give the new share.        The integration notes give it.
+                 over the 1.x share.
+   F5   medium   The interface manual still gave latency 15,  The interface manual (sections 1, 3.2, 5.3   This document set. The bench's figures
+                 1.1 GHz clocks, 1,100 and 962 Mpx/s, and the and 6.2) and the specification (sections 1,  (latency 17, 1,187 Mpx/s) in the records.
+                 specification the 909 ps budget.             5, 6.1 and 8) are written for 2.0.
+   F6   low      The budgets came from the 1.1 netlist, the   The budgets are derived from the 2.0 netlist Floorplan check in CI and make signoff: 60.5 %
+                 blend region had none, and utilization was   (section 7.2), and utilization is judged on  on the floorplan (run r29).
+                 judged before the scan swap (58.5 % against  the floorplan after the swap.
+                 60.4 % placed).
+   M1   low      A mutant that loads the queue's head while   None in the design. The interface manual     The output-port bench as an extra bench of
+                 the port hold keeps pix_out_valid low        (section 6.2) states that the beat stays on  sign-off: control mutants 20 of 20 with it, 19
+                 survives the testbench, which does not read  pix_out_data, and a bench of its own checks  of 20 with the testbench alone, which is what
+                 pix_out_data while the port is held.         it.                                          a release counts.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

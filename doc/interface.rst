@@ -20,8 +20,8 @@ reset pins.
    ===================== ====== ===== ========= ========================================
    Port                  Dir    Width Clock     Function
    ===================== ====== ===== ========= ========================================
-   clk_core              in     1     .         core clock, 1.1 GHz
-   clk_axi               in     1     .         AXI clock, 550 MHz, rises with clk_core
+   clk_core              in     1     .         core clock, 1.25 GHz
+   clk_axi               in     1     .         AXI clock, 625 MHz, rises with clk_core
    rst_core_n            in     1     .         core reset, active low
    rst_axi_n             in     1     .         AXI reset, active low
    pix_in_valid          in     1     core_clk  input beat valid
@@ -103,14 +103,15 @@ input.
 --------------------
 
 The edge at which a beat is accepted is edge 0. With the output queue empty
-and pix_out_ready high, the beat is presented from edge 14 and leaves at
-edge 15, so the latency is 15 core cycles. Table writes do not change it.
+and pix_out_ready high, the beat is presented from edge 16 and leaves at
+edge 17, so the latency is 17 core cycles. Table writes do not change it.
+Release 1.x, the 1.1 GHz grade, has a latency of 15 core cycles.
 
 pix_in_ready is high in every cycle in which the core is out of reset, no
 forced table slot is due (section 5.3) and the output queue and the beats in
 flight leave room for every beat that could still be accepted. With
 pix_out_ready held high the block therefore accepts one beat each cycle
-(1,100 Mpx/s at 1.1 GHz) except for forced table slots, of which there is at
+(1,250 Mpx/s at 1.25 GHz) except for forced table slots, of which there is at
 most one in any eight consecutive cycles. The output queue holds 20 beats.
 When pix_out_ready is low for a long time, pix_in_ready falls before the
 queue can overflow, and full rate resumes once pix_out_ready is high again.
@@ -254,7 +255,8 @@ A committed word takes one pixel slot. The core uses the first cycle in
 which no beat is accepted. While pixels stream without a gap it forces one
 by holding pix_in_ready low for one cycle, no more often than once in eight
 cycles. Table words are therefore written at most once every eight core
-cycles, and a full-rate load through AXI leaves at least 962 Mpx/s.
+cycles, and a full-rate load through AXI leaves at least 1,094 Mpx/s at
+1.25 GHz (962 Mpx/s at 1.1 GHz in release 1.x).
 
 A pixel accepted at or before the edge at which the high half's data is
 accepted sees the old word, and a pixel accepted after the edge at which
@@ -301,6 +303,8 @@ directly.
 A core reset clears the pipeline and the output queue. Beats accepted before
 it are either delivered before the domain enters reset or dropped, and none
 leaves after that. pix_in_ready and pix_out_valid are low while it lasts.
+A beat on pix_out_data when the reset takes pix_out_valid low stays there
+until pix_out_valid rises again with the next beat.
 A table word not yet written into its macro is dropped, and the AXI side
 answers its high half with SLVERR. The AXI side answers SLVERR for every
 committed word whose completion it has not seen when it sees the core in

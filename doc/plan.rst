@@ -10,8 +10,11 @@ the phase of every iToF depth pixel. The error is a bicubic uniform B-spline
 over phase and log amplitude, taken from one of 32 calibration sets and
 blended between two temperature planes by a per-sensor weight. The block
 serves up to four 1.2-megapixel sensors at two modulation frequencies and
-90 frames a second, 885 Mpx/s, and takes one pixel each core cycle at
-1.1 GHz.
+90 frames a second, 885 Mpx/s, and takes one pixel each core cycle. This
+specification is that of the 1.25 GHz grade, revision 2.0, whose core clock
+is 800 ps at the slow corner. Revision 2.0 keeps the function, the register
+map, the ports, the outline and the pin placement of revision 1.1, the
+1.1 GHz grade.
 
 The block is one flat level, ``dcu``, in ASAP7 with eleven fakeram_256x64
 macros. Ports, registers, the address map and the behaviour seen from outside
@@ -35,7 +38,7 @@ The knot width K is the one sizing parameter of the design.
    temperature planes           2          blended per sensor
    weight precision             13 bits    unsigned, 8192 = 1.0
    output queue                 20 beats   at least latency + 2
-   latency                      15 cycles  limit 17
+   latency                      17 cycles  limit 17
    ============================ ========== ===============================
 
 3. Arithmetic
@@ -257,17 +260,34 @@ flow, one module a file.
    4      bank rows registered beside each knot macro           dcu_knot_store
    5      knot macros read                                      dcu_knot_store
    6      knot words registered at the macros                   dcu_knot_store
-   7, 8   amplitude dot product A, R                            dcu_bank_mac
-   9, 10  phase product M, Q, in carry-save form at edge 9      dcu_bank_mac
-   11     sum S of four banks a plane                           dcu_blend
-   12, 13 temperature blend E and rounding to err               dcu_blend
-   14     subtraction with saturation, written to the queue     dcu_blend
-   15     first edge at which the beat can leave                dcu_out_fifo
+   7      knot differences, copy of the amplitude weights       dcu_bank_mac
+   8, 9   amplitude dot product A, R                            dcu_bank_mac
+   9      copy of the phase weight                              dcu_bank_mac
+   10, 11 phase product M, Q, in carry-save form at edge 10     dcu_bank_mac
+   12     Q of the eight banks taken into the east strip        dcu_blend
+   13     sum S of four banks a plane                           dcu_blend
+   14, 15 temperature blend E and rounding to err               dcu_blend
+   16     subtraction with saturation, written to the queue     dcu_blend
+   17     first edge at which the beat can leave                dcu_out_fifo
    ====== ===================================================== ================
 
+Revision 2.0 adds the stages of edges 7 and 12 to the pipeline of revision
+1.1, which used 15 of the 17 cycles allowed. The amplitude weights are
+registered by the weight generator in the west band at edge 6 and reach all
+eight banks, and in revision 1.1 that fan-out and the knot subtraction
+both lay on the path into the first amplitude stage. Each bank now forms
+its knot differences and takes its own copy of the weights at edge 7, so
+that the amplitude stage of edge 8 starts from local flip-flops. The phase
+weight of each bank is copied at edge 9 from the rotator's register of
+edge 8, which adds flip-flops but no cycle. The bank sums leave the middle
+band at edge 12 into registers in the east strip, so that the four-way sum
+of edge 13 starts there and not up to 100 um away. The latency is 17
+cycles in every case.
+
 ENABLE and the other settings are captured at edge 0 by the input
-register's gated clock. SKIP_FLAGGED (revision 1.1) is added to the routed
-layout as an ECO, so it is sampled instead by one ungated register on every
+register's gated clock. SKIP_FLAGGED (revision 1.1) was added to the routed
+layout of release 1.0 as an ECO and is kept so in the sources. It is
+sampled instead by one ungated register on every
 edge of clk_core and applied at edge 1, where the pixel's enable bit is
 formed as ENABLE and not (SKIP_FLAGGED and flags bit 0). The pipeline never
 stalls, so edge 1 of a pixel always follows its edge 0 by exactly one
@@ -279,14 +299,14 @@ reset and follows CONTROL[1] one core edge later in every state, so a core
 reset alone keeps the bit, as it keeps every register, and an AXI reset
 clears it with the same cut as ENABLE.
 
-The weights are formed in dcu_weight_gen from edge 1 and meet the knot words
-at edges 7 and 9. dcu_rotator turns the four phase weights, not the
-448 knot bits, so that bank b receives P[i_b]. Each bank then multiplies its
-own window where it is read, and only Q, 22 bits at K = 14, leaves the bank.
+The weights are formed in dcu_weight_gen from edge 4, from the fractions of
+edges 1 and 3, and meet the knot words at edges 8 and 10. dcu_rotator turns
+the four phase weights, not the 448 knot bits, so that bank b receives
+P[i_b]. Each bank then multiplies its own window where it is read, and only
+Q, 22 bits at K = 14, leaves the bank.
 Both multipliers of a bank span two edges, because a 20 x 13 product with a
 33-bit final adder does not fit one 909 ps cycle at the slow corner within
-the SLVT limit. The plan uses 15 of the 17 cycles allowed. The other two are
-kept for a stage that the layout shows to be too long.
+the SLVT limit, and it fits 800 ps no better.
 
 5.2 Flow control
 ----------------
@@ -294,8 +314,12 @@ kept for a stage that the layout shows to be too long.
 pix_in_ready is driven from a register. It is high only while the output
 queue has room for every beat in flight, so the pipeline never stalls and
 pix_out_ready feeds only the queue. With a registered ready the queue needs
-at least the latency plus two entries for full rate. 20 entries cover every
-latency up to 17 cycles with one to spare. Stage registers are clock gated by
+at least the latency plus two entries for full rate. 20 entries cover the
+latency of 17 cycles with one to spare. Every register and clock-gate enable
+of the queue that a pop changes takes one of two next values, both formed
+from registers and the pixel input handshake, and pix_out_ready only
+selects between them in one kept cell, so the port meets its flip-flops
+and clock-gate enables through one gate. Stage registers are clock gated by
 their stage's valid bit through ``dcu_clock_gate``.
 
 5.3 Table writes
@@ -311,7 +335,7 @@ edge 5 for a knot macro). The gated stage registers of the empty slot keep
 the previous pixel's address, so the write never travels through them.
 
 The demand is 4 sensors x 1,228,800 pixels x 2 frequencies x 90 frames,
-885 Mpx/s. One forced slot in eight leaves 1,100 x 7 / 8 = 962 Mpx/s, which
+885 Mpx/s. One forced slot in eight leaves 1,250 x 7 / 8 = 1,094 Mpx/s, which
 is the floor during a table load at full AXI rate.
 
 6. Clocks, resets and modes
@@ -330,8 +354,8 @@ synchronizer.
    ========= ======== ========== ======== =========== ==========
    Clock     Port     func       shift    Setup unc.  Hold unc.
    ========= ======== ========== ======== =========== ==========
-   core_clk  clk_core 909 ps     10 ns    27 ps       8 ps
-   axi_clk   clk_axi  1,818 ps   10 ns    55 ps       8 ps
+   core_clk  clk_core 800 ps     10 ns    27 ps       8 ps
+   axi_clk   clk_axi  1,600 ps   10 ns    55 ps       8 ps
    ========= ======== ========== ======== =========== ==========
 
 The two clock pins may differ by at most 20 ps at the block's edge. That
@@ -403,6 +427,14 @@ The width is rounded to the macro grid and the height to the row pitch, so
 the utilization lands at 56.09 %. The die stays below the limit of
 23,600 um2.
 
+Revision 2.0 keeps this outline, the macro placement and the pins, so that
+it takes the place of revision 1.1 in the chip floorplan. Its synthesis
+gives 36,038 cells and 12,822 um2 with the macros, 57.9 % of the core, and
+the routed layout uses 62.8 % (run r28). The floorplan check holds the die
+and core to the values above and the synthesized netlist below the
+placement density of 64 %, since the placer cannot spread cells that
+cover more than that share of the core.
+
 7.2 Placement
 -------------
 
@@ -427,7 +459,10 @@ of 12 um, G1 mirrored and G2 not. No column holds more than two group
 macros. The west band between G0 and the pair is 33.5 um high and holds the
 66 pixel input pins, the front end and the group multiplexers. The north
 pins stand over the AXI slave and the table writer, in the stretch between
-G0 and K0.0 that no macro covers.
+G0 and K0.0 that no macro covers. The pins were placed so for release 1.0.
+Every later release places each pin at its 1.1 position, from a list
+written from the 1.1 layout, and the hand-off compares the pin table and
+every pin's position with that layout.
 
 Plane 0 lies along the north edge and plane 1 along the south edge, east of
 the group pair. Each pair of knot macros faces across a channel of 20 um,
@@ -461,34 +496,37 @@ middle band beside the channel, as a placement region, and the knot read
 registers join their pair's region so that they stay at the macro pins. The
 east strip of 19.7 um holds the plane sums, the blend and the output queue.
 
-The budgets of the bands follow from the areas of the frozen netlist. A bank
-MAC is 357 um2 and a bank's knot registers 19 um2, so two whole banks
-(752 um2) exceed the 672 um2 of a channel's rows. A channel is therefore
-given at most 470 um2 (70 % of its rows), which holds the 352 scan flops of
-its two banks at edges 6 and 7 (128 um2) and the edge-7 logic. The middle
-band takes the rest of the 3,009 um2 of bank MACs and knot registers, at
-least 1,130 um2. The four bank regions cover all but a 4 um column of the
-middle band, so the weights and the rotator are placed in the west band
-beside the front end, whose fractions they take from edge 1. Synthesis
-assigns 880 um2 of merged logic to no unit, and the placer puts it beside
-the units that it joins.
+The budgets of the bands follow from the areas of the revision 2.0 netlist
+(run r28). A bank MAC is 419 um2 and a bank's knot registers 24 um2, so two
+whole banks (886 um2) exceed the 672 um2 of a channel's rows. The two MACs of
+a pair are therefore confined to the channel and the half of the middle band
+beside it, 1,567 um2 of rows, of which they take 57 %. The channel holds the
+scan flops of its two banks at edges 6 and 7 (308 flops) and the edge-8
+logic. The four bank regions cover all but a 4 um column of the middle
+band, so the weights and the rotator are placed in the west band beside the
+front end, whose fractions they take from edge 1. The blend's sum and
+product registers from edge 12 on are confined to the part of the east
+strip beside the middle band, 661 um2 of rows, so that the bank sums cross
+the middle band on the transfer of edge 12 alone. The output queue takes the
+rest of the strip. Synthesis assigns the merged logic of the other units to
+no unit, and the placer puts it beside the units that it joins.
 
-.. table:: Band and channel budgets
+.. table:: Band and channel budgets of revision 2.0
 
    ===================== ================ ========= ==================================
-   Area                  Size             Rows      Budget from synthesis
+   Area                  Size             Rows      Cells from synthesis (run r28)
    ===================== ================ ========= ==================================
-   knot channel, each    16.0 x 42.0 um   672 um2   at most 470 um2
-   middle band           110.9 x 33.5 um  3,715 um2 at least 1,130 um2
-   west band             47.7 x 33.5 um   1,600 um2 front end, group lookup, weights, 235 um2
-   north-west, AXI       28.5 x 44.0 um   1,250 um2 AXI slave and table writer, 82 um2
-   east strip            19.7 x 121.5 um  2,390 um2 blend and queue, 487 um2
+   bank pair region      channel + half   1,567 um2 two bank MACs and knot registers, 886 um2
+   middle band           110.9 x 33.5 um  3,715 um2 bank MACs, beside the four regions
+   west band             47.7 x 33.5 um   1,600 um2 front end, group lookup, weights, 295 um2
+   north-west, AXI       28.5 x 44.0 um   1,250 um2 AXI slave and table writer, 103 um2
+   east strip            19.7 x 121.5 um  2,390 um2 blend and queue, 718 um2 of registers
+   blend region          19.7 x 33.4 um   661 um2   blend sums and products, 297 flops
    group channel         7.8 x 42.0 um    330 um2   group read multiplexers
    ===================== ================ ========= ==================================
 
-The placement of run r15 put 355 um2 in each knot channel (53 % of its
-rows), 1,891 um2 in the middle band (51 %), 815 um2 in the east strip and
-542 um2 in the west band, with the scan flops and the placement's buffers.
+Global placement of run r28 reached 61.5 % of the core with an overflow of
+0.099, and met setup at the slow corner by 14.3 ps before any repair.
 The pin plan fits its edges with margin. The north stretch of 28.5 um takes
 the 152 AXI, clock, reset and scan pins at a pitch of about 0.19 um, 3.9 M5
 tracks. The west band takes the 66 pixel input pins at about 0.5 um on M4,
@@ -520,23 +558,49 @@ The scan chains are stitched by location after global placement and
 stitched again once the tree is built, in the depth-first order of each
 tree, so that neighbours on a chain share a leaf and their links need no
 hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk.
-The core_clk chains differ in length by at most one flip-flop (310 and 311
-in release 1.0). The revision 1.1 ECO puts each new flip-flop into the chain
-of the register beside it, chain 14 (312) and chain 15 (184), so both of
-these chains change polarity. The axi_clk tree is delayed by
+The core_clk chains differ in length by at most one flip-flop (374 and 375
+in revision 2.0, 310 and 311 in release 1.0), and the axi_clk chain holds
+184. The revision 1.1 ECO put each new flip-flop into the chain of the
+register beside it, chain 14 (312) and chain 15 (184). The axi_clk tree is delayed by
 a buffer chain so that the crossing registers of both trees are clocked
 within the 20 ps that the constraints allow, and a scripted change on the
 routed layout trims that chain and the macro buffers after extraction.
 
+The clock-tree check holds each tree's skew at the registers to a tenth of
+the core period and its insertion delay to a third of it, so that the port
+budgets keep the mean arrival near the one that the plan assumes. At 800 ps
+the limits are 80 ps of skew and 266.7 ps of insertion at each corner. The
+tree of release 1.1 reached 275.4 ps at the slow corner, over the 2.0
+limit, and that of revision 2.0 reaches 235.5 ps with 31.0 ps of skew
+(run r28).
+
 8. Budgets
 ==========
 
-The 909 ps period holds 27 ps of uncertainty and 5 % derates on cells and
-nets, and 10 % on the macros, whose Liberty view is typical only. A macro
-read costs 218 ps plus 10 %, so each read word is registered at its macro.
-The pixel input delay is 360 ps, the pixel output delay 410 ps and the AXI
-delays 900 ps, and each port meets a register within one gate level.
-Flip-flops and clock buffers are LVT, and SLVT is held to at most 25 % of
-the cells. The IR-drop analysis takes each macro at 3 mW in total, of which
-the macro's own Liberty clock power gives 2.96 mW at 1.1 GHz, and allows a
-3 % drop on each rail.
+The 800 ps period holds 27 ps of uncertainty and 5 % derates on cells and
+nets, and 10 % on the macros, whose Liberty view is typical only. The
+uncertainties, the 20 ps allowed between the clock pins and the port
+delays are the absolute figures of release 1.x. A macro read costs 218 ps
+plus 10 %, so each read word is registered at its macro. The pixel input
+delay is 360 ps, the pixel output delay 410 ps and the AXI delays 900 ps,
+which leave the pixel ports 440 and 390 ps inside the block. Each port is
+meant to meet a register within one gate level. pix_out_ready does so
+through the queue's port selects. pix_in_valid reaches the queue's credit
+register through six levels, and pix_in_ready and pix_out_valid leave two
+levels behind the reset synchronizer's port hold (run r28), as in release
+1.x. Flip-flops and clock buffers are LVT, and SLVT is held to at most 25 %
+of the cells.
+
+Synthesis works to a setup margin of 160 ps on core_clk beyond the 27 ps of
+uncertainty, because its estimate of the placed wires was about 200 ps
+short at 800 ps and it then builds sums as ripple carries (run r28). The
+margin binds synthesis alone.
+
+The IR-drop analysis takes each macro at the energy of the 3 mW that the
+requirements give at 1.1 GHz, 3 mW x 0.909 ns = 2.73 pJ a cycle, read on
+every cycle. At 1.25 GHz that is 3.41 mW. The macro's own Liberty view
+charges 2 x 1.345 pJ a cycle on its clock pin, 3.36 mW at 1.25 GHz, so
+0.047 mW is added to each instance. The limit is 3 % on each rail. The
+chip's grid share of release 1.1 asks the block for at most 2.23 % on VDD
+and 2.39 % on VSS, and revision 2.0 keeps within it (1.77 % and 1.66 %,
+run r28).

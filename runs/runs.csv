@@ -31,3 +31,5 @@ r23,14,GDS and sign-off (release 1.0; clean clone of 3915007),+20.6,0,+7.4,0,0,5
 r24,14,ECO of revision 1.1 on the routed 1.0 layout,+20.4,0,+7.4,-,0,5528,sign-off of dcu_eco by parts (--only); the first ECO layout failed equivalence and the second passed,r24_eco_revision_1_1.rst
 r25,14,GDS and sign-off of dcu and of the ECO layout dcu_eco (release 1.1; clean clone of bd1663d),+20.4,0,+7.4,0,0,5528,sign-off SS and FF; SIGNOFF PASS for dcu and dcu_eco; hand-off and self-test pass; LEF and pin table equal to 1.0,r25_release.rst
 r26,14,function of the sources with revision 1.1 folded in (909 ps),-,-,-,-,-,-,lock; bench 16/16; coverage 100 %; mutants 29/30; model,r26_fold_1_1.rst
+r27,14,trial of revision 1.1 at 800 ps through placement,-139.3,-17302,-12.1,0.099 (placement),-,-,placed timing by stage at SS,r27_trial_800.rst
+r28,14,GDS and sign-off of the revision 2.0 RTL at 800 ps,+40.6,0,+7.0,0,0,6078,sign-off SS and FF; record failed on the 1.1 figures; port repeater check failed,r28_rtl_2_0.rst
