@@ -40,12 +40,14 @@ proc is_end {master} {
   return 0
 }
 
-# Deepest gate level, over every path from NET to a register, and one
-# cell where that depth is reached
-proc depth_from {net level} {
+# Deepest gate level, over every path between NET and a register, and one
+# cell where that depth is reached. An input port's net is followed forward
+# (FACING INPUT), an output port's backward (FACING OUTPUT).
+proc depth {net level facing} {
   global deepest seen
+  set onward [expr {$facing eq "INPUT" ? "OUTPUT" : "INPUT"}]
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[$iterm getIoType] ne $facing} continue
     set inst   [$iterm getInst]
     set master [$inst getMaster]
     if {[is_end $master]} {
@@ -58,32 +60,9 @@ proc depth_from {net level} {
     set key [$inst getName]
     if {[info exists seen($key)] && $seen($key) >= $next} continue
     set seen($key) $next
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-      depth_from [$output getNet] $next
-    }
-  }
-}
-
-proc depth_to {net level} {
-  global deepest seen
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[is_end $master]} {
-      if {$level > [lindex $deepest 0]} {
-        set deepest [list $level [$inst getName]]
-      }
-      continue
-    }
-    set next [expr {[is_repeater $master] ? $level : $level + 1}]
-    set key [$inst getName]
-    if {[info exists seen($key)] && $seen($key) >= $next} continue
-    set seen($key) $next
-    foreach input [$inst getITerms] {
-      if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
-      depth_to [$input getNet] $next
+    foreach pin [$inst getITerms] {
+      if {[$pin getIoType] ne $onward || [$pin getNet] eq "NULL"} continue
+      depth [$pin getNet] $next $facing
     }
   }
 }
@@ -105,11 +84,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
   set deepest {0 none}
   array unset seen
-  if {[$bterm getIoType] eq "INPUT"} {
-    depth_from $net 0
-  } else {
-    depth_to $net 0
-  }
+  depth $net 0 [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
   lassign $deepest level cell
   if {$name in $judged_ports} {
     incr judged
