@@ -33,3 +33,4 @@ r25,14,GDS and sign-off of dcu and of the ECO layout dcu_eco (release 1.1; clean
 r26,14,function of the sources with revision 1.1 folded in (909 ps),-,-,-,-,-,-,lock; bench 16/16; coverage 100 %; mutants 29/30; model,r26_fold_1_1.rst
 r27,14,trial of revision 1.1 at 800 ps through placement,-139.3,-17302,-12.1,0.099 (placement),-,-,placed timing by stage at SS,r27_trial_800.rst
 r28,14,GDS and sign-off of the revision 2.0 RTL at 800 ps,+40.6,0,+7.0,0,0,6078,sign-off SS and FF; record failed on the 1.1 figures; port repeater check failed,r28_rtl_2_0.rst
+r29,14,own checks of 2.0 (port repeaters fixed before repair; three-term port selects),-,-,-,0,-,-,own checks and placed timing; restated checks on bad inputs,r29_own_checks_2_0.rst
