@@ -70,6 +70,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]
 # gate from its registers.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == AO222x2_ASAP7_75t_L"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == INVx1_ASAP7_75t_L"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == AND2x2_ASAP7_75t_L"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == BUFx4_ASAP7_75t_L"]
 
 synthesize -stages $out_dir/stages
 
