@@ -126,6 +126,7 @@ module dcu #(
     .core_reset    (core_reset)
   );
 
+  logic        input_ready;
   logic        accept;
   logic        force_slot;
   logic [2:0]  group_write;
@@ -168,7 +169,7 @@ module dcu #(
     .reset              (core_reset),
     .scan_en            (scan_en),
     .pix_in_valid       (pix_in_valid),
-    .pix_in_ready       (pix_in_ready),
+    .pix_in_ready       (input_ready),
     .pix_in_data        (pix_in_data),
     .enable             (setting_enable),
     .skip_flagged       (setting_skip),
@@ -302,6 +303,7 @@ module dcu #(
     .push_data     (result),
     .accept        (accept),
     .force_slot    (force_slot),
+    .in_ready      (input_ready),
     .pix_in_ready  (pix_in_ready),
     .pix_out_valid (pix_out_valid),
     .pix_out_ready (pix_out_ready),

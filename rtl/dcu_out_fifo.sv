@@ -13,6 +13,7 @@ module dcu_out_fifo (
 
   input  logic        accept,
   input  logic        force_slot,
+  output logic        in_ready,
   output logic        pix_in_ready,
 
   output logic        pix_out_valid,
@@ -39,9 +40,37 @@ module dcu_out_fifo (
   logic head_valid;
   logic can_pop;
 
-  assign pix_in_ready  = ready & ~port_hold;
-  assign pix_out_valid = head_valid & ~port_hold;
-  assign can_pop       = head_valid & ~port_hold;
+  // The two port outputs are formed on kept AND cells, whose arcs are the
+  // same in every state of the other input, and leave through kept buffers
+  // that drive the pins alone, so that the timing views give the block's
+  // own clock-to-output times.
+  logic port_open;
+  logic out_valid;
+
+  assign port_open = ~port_hold;
+  assign can_pop   = head_valid & port_open;
+
+  AND2x2_ASAP7_75t_L u_in_ready_and (
+    .A (ready),
+    .B (port_open),
+    .Y (in_ready)
+  );
+
+  BUFx4_ASAP7_75t_L u_in_ready_buffer (
+    .A (in_ready),
+    .Y (pix_in_ready)
+  );
+
+  AND2x2_ASAP7_75t_L u_out_valid_and (
+    .A (head_valid),
+    .B (port_open),
+    .Y (out_valid)
+  );
+
+  BUFx4_ASAP7_75t_L u_out_valid_buffer (
+    .A (out_valid),
+    .Y (pix_out_valid)
+  );
 
   // --------------------------------------------------------------------------
   // Credit: beats accepted and not yet taken
