@@ -11,16 +11,17 @@ if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
   source $::env(ROUTER_SETTINGS)
 }
 
-# The port selects of the output queue stay as the RTL places them, so that
-# repair keeps pix_out_ready one gate from its registers.
+# The port selects, port AND cells and port buffers of the output queue stay
+# as the RTL places them, so that repair keeps pix_out_ready one gate from
+# its registers and the port outputs on cells without state-dependent arcs.
 set port_selects {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_out_fifo\.u_[a-z]+_select\.} [string map {\\ {}} [$inst getName]]]} {
+  if {[regexp {^u_out_fifo\.u_[a-z_]+_(select|and|buffer)(\.|$)} [string map {\\ {}} [$inst getName]]]} {
     lappend port_selects [$inst getName]
   }
 }
 if {![llength $port_selects]} {
-  utl::error FLW 124 "no port select cells of the output queue found"
+  utl::error FLW 124 "no port cells of the output queue found"
 }
 set_dont_touch [get_cells $port_selects]
-puts "floorplan_setup: [llength $port_selects] port select cells of the output queue kept"
+puts "floorplan_setup: [llength $port_selects] port cells of the output queue kept"

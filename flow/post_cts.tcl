@@ -346,6 +346,62 @@ foreach bterm [$block getBTerms] {
   lappend port_repeaters [[lindex [$net getITerms] 0] getInst]
 }
 
+# Each output pin is driven likewise by a repeater beside it, because the
+# views time the wire from the driver to the pin by the external load alone.
+# In run r30 the port buffer of pix_in_ready stood 47 um from its pin, and
+# its hold arc in the FF model was 1.6 ps off the block's. A port buffer
+# that drives the pin alone is moved to the pin and becomes the input
+# repeaters' cell; any other driver gets a new repeater there.
+set moved {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set drivers {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers $iterm
+    } else {
+      incr sinks
+    }
+  }
+  if {[llength $drivers] != 1} continue
+  set driver [lindex $drivers 0]
+  lassign [location $driver] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_reach} {
+    lappend port_repeaters [$driver getInst]
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 2.0)}]
+  set y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 0.5), [$core yMax] / double($dbu) - 1.0)}]
+  set inst [$driver getInst]
+  if {$sinks > 0} {
+    puts "post_cts: [$bterm getName] shares its net with $sinks other loads, so no repeater is placed"
+    continue
+  }
+  if {[regexp {^BUF} [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+    if {![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster $port_buffer]
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    join_region $inst $x $y
+  } else {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+                  -buffer_name port_buffer -net_name port_buffer]
+    set inst [$block findInst [get_full_name $buffer]]
+    join_region $inst $x $y
+  }
+  lappend moved [$bterm getName]
+  lappend port_repeaters $inst
+  [$bterm getNet] setDoNotTouch 1
+}
+puts "post_cts: [llength $moved] output ports given their driver beside the pin"
+
 # The repeaters are legalized where they stand and then kept there, so that
 # the repair below cannot move them towards their loads.
 detailed_placement

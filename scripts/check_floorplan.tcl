@@ -339,6 +339,37 @@ if {[regexp {^[456]_} $stage]} {
   check port_repeaters [expr {$port_count > 0 && ![llength $far_ports]}] \
     [expr {[llength $far_ports] ? "[llength $far_ports] of $port_count input pins, such as [lrange $far_ports 0 2]" :
            "each of $port_count input pins drives one repeater within $reach um"}]
+
+  # Output pins: the one cell that drives each pin stands within reach
+  set far_outputs {}
+  set output_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    incr output_count
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers $iterm
+      }
+    }
+    set gap -1
+    if {[llength $drivers] == 1} {
+      lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+      set gap [expr {abs([um $driver_x] - $x) + abs([um $driver_y] - $y)}]
+    }
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1 || $gap > $reach} {
+      lappend far_outputs [format "%s (%d cells on the net, driver at %.1f um)" [plain [$bterm getName]] \
+                             [llength [$net getITerms]] $gap]
+    }
+  }
+  check output_repeaters [expr {$output_count > 0 && ![llength $far_outputs]}] \
+    [expr {[llength $far_outputs] ? "[llength $far_outputs] of $output_count output pins, such as [lrange $far_outputs 0 2]" :
+           "each of $output_count output pins is driven by one cell within $reach um"}]
 }
 
 # ------------------------------------------------------------------------------
