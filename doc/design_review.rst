@@ -214,10 +214,12 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
    ID   Severity Failing case                                 Fix                                          Covered by
    ==== ======== ============================================ ============================================ ==============================================
-   S1   high     At 3.41 mW a macro the power rises to about  The aim is the 1.x share, 2.23 % on VDD and  Sign-off ir at 800 ps: 1.77 % VDD, 1.66 % VSS
-                 71 mW, and a drop scaled from 1.1 leaves the 2.39 % on VSS, with straps below M9 where    with the grid of 1.1 (run r28), so no strap
-                 chip 0.30 % of its share on VSS.             needed. The limit stays 3 %.                 was added. Pin table equal to 1.1's (make
-                                                                                                           handoff, pin_table_equal).
+   S1   high     At 3.41 mW a macro the power rises to about  The aim is the 1.x share, 2.23 % on VDD and  Sign-off ir at 800 ps with the grid of 1.1:
+                 71 mW, and a drop scaled from 1.1 leaves the 2.39 % on VSS, with straps below M9 where    1.77 % VDD, 1.66 % VSS (run r28); 2.30 % VDD,
+                 chip 0.30 % of its share on VSS.             needed. The limit stays 3 %.                 0.07 % over the aim, and 1.88 % VSS in the
+                                                                                                           release (run r32). No strap was added; the
+                                                                                                           integration notes give the new share. Pin
+                                                                                                           table equal to 1.1's (make handoff).
    S2   high     The weights reach edge 7 of eight banks from Each bank registers its own copy of the      Placed timing at SS after placement repair:
                  one register in the west band, about -250 ps weights (and the knot differences) at a new  -139.3 ps (run r27), +18.2 ps (run r28), +22.7
                  at 800 ps.                                   edge 7. The rule against added logic is      ps (run r29), by stage in the records.
@@ -245,9 +247,9 @@ The table gives each fault with its fix and the test or run that covers it.
    F3   medium   The 1.1 tree reaches 279.5 ps against the    The specification derives the limit (section Clock check of runs r28 and r29: 235.5 and
                  266.7 ps limit, and 2.0 adds 956 registers   7.3). The 2.0 tree, built with the 1.1       256.9 ps at SS.
                  to the same tree.                            settings, stays below it.
-   F4   medium   The drop, scaled with power from 1.1, would  The measured drop is judged, and the         Sign-off ir of run r28, below the 1.x share.
-                 reach about 2.70 % on VSS and 2.52 % on VDD, integration notes give the new share.        The integration notes give it.
-                 over the 1.x share.
+   F4   medium   The drop, scaled with power from 1.1, would  The measured drop is judged, and the         Sign-off ir: 1.77 % VDD and 1.66 % VSS (run
+                 reach about 2.70 % on VSS and 2.52 % on VDD, integration notes give the new share.        r28), 2.30 % VDD and 1.88 % VSS (run r32).
+                 over the 1.x share.                                                                       The integration notes give the new share.
    F5   medium   The interface manual still gave latency 15,  The interface manual (sections 1, 3.2, 5.3   This document set. The bench's figures
                  1.1 GHz clocks, 1,100 and 962 Mpx/s, and the and 6.2) and the specification (sections 1,  (latency 17, 1,187 Mpx/s) in the records.
                  specification the 909 ps budget.             5, 6.1 and 8) are written for 2.0.

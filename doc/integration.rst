@@ -32,39 +32,39 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r25, the release run of version
-1.1: a clean ``make signoff`` and ``make handoff`` of commit bd1663d, which
-gave SIGNOFF PASS for the released layout (configuration dcu) and for the
-ECO layout (configuration dcu_eco), with every check of the project's own
-and every hand-off check passing.
+The figures in these notes come from run r32, the release run of version
+2.0: a clean ``make signoff`` and ``make handoff`` of commit 19ad8e9, which
+gave SIGNOFF PASS with every check of the project's own and every hand-off
+check passing.
 
-Release 1.1 is revision 1.1 of the block (CONTROL[1] SKIP_FLAGGED and the
-revision code 0x02 in ID), built into the routed layout of release 1.0 by a
-functional ECO. The table gives what changed for chip integration.
+Release 2.0 is the 1.25 GHz grade of revision 1.1. It takes the place of
+release 1.1 in the chip floorplan: the outline, the macro placement, the
+pins and the supply straps are those of 1.1, and ``make handoff`` compares
+the pin table and every pin's position with the 1.1 layout. The table gives
+what changed for chip integration.
 
-.. table:: Changes from release 1.0 to 1.1
+.. table:: Changes from release 1.1 to 2.0
 
    ==================== ==========================================================
-   View or item         Release 1.1 against 1.0
+   View or item         Release 2.0 against 1.1
    ==================== ==========================================================
-   dcu.lef, pin table   equal, compared by ``make handoff``
-   outline, pins, pin   unchanged, held by the frozen check of sign-off
-   order, placement
-   dcu.gds              14 cells added, 8 removed, 7 rewired in place, 110 nets rerouted
-   dcu.v                two new flip-flops, u_axi_slave.skip_flagged and
-                        u_frontend.skip_sample, on chains 15 and 14
-   dcu.spef             extracted again, changed on the rerouted nets
-   dcu_SS/TT/FF.lib     written again, with the same 268 pins and 403 arcs
-   dcu_func/shift.sdc   written again from the same constraints
-   scan chains          chains 14 and 15 one flip-flop longer, of the other
-                        polarity (section 6), chain report dcu_scan_chains.tsv
-   clock trees          unchanged but for the two new sinks on existing leaves
-   register map         ID 0x44435502, CONTROL[1] SKIP_FLAGGED (interface and
-                        register manual, revision 1.1, section 4.2)
-   ports, budgets,      unchanged
-   resets, latency,
-   throughput, power
-   grid, bank map
+   clocks               core_clk 800 ps (1.25 GHz), axi_clk 1,600 ps (625 MHz)
+   latency              17 core cycles in place of 15, constant
+   throughput           1,250 Mpx/s at full rate, 1,187 Mpx/s on the workload
+   dcu.gds, dcu.v       laid out anew, 5,805 flip-flops in place of 4,849
+   dcu.spef             extracted anew
+   dcu_SS/TT/FF.lib     written anew at 800 ps, 268 pins
+   dcu_func/shift.sdc   periods of 800 and 1,600 ps; other figures unchanged
+   power                74.2 mW over the pixel stream, in place of 63.2 mW
+   drop share           2.30 % VDD, 0.07 % over the 1.1 share, and 1.88 % VSS,
+                        within it: the chip's VDD grid gets 0.70 % (section 7)
+   scan chains          lengths 374 to 375 on core_clk and 184 on axi_clk
+                        (section 6), chain report dcu_scan_chains.tsv
+   dcu.lef, pin table   pins and straps equal to 1.1, compared by ``make handoff``
+   outline, macros      unchanged
+   register map         unchanged, ID 0x44435502 as in 1.1
+   bank map, resets,    unchanged; reset pulses in ns follow the clocks
+   port budgets         (section 5)
    ==================== ==========================================================
 
 The macro has a typical Liberty view only. Its power, every figure that
@@ -96,9 +96,9 @@ at these ports should be clocked at about the same latency.
    ========================================== ===== ======== ================== =====
    Pins                                       Edge  Clock    Budget             Load
    ========================================== ===== ======== ================== =====
-   pix_in_valid, pix_in_ready, pix_in_data    west  core_clk 360 of 909 ps      4 fF
-   pix_out_valid, pix_out_ready, pix_out_data east  core_clk 410 of 909 ps      4 fF
-   axi_*                                      north axi_clk  900 of 1,818 ps    10 fF
+   pix_in_valid, pix_in_ready, pix_in_data    west  core_clk 360 of 800 ps      4 fF
+   pix_out_valid, pix_out_ready, pix_out_data east  core_clk 410 of 800 ps      4 fF
+   axi_*                                      north axi_clk  900 of 1,600 ps    10 fF
    scan_en, scan_mode                         north core_clk 40 % of the period none
    scan_in, scan_out                          north by chain 40 % of the period 4 fF
    ========================================== ===== ======== ================== =====
@@ -106,7 +106,7 @@ at these ports should be clocked at about the same latency.
 3. Clocks
 =========
 
-clk_core (1.1 GHz) and clk_axi (550 MHz) must come from one source, with
+clk_core (1.25 GHz) and clk_axi (625 MHz) must come from one source, with
 every rising edge of clk_axi on a rising edge of clk_core. The block times
 every path between the two as a synchronous path and has no synchronizer
 on them. Chip integration must hold the two clock pins within 20 ps of
@@ -115,30 +115,29 @@ add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
 The two trees are matched at the 151 core_clk and 99 axi_clk registers
-that cross between the domains. The insertion delays of run r25 are given
+that cross between the domains. The insertion delays of run r32 are given
 below. The range over all registers of each tree and the mean at the
 crossing registers come from the project's clock check. The mean at the
 port registers is the clock arrival of the sign-off report, from which the
 port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r25, ps
+.. table:: Clock insertion delay, run r32, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     228.0 to 279.5 258.6         234.7
-   axi_clk  SS     239.0 to 241.2 238.7         240.4
-   core_clk FF     135.5 to 170.2 155.3         140.2
-   axi_clk  FF     139.2 to 141.1 139.6         140.5
+   core_clk SS     227.7 to 264.8 242.5         239.0
+   axi_clk  SS     240.6 to 242.4 239.8         241.3
+   core_clk FF     136.4 to 163.8 148.3         147.5
+   axi_clk  FF     140.1 to 141.6 140.0         140.7
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 5.7 ps apart at SS and 0.3 ps
+The crossing registers of the two trees are 2.3 ps apart at SS and 6.8 ps
 at FF, inside the block's own allowance of 20 ps. The timing views are
-written with the propagated trees, so their port arcs include these
-delays. In run r25 the worst setup slack was +20.4 ps at SS and the worst
-hold slack +7.4 ps at FF, both in mode func. Paths to and from the macros
-rest on the typical view with a 10 % derate, so their slack is an
-estimate.
+written with the propagated trees, so their port arcs include these delays.
+In run r32 the worst setup slack was +31.5 ps at SS and the worst hold
+slack +6.4 ps at FF, both in mode func. Paths to and from the macros rest
+on the typical view with a 10 % derate, so their slack is an estimate.
 
 4. Timing models
 ================
@@ -158,11 +157,13 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (runs r14, r23 and r25; in
-run r25 every setup arc agreed within 0.6 ps and every hold arc within
-0.2 ps). Each input pin drives one repeater within
-20 um, so the model's ideal transition at the pin sees the same wire as the
-block (run r22).
+the block's own timing report, within 1.5 ps (runs r14, r23, r25 and r32;
+in run r32 every setup arc agreed within 1.0 ps and every hold arc within
+0.3 ps). Each input pin drives one repeater within 20 um, and each output
+pin is driven by one cell within 20 um, so the model's pin timing sees the
+same wire as the block (runs r22 and r31). pix_in_ready and pix_out_valid
+leave through an AND cell and a buffer that the layout keeps, whose arcs do
+not depend on the state of the other input.
 
 5. Resets
 =========
@@ -179,8 +180,8 @@ outcome of each reset alone and of both together.
    ========== ======== ====== ===============================================
    Pin        Domain   Active Minimum pulse, both clocks running
    ========== ======== ====== ===============================================
-   rst_core_n core_clk low    4 clk_axi cycles (8 clk_core cycles), 7.27 ns
-   rst_axi_n  axi_clk  low    4 clk_axi cycles (8 clk_core cycles), 7.27 ns
+   rst_core_n core_clk low    4 clk_axi cycles (8 clk_core cycles), 6.4 ns
+   rst_axi_n  axi_clk  low    4 clk_axi cycles (8 clk_core cycles), 6.4 ns
    ========== ======== ====== ===============================================
 
 6. Test
@@ -191,71 +192,81 @@ both are held at 1, and clk_core and clk_axi both run at 100 MHz with their
 rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
-Sixteen chains hold all 4,849 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r25, from the chain
-report of the ECO layout, which the hand-off carries as
-dcu_scan_chains.tsv. Every scan flop (SDFH) passes its QN on, so a chain of
-odd length is inverted. The ECO added one flip-flop to chain 14 and one to
-chain 15, so both chains are one longer than in release 1.0 and of the
-other polarity. The scan shift simulation of the final netlist (712 shifts
-through every chain) passed with these polarities. An
-inverted chain returns at scan_out the complement of the bit shifted in.
-The chains follow the clock tree's order, which the layout flow sets after
-the tree is built, so test patterns must be made from the chain report of
-the released layout.
+Sixteen chains hold all 5,805 flip-flops, and chain i runs from scan_in[i]
+to scan_out[i]. The lengths below are those of run r32, from the chain
+report of the layout, which the hand-off carries as dcu_scan_chains.tsv.
+Every scan flop (SDFH) passes its QN on, so a chain of odd length is
+inverted. The scan shift simulation of the final netlist (775 shifts
+through every chain) passed with these polarities. An inverted chain
+returns at scan_out the complement of the bit shifted in. The chains follow
+the clock tree's order, which the layout flow sets after the tree is built,
+so test patterns must be made from the chain report of the released layout.
 
-.. table:: Scan chains, run r25
+.. table:: Scan chains, run r32
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
    ======= ============================ ======== ===== ==================
-   0       scan_in[0] to scan_out[0]    core_clk 310   direct
-   1 to 13 scan_in[i] to scan_out[i]    core_clk 311   inverted
-   14      scan_in[14] to scan_out[14]  core_clk 312   direct
+   0       scan_in[0] to scan_out[0]    core_clk 374   direct
+   1       scan_in[1] to scan_out[1]    core_clk 375   inverted
+   2       scan_in[2] to scan_out[2]    core_clk 375   inverted
+   3       scan_in[3] to scan_out[3]    core_clk 374   direct
+   4       scan_in[4] to scan_out[4]    core_clk 375   inverted
+   5       scan_in[5] to scan_out[5]    core_clk 375   inverted
+   6       scan_in[6] to scan_out[6]    core_clk 375   inverted
+   7       scan_in[7] to scan_out[7]    core_clk 374   direct
+   8       scan_in[8] to scan_out[8]    core_clk 375   inverted
+   9       scan_in[9] to scan_out[9]    core_clk 375   inverted
+   10      scan_in[10] to scan_out[10]  core_clk 375   inverted
+   11      scan_in[11] to scan_out[11]  core_clk 374   direct
+   12      scan_in[12] to scan_out[12]  core_clk 375   inverted
+   13      scan_in[13] to scan_out[13]  core_clk 375   inverted
+   14      scan_in[14] to scan_out[14]  core_clk 375   inverted
    15      scan_in[15] to scan_out[15]  axi_clk  184   direct
    ======= ============================ ======== ===== ==================
 
-In mode shift the setup slack was +5,701 ps at SS and the hold slack
-+7.4 ps at FF (run r25). The order of the flip-flops on each chain is in
+In mode shift the setup slack was +5,741.2 ps at SS and the hold slack
++6.4 ps at FF (run r32). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
 ========
 
 The power below was taken over the pixel stream of the testbench's workload
-run (mode func, typical corner, 0.7 V), in which a pixel enters on nearly
-every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r25. Each macro is taken at 3 mW as if read on
-every cycle: its Liberty view charges 2.96 mW on the clock pin, 0.04 mW is
-added, and its leakage comes on top.
+run at 800 ps (mode func, typical corner, 0.7 V), in which a pixel enters on
+nearly every cycle, and the static drop with the supplies held ideal at the
+block's M9 pins, both in run r32. Each macro is taken at 2.73 pJ a read,
+read on every cycle, which is 3.41 mW at 1.25 GHz: its Liberty view charges
+3.36 mW on the clock pin, 0.047 mW is added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r25
+.. table:: Power over the pixel stream, run r32
 
    ================================ ========= ===========================
    Part                             Power     Basis
    ================================ ========= ===========================
-   macros, 11 x fakeram_256x64      34.6 mW   macro's view, estimate
-   standard cells                   28.6 mW   kit's typical Liberty
-   block                            63.2 mW   estimate
+   macros, 11 x fakeram_256x64      39.0 mW   macro's view, estimate
+   standard cells                   35.1 mW   kit's typical Liberty
+   block                            74.2 mW   estimate
    ================================ ========= ===========================
 
 The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
+Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS. Release 2.0
+leaves 0.70 % on VDD, 0.07 % less, which chip integration must take as a
+change, and 1.12 % on VSS.
 
-.. table:: Static drop and share of the 3 % limit, run r25 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r32 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
    ==== ================ =============== ================================
-   VDD  2.23 %, 15.6 mV  74 %            0.77 %, 5.4 mV
-   VSS  2.39 %, 16.8 mV  80 %            0.61 %, 4.2 mV
+   VDD  2.30 %, 16.1 mV  77 %            0.70 %, 4.9 mV
+   VSS  1.88 %, 13.2 mV  63 %            1.12 %, 7.9 mV
    ==== ================ =============== ================================
 
-The worst point of both rails lies at the south-west corner of the channel
-between K0.2 and K0.3 (about x = 128.3 um, y = 80.7 um), where a leaf
-buffer of core_clk and the read registers of two banks draw their current
-through the channel's M1 and M2 rails.
+The worst point of VDD lies at clkbuf_leaf_2_g_mac_2__u_bank_mac__0289_
+(128.574, 80.19) um and that of VSS at _15314_ (128.223, 44.82) um.
 
 8. Firmware
 ===========
@@ -265,6 +276,8 @@ and register manual, section 4, and the bank map gives each knot's place in
 the macros. The correction stays off (CONTROL.ENABLE = 0) until the tables
 and registers are loaded. Every table word is written low half first, and a
 word whose high half answers SLVERR must be written again from its low half.
-Firmware can tell the releases apart by the revision code in the low byte
-of ID (0x01 for 1.0, 0x02 for 1.1). SKIP_FLAGGED resets to 0, so firmware
-written for 1.0 sees the behaviour of 1.0.
+Firmware can tell the revisions apart by the revision code in the low byte
+of ID (0x01 for 1.0, 0x02 for 1.1 and 2.0). Release 2.0 changes nothing
+that software sees, so its ID is that of 1.1, and firmware cannot tell the
+two grades apart by it. SKIP_FLAGGED resets to 0, so firmware written for
+1.0 sees the behaviour of 1.0.

@@ -602,5 +602,7 @@ every cycle. At 1.25 GHz that is 3.41 mW. The macro's own Liberty view
 charges 2 x 1.345 pJ a cycle on its clock pin, 3.36 mW at 1.25 GHz, so
 0.047 mW is added to each instance. The limit is 3 % on each rail. The
 chip's grid share of release 1.1 asks the block for at most 2.23 % on VDD
-and 2.39 % on VSS, and revision 2.0 keeps within it (1.77 % and 1.66 %,
-run r28).
+and 2.39 % on VSS. The layout of run r28 kept within it (1.77 % and
+1.66 %), and the release layout of run r32 reads 2.30 % on VDD, 0.07 % over,
+and 1.88 % on VSS. The worst node lies at a clock leaf buffer in the knot
+channel below K0.2 in every layout.

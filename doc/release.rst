@@ -1,9 +1,109 @@
 ==============================
-Saumur-DCU release 1.1
+Saumur-DCU releases
 ==============================
 
-1. Release
-==========
+1. Release 2.0
+==============
+
+1.1 Release
+-----------
+
+Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
+800 ps and axi_clk 1,600 ps at SS, with the function, register map, ports,
+outline, macro placement and pin table of release 1.1. Revision 1.1 is
+folded into the sources, and the pipeline spends its two reserved edges,
+so the latency is 17 cycles. The figures come from run r32, a clean
+``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
+19ad8e9 in a fresh clone. The release commit adds only documents, the run
+records and the recorded figures to that commit. Release 1.x is rebuilt
+from tag v1.1 or v1.0.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   handoff-selftest: 15 checks failed on their faulty views, as they must
+   PASS  pin_table_equal  the pin table, supply straps included, equals that of release 1.1
+   PASS  pin_positions  each of 268 signal pins at its position, layer and size in pin_positions.tcl
+
+``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
+5 min 9 s.
+
+1.2 Timing and results
+----------------------
+
+Worst slack by mode and corner, in ps, is given below.
+
+.. table:: Slack, run r32
+
+   ====== ====== ========== ==========
+   Mode   Corner Setup      Hold
+   ====== ====== ========== ==========
+   func   SS     +31.5      +12.2
+   func   TT     +127.7     +11.5
+   func   FF     +175.8     +6.4
+   shift  SS     +5,741.2   +12.2
+   shift  TT     +5,802.6   +11.5
+   shift  FF     +5,834.3   +6.4
+   ====== ====== ========== ==========
+
+The placed design meets its aim before any setup repair. The table gives
+the flow's own estimate at SS in mode func, with scan flops, clock gates,
+derates and uncertainty, before and after the RTL change.
+
+.. table:: Placed timing at SS, ps
+
+   ================================ ============== ================
+   Stage                            1.1 RTL (r27)  2.0 RTL (r32)
+   ================================ ============== ================
+   global placement                 -239.8         +23.0
+   placement, repaired              -139.3         +20.9
+   ================================ ============== ================
+
+.. table:: Other results, run r32
+
+   ================================ ==============================================
+   Figure                           Result
+   ================================ ==============================================
+   throughput, latency              1,187 Mpx/s, 17 cycles, constant
+   static drop VDD, VSS             2.30 %, 1.88 % (share of 1.1: 2.23 %, 2.39 %)
+   power, macros                    74.2 mW, 39.0 mW (estimates)
+   utilization                      60.35 % at the floorplan, 62.6 % routed
+   SLVT share                       13.2 %
+   clock insertion, core_clk SS     227.7 to 264.8 ps (limit 266.7)
+   cells, placed                    38,569
+   hold buffers                     1,558 (functional 605, crossing 478, input port 358, macro input 55, scan link 33, scan port 29)
+   mutants                          29 of 30, control 20 of 20 (19 of 20 by the testbench alone)
+   coverage                         100 % of lines and branches
+   ================================ ==============================================
+
+1.3 Views
+---------
+
+Every view was built from the final layout and read back by its check. The
+timing views' port arcs agreed with the block's own report within
+1.0 ps for setup at SS and 0.3 ps for hold at FF. The pin table of the
+layout, supply straps included, and every signal pin's position, layer and
+size equal those of release 1.1. The integration notes give what changed
+for chip integration.
+
+1.4 Open items
+--------------
+
+The open items are those of the README: pix_in_valid, pix_in_ready and
+pix_out_valid against the port rule of one gate level, the latency at its
+limit of 17 cycles, the survivor mutant of the log-amplitude product, the
+unexplained fall of the static drop from 1.1 to 2.0, the synthesis margin,
+the hold buffers of the delay chains and the input register, the typical
+macro view, and no antenna or fill rules on this kit.
+
+2. Release 1.1
+==============
+
+The sections below are the notes of release 1.1 (tag v1.1), as released.
+
+2.1 Release
+-----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
 SKIP_FLAGGED and the revision code 0x02 in ID) built into the routed layout
@@ -28,8 +128,8 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-2. ECO record
-=============
+2.2 ECO record
+--------------
 
 The patch was derived from the synthesized netlist of the patched RTL
 (doc/eco.rst, section 3) and found five changed endpoints: the data inputs
@@ -89,8 +189,8 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-3. Views
-========
+2.3 Views
+---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
 reads each one back, writes a manifest, runs the self-test and compares the
@@ -122,8 +222,8 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The following items are open in this release.
 
@@ -148,7 +248,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-5. Release 1.0
+3. Release 1.0
 ==============
 
 
@@ -172,7 +272,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-5.1 Views
+3.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -204,7 +304,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-5.2 Open items
+3.2 Open items
 --------------
 
 The following items are open in this release.

@@ -62,8 +62,9 @@ Three causes stand out in the worst paths:
   sum also spans the middle band, from the banks to the blend in the east
   strip.
 
-pix_out_ready reaches the queue's credit and pointer registers through six
-gate levels (port level check on the 1.1 layout: 6 levels to write_lap).
+pix_out_ready reaches the queue's registers and clock gates through five
+gate levels (port-level check on the 1.1 layout: 5 levels to a store
+word's clock gate).
 
 3. Outcome
 ==========

@@ -18,7 +18,7 @@ edges and adds copies that cost no cycle:
    new edge 7 in each bank      weight fan-out and knot subtraction into A   +1
    phase weight copy, edge 9    rotator fan-out into the phase product       0
    new edge 12 in the blend     bank sums across the middle band into S      +1
-   queue port selects           pix_out_ready through six gates              0
+   queue port selects           pix_out_ready through five gates             0
    ============================ ============================================ ==========
 
 The latency is 17 cycles, the limit. Four steps of placement were needed
