@@ -92,8 +92,9 @@ for chip integration.
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
 pix_out_valid against the port rule of one gate level, the latency at its
-limit of 17 cycles, the survivor mutant of the log-amplitude product, the
-unexplained fall of the static drop from 1.1 to 2.0, the synthesis margin,
+limit of 17 cycles, the clock insertion at SS within 1.9 ps of its limit,
+the survivor mutant of the log-amplitude product, the
+VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
