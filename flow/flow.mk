@@ -56,7 +56,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff signoff-dcu placed-timing port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
+        signoff signoff-dcu placed-timing tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
 
 ci: synth place check-floorplan early equivalence
 
@@ -235,6 +235,15 @@ HOLD_STAGE ?= 6_final
 hold-classes:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$(HOLD_STAGE) \
 	  STAGE=$(HOLD_STAGE)
+
+# Clock tree levels, cells and arrivals by area on a saved stage:
+# make tree-report TREE_STAGE=4_cts
+TREE_STAGE ?= 6_final
+
+tree-report:
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/tree_report.tcl RUN_LOG_NAME_STEM=tree_report_$(TREE_STAGE) \
+	  STAGE=$(TREE_STAGE)
+	grep -vE '^(\[|read|source|set_)' $(FLOW_LOGS)/tree_report_$(TREE_STAGE).log | sed -n '/^tree_report:/,$$p'
 
 # Setup paths of a saved stage by pipeline stage, at the slow corner:
 # make placed-timing TIMING_STAGE=3_3_place_gp
