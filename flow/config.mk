@@ -69,13 +69,12 @@ export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 # ------------------------------------------------------------------------------
 # Clock tree and the repair after it
 # ------------------------------------------------------------------------------
-# One BUFx12 tree for each clock, with the macros hung on the core_clk tree
-# and the scan chains stitched again in tree order once it is built.
-#
-# The skew limit does not bind here: 30 and 45 ps build the same tree, whose
-# core_clk registers lie 56 ps apart at SS after routing. A limit of 20 ps
-# tightens that to 38 ps, but the latest register then sits at 298 ps of the
-# 303 ps insertion limit and setup at SS loses 14 ps, so 45 stays (run r12).
+# The tree builder sizes each level from the libraries' buffers by its load,
+# with leaves aimed at a slew of 60 ps at SS (the Liberty limit is 320 ps).
+# Release 2.0 built every level from BUFx12 and reached 264.8 ps at SS
+# (run r32). The macros hang on the core_clk tree and the scan chains are
+# stitched again in tree order once it is built. The skew limit is the one
+# of 2.0.
 #
 # The hold margin covers the loss from the global-route estimate to the
 # extracted layout at FF. Endpoints that the repair left within 10 ps of its
@@ -83,7 +82,7 @@ export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 # The sign-off margin itself (8 ps, 28 ps on crossings, 5 % derates) is in the
 # constraints.
 export PRE_CTS_TCL            = $(DCU_ROOT)/flow/pre_cts.tcl
-export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 45
+export CTS_ARGS               = -max_skew 45 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DCU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 5

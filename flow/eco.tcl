@@ -154,7 +154,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  if {[string match *_clock_buffer [[$driver getInst] getName]]} continue
+  if {[string match *_clock_buffer [[$driver getInst] getName]] || [string match *_clock_delay_* [[$driver getInst] getName]]} continue
   set time [clock_arrival "[[$driver getInst] getName]/Y" core_clk slow]
   if {$time eq ""} continue
   lassign [$driver getAvgXY] ok x y
@@ -167,6 +167,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set buffer [$block findInst "[$inst getName]_clock_buffer"]
   if {$buffer eq "NULL"} continue
+
+  # A macro fed through delay buffers moves with the first of them.
+  for {set count 1} {[$block findInst "[$inst getName]_clock_delay_$count"] ne "NULL"} {incr count} {
+    set buffer [$block findInst "[$inst getName]_clock_delay_$count"]
+  }
   set times [lmap register [input_registers $inst] {clock_arrival "[$register getName]/CLK" core_clk slow}]
   set registers [mean [lsearch -all -inline -not $times {}]]
   set macro [clock_arrival "[$inst getName]/clk" core_clk slow]
@@ -205,7 +210,105 @@ foreach inst [$block getInsts] {
           [$inst getName] $lead [$net getName] [expr {$lead - ($time - $feed)}]]
 }
 
-if {$best == 0 && ![llength $moves] && ![llength $delays]} {
+# ------------------------------------------------------------------------------
+# Hold padding trimmed on extracted parasitics
+# ------------------------------------------------------------------------------
+# The repair pads hold on placement and global-route estimates, and the
+# extracted layout at FF has more margin than those showed (run r32: the
+# crossing paths a median of 23 ps over the 5 ps margin). A hold buffer goes
+# where every endpoint that it reaches keeps the flow's hold margin, with a
+# guard for the wire that joins its two nets. Endpoints are charged for each
+# buffer taken off their paths.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 2.0}]
+
+proc pin_delay {inst} {
+  set name [$inst getName]
+  set delays {}
+  foreach edge {rise fall} {
+    set in  [get_property [get_pins $name/A] arrival_min_$edge]
+    set out [get_property [get_pins $name/Y] arrival_min_$edge]
+    if {$in eq "" || $out eq ""} {
+      return ""
+    }
+    lappend delays [expr {$out - $in}]
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+# Data pins of registers, clock gate enables and output ports within reach
+proc hold_endpoints {inst} {
+  set found {}
+  set front [list [[$inst findITerm Y] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        dict set found [$bterm getName] [get_ports [$bterm getName]]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set pin "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+          dict set found $pin [get_pins $pin]
+          continue
+        }
+        if {[dict exists $seen [$load getName]]} continue
+        dict set seen [$load getName] 1
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+    if {[dict size $found] > 256} {
+      return ""
+    }
+  }
+  if {[llength $front]} {
+    return ""
+  }
+  return $found
+}
+
+set trim {}
+set endpoint_slack {}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+  if {[[[$inst findITerm A] getNet] isDoNotTouch] || [[[$inst findITerm Y] getNet] isDoNotTouch]} continue
+  set delay [pin_delay $inst]
+  if {$delay eq ""} continue
+  lappend candidates [list $inst $delay]
+}
+foreach candidate [lsort -real -index 1 $candidates] {
+  lassign $candidate inst delay
+  set ends [hold_endpoints $inst]
+  if {![dict size $ends]} continue
+  set keep 0
+  foreach {name object} $ends {
+    if {![dict exists $endpoint_slack $name]} {
+      dict set endpoint_slack $name [get_property $object slack_min]
+    }
+    set slack [dict get $endpoint_slack $name]
+    if {$slack eq "" || $slack - $delay < $hold_margin} {
+      set keep 1
+      break
+    }
+  }
+  if {$keep} continue
+  foreach name [dict keys $ends] {
+    dict set endpoint_slack $name [expr {[dict get $endpoint_slack $name] - $delay}]
+  }
+  lappend trim $inst
+}
+puts [format "eco: %d of %d hold buffers can go, keeping %.1f ps of hold at every endpoint that they reach" \
+        [llength $trim] [llength $candidates] $hold_margin]
+
+if {$best == 0 && ![llength $moves] && ![llength $delays] && ![llength $trim]} {
   puts "eco: the routed trees need no trim"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -232,15 +335,32 @@ for {set count 0} {$count < $best} {incr count} {
   unset_dont_touch [get_cells [$last getName]]
   odb::dbInst_destroy $last
   odb::dbNet_destroy $to
-  lappend touched $from
+  lappend touched [$from getName]
 }
 for {set count 0} {$count > $best} {incr count -1} {
   set port [[$block findBTerm clk_axi] getNet]
   set added [insert_buffer -net [$port getName] -buffer_cell $chain_buffer \
                -buffer_name axi_clock_delay -net_name axi_clock_delay]
   set_dont_touch $added
-  lappend touched [[$block findBTerm clk_axi] getNet]
-  lappend touched [[[$block findInst [get_full_name $added]] findITerm Y] getNet]
+  lappend touched [[[$block findBTerm clk_axi] getNet] getName]
+  lappend touched [[[[$block findInst [get_full_name $added]] findITerm Y] getNet] getName]
+}
+
+foreach inst $trim {
+  set from [[$inst findITerm A] getNet]
+  set to   [[$inst findITerm Y] getNet]
+  foreach iterm [$to getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $from
+    }
+  }
+  foreach bterm [$to getBTerms] {
+    $bterm connect $from
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $to
+  lappend touched [$from getName]
 }
 
 foreach move $moves {
@@ -250,7 +370,7 @@ foreach move $moves {
   $pin disconnect
   $pin connect $new
   set_dont_touch [get_cells [$buffer getName]]
-  lappend touched $old $new
+  lappend touched [$old getName] [$new getName]
 }
 # The macro's own buffer is dont_touch, so the one in front is wired by hand.
 foreach buffer $delays {
@@ -272,12 +392,14 @@ foreach buffer $delays {
     $group addInst $added
   }
   set_dont_touch [get_cells [list [$added getName] [$buffer getName]]]
-  lappend touched $old $net
+  lappend touched [$old getName] [$net getName]
 }
 detailed_placement
 
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
+# Nets are looked up again by name, since a trimmed chain destroys some.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

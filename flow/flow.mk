@@ -116,7 +116,7 @@ place: $(PLACED).def
 # ------------------------------------------------------------------------------
 # Each later stage starts from the saved result of the one before it, and
 # runs again when that result or its own scripts and settings change.
-CTS_HOOKS     := $(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl)
+CTS_HOOKS     := $(addprefix $(ROOT)/flow/,pre_cts.tcl clock_points.tcl post_cts.tcl scan_reorder.tcl)
 ROUTE_HOOKS   :=
 FINAL_HOOKS   := $(addprefix $(ROOT)/flow/,final_report.tcl)
 

@@ -8,6 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set macro_lead    40.0
 set clock_buffer  BUFx4_ASAP7_75t_L
 set delay_buffer  BUFx4_ASAP7_75t_L
+set delay_cell    BUFx2_ASAP7_75t_L
 
 # Rising-edge clock arrival at a pin, midway between early and late, in ps.
 proc clock_arrival {pin clock {scene slow}} {
@@ -42,11 +43,6 @@ proc location {iterm} {
 }
 
 # ------------------------------------------------------------------------------
-# Scan chains in clock-tree order
-# ------------------------------------------------------------------------------
-source $::env(DCU_ROOT)/flow/scan_reorder.tcl
-
-# ------------------------------------------------------------------------------
 # Crossing registers of core_clk and axi_clk
 # ------------------------------------------------------------------------------
 # Registers at either end of a path between the two clocks, with the clock
@@ -68,6 +64,110 @@ proc crossing_registers {} {
   }
   return $found
 }
+
+# ------------------------------------------------------------------------------
+# Input registers ahead of the tree
+# ------------------------------------------------------------------------------
+# The input delays count from the mean clock arrival, so the hold of the
+# registers that the pixel input pins reach was padded by about 250 buffers
+# in run r32. The clock gate above each such register, or the
+# register itself where it has none, is moved from its net to the net that
+# drives that net's buffer, which clocks it one tree level earlier. Crossing
+# registers keep their place, since the two trees are matched at them.
+# Sign-off holds port registers within 40 ps of the mean arrival.
+estimate_parasitics -placement
+
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set match 1
+      }
+    }
+    if {!$match} continue
+    set front [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isSequential]} {
+            if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+              dict set found [$inst getName] $inst
+            }
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $found]
+}
+
+# The clock gate on a register's clock path, or the register itself
+proc lead_cell {register} {
+  set net [[clock_pin_of $register] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq ""} break
+  }
+  return $register
+}
+
+set crossing [crossing_registers]
+set crossing_names [concat [dict keys [dict get $crossing core_clk]] [dict keys [dict get $crossing axi_clk]]]
+set lead_cells {}
+set lead_registers {}
+foreach register [port_registers {pix_in_*}] {
+  if {[$register getName] in $crossing_names} continue
+  lappend lead_registers $register
+  set cell [lead_cell $register]
+  dict set lead_cells [$cell getName] $cell
+}
+set lead_before {}
+foreach scene {slow fast} {
+  dict set lead_before $scene [lmap register $lead_registers {clock_arrival [pin_name [clock_pin_of $register]] [expr {[string match *axi* [$register getName]] ? "axi_clk" : "core_clk"}] $scene}]
+}
+set lead_moved 0
+foreach cell [dict values $lead_cells] {
+  set pin [clock_pin_of $cell]
+  set leaf [[$pin getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} continue
+  set upper [[[$leaf getInst] findITerm A] getNet]
+  $pin disconnect
+  $pin connect $upper
+  incr lead_moved
+}
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  set before [dict get $lead_before $scene]
+  set after  [lmap register $lead_registers {clock_arrival [pin_name [clock_pin_of $register]] [expr {[string match *axi* [$register getName]] ? "axi_clk" : "core_clk"}] $scene}]
+  set gains  [lmap old $before new $after {expr {$old - $new}}]
+  puts [format "post_cts: %d input registers through %d cells one level up the tree, at %s %.1f to %.1f ps earlier" \
+          [llength $lead_registers] $lead_moved $scene [tcl::mathfunc::min {*}$gains] [tcl::mathfunc::max {*}$gains]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ------------------------------------------------------------------------------
+source $::env(DCU_ROOT)/flow/scan_reorder.tcl
 
 proc crossing_arrivals {registers clock scene} {
   set times {}
@@ -177,6 +277,15 @@ proc join_region {inst x y} {
   }
 }
 
+proc next_cell {cell} {
+  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set macro_report {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -245,6 +354,62 @@ foreach inst [$block getInsts] {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
+
+  # Where no tap comes within 6 ps, the tap nets near the macro lie one
+  # tree level apart around the aim. The macro is then fed from the net one
+  # level above its tap, through delay buffers until it reaches the aim.
+  # The delay buffers stand beside the driver of that net, so that the long
+  # wire to the macro loads a delay buffer and not the tree.
+  set feed $buffer
+  if {$reached - $target > 6.0} {
+    set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set early [clock_arrival [pin_name $pin] core_clk]
+    set count 0
+    while {$early ne "" && $early < $target - 6.0 && $count < 4} {
+      incr count
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "[$inst getName]_clock_delay_$count"]
+      set delay_net [odb::dbNet_create $block "[$inst getName]_clock_delay_net_$count"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [[$feed findITerm A] getNet]
+      [$delay findITerm Y] connect $delay_net
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect $delay_net
+      lassign [[[$upper getFirstOutput] getInst] getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      join_region $delay [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      set feed $delay
+      estimate_parasitics -placement
+      set early [clock_arrival [pin_name $pin] core_clk]
+    }
+    if {$early ne "" && abs($early - $target) < abs($reached - $target)} {
+      set reached $early
+    } else {
+      # No better: the chain comes out again and the tap stays.
+      while {$feed ne $buffer} {
+        set below [[$feed findITerm Y] getNet]
+        set above [[$feed findITerm A] getNet]
+        foreach iterm [$below getITerms] {
+          if {[$iterm getInst] ne $feed} {
+            set inner [$iterm getInst]
+            $iterm disconnect
+            $iterm connect $above
+          }
+        }
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $below
+        set feed $inner
+      }
+      $input disconnect
+      $input connect $net
+    }
+  }
+  for {set cell $feed} {$cell ne $buffer} {set cell [next_cell $cell]} {
+    set_dont_touch [get_cells [$cell getName]]
+  }
   set_dont_touch [get_cells [$buffer getName]]
   lappend macro_report [format "%-48s registers %3d at %6.1f ps, macro at %6.1f ps (lead %5.1f)" \
     [$inst getName] [llength $times] [mean $times] $reached [expr {[mean $times] - $reached}]]

@@ -22,3 +22,8 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "pre_cts: [dict size $::macro_clock_nets] macro clock pins taken off the clock nets"
+
+# ------------------------------------------------------------------------------
+# Common points above related clock gates
+# ------------------------------------------------------------------------------
+source $::env(DCU_ROOT)/flow/clock_points.tcl

@@ -1,0 +1,70 @@
+# ==============================================================================
+# clock_points.tcl : common tree points above related clock gates
+# ==============================================================================
+
+# The blend's pixel and beat delay chains shift from one gated stage to the
+# next on every pixel, and the bank sums cross into the east strip between
+# the banks' last stage gates and the blend's edge-12 gate. Launch and
+# capture registers of these shifts sit behind different gates, so their
+# hold margin is spent on the clock paths that the two gates do not share.
+# Each such set of gates is driven from one buffer placed at their centre,
+# which the tree builder keeps and balances with the time behind it, so
+# that the shared clock path reaches down to just above the gates.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# $patterns match the plain names of the clock gates' instances.
+proc common_point {name patterns cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern [plain [$inst getName]]]} {
+        lappend pins [$inst findITerm CLK]
+        break
+      }
+    }
+  }
+  if {[llength $pins] < 2} {
+    utl::error FLW 171 "common point $name matches [llength $pins] clock gates"
+  }
+
+  set nets [lsort -unique [lmap pin $pins {[$pin getNet] getName}]]
+  if {[llength $nets] != 1} {
+    utl::error FLW 172 "clock gates of $name lie on [llength $nets] nets before the tree"
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]] / double([llength $pins]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]] / double([llength $pins]))}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_points: %s (%s) drives %d clock gates from %.1f, %.1f um" \
+          $name [regsub {_ASAP7_75t_[A-Z]+$} $cell {}] [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Blend delay chains, edges 4 to 11, in the west band
+# ------------------------------------------------------------------------------
+common_point clock_blend_delay {{^u_blend\.g_gate\[([4-9]|1[01])\]\.}} BUFx8_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Bank sums into the east strip: the banks' edge 11 and the blend's edge 12
+# ------------------------------------------------------------------------------
+common_point clock_east_transfer {{^g_mac\[[0-7]\]\.u_bank_mac\.g_gate\[11\]\.} {^u_blend\.g_gate\[12\]\.}} \
+  BUFx12f_ASAP7_75t_L
