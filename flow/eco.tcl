@@ -112,6 +112,16 @@ foreach count {0 1 -1 2 -2 3 -3} {
     set best_gap $worst
   }
 }
+# The chain is left alone while both corners are within 15 ps, because the
+# hold trim below is judged on the trees as they are.
+set standing 0.0
+foreach scene {slow fast} {
+  set standing [expr {max($standing, abs([lindex [dict get $before $scene] 2]))}]
+}
+if {$standing <= 15.0} {
+  set best 0
+  set best_gap $standing
+}
 puts [format "eco: %+d buffers off the axi_clk chain, for at most %.1f ps apart" $best $best_gap]
 
 # ------------------------------------------------------------------------------
@@ -322,14 +332,23 @@ global_route -start_incremental
 
 set touched {}
 for {set count 0} {$count < $best} {incr count} {
+  # The chain loses its first buffer, so that the AXI input branch before
+  # its last buffer keeps its lead.
   set chain [delay_chain]
-  set last  [lindex $chain end]
+  set last  [lindex $chain 0]
   set from  [[$last findITerm A] getNet]
   set to    [[$last findITerm Y] getNet]
   foreach iterm [$to getITerms] {
-    if {[$iterm getInst] ne $last} {
-      $iterm disconnect
-      $iterm connect $from
+    set load [$iterm getInst]
+    if {$load eq $last} continue
+    set kept [$load isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch [get_cells [$load getName]]
+    }
+    $iterm disconnect
+    $iterm connect $from
+    if {$kept} {
+      set_dont_touch [get_cells [$load getName]]
     }
   }
   unset_dont_touch [get_cells [$last getName]]

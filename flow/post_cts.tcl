@@ -425,34 +425,39 @@ foreach line $macro_report {
 # axi_clk has a few hundred registers and a short tree, so it is delayed at
 # its root by a chain of buffers until its crossing registers are clocked
 # with those of core_clk.
-set crossing [crossing_registers]
-set chain 0
-set delay 0.0
-set previous ""
-for {set step 0} {$step < 40} {incr step} {
-  set core [mean [crossing_arrivals $crossing core_clk slow]]
-  set axi  [mean [crossing_arrivals $crossing axi_clk slow]]
-  set gap  [expr {$core - $axi}]
-  if {$step == 0} {
-    puts [format "post_cts: crossing registers, core_clk %.1f ps, axi_clk %.1f ps before matching" $core $axi]
-  } else {
-    set delay [expr {$previous - $gap}]
-  }
+proc match_axi_chain {crossing delay_buffer} {
+  set block [ord::get_db_block]
+  set chain 0
+  set delay 0.0
+  set previous ""
+  for {set step 0} {$step < 40} {incr step} {
+    set core [mean [crossing_arrivals $crossing core_clk slow]]
+    set axi  [mean [crossing_arrivals $crossing axi_clk slow]]
+    set gap  [expr {$core - $axi}]
+    if {$step == 0} {
+      puts [format "post_cts: crossing registers, core_clk %.1f ps, axi_clk %.1f ps before matching" $core $axi]
+    } else {
+      set delay [expr {$previous - $gap}]
+    }
 
-  # Stop where one more buffer would overshoot by more than it gains.
-  if {$gap <= 0.0 || ($delay > 0.0 && $gap < $delay / 2.0)} break
-  set previous $gap
-  set root [[$block findBTerm clk_axi] getNet]
-  set buffer [insert_buffer -net [$root getName] -buffer_cell $delay_buffer \
-                -buffer_name axi_clock_delay -net_name axi_clock_delay]
-  set_dont_touch $buffer
-  incr chain
-  estimate_parasitics -placement
+    # Stop where one more buffer would overshoot by more than it gains.
+    if {$gap <= 0.0 || ($delay > 0.0 && $gap < $delay / 2.0)} break
+    set previous $gap
+    set root [[$block findBTerm clk_axi] getNet]
+    set buffer [insert_buffer -net [$root getName] -buffer_cell $delay_buffer \
+                  -buffer_name axi_clock_delay -net_name axi_clock_delay]
+    set_dont_touch $buffer
+    incr chain
+    estimate_parasitics -placement
+  }
+  puts [format "post_cts: %d delay buffers on axi_clk; crossing registers at core_clk %.1f ps, axi_clk %.1f ps (slow)" \
+          $chain $core $axi]
+  puts [format "post_cts: crossing registers at core_clk %.1f ps, axi_clk %.1f ps (fast)" \
+          [mean [crossing_arrivals $crossing core_clk fast]] [mean [crossing_arrivals $crossing axi_clk fast]]]
 }
-puts [format "post_cts: %d delay buffers on axi_clk; crossing registers at core_clk %.1f ps, axi_clk %.1f ps (slow)" \
-        $chain $core $axi]
-puts [format "post_cts: crossing registers at core_clk %.1f ps, axi_clk %.1f ps (fast)" \
-        [mean [crossing_arrivals $crossing core_clk fast]] [mean [crossing_arrivals $crossing axi_clk fast]]]
+
+set crossing [crossing_registers]
+match_axi_chain $crossing $delay_buffer
 
 # ------------------------------------------------------------------------------
 # A repeater beside every input pin
@@ -585,6 +590,11 @@ estimate_parasitics -placement
 # exists only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 source $::env(DCU_SDC)
+
+# The hold repair may use the kit's delay cells, which the flow otherwise
+# bars with the other weak cells: one of them does the work of two or three
+# BUFx4 at the FF corner.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 estimate_parasitics -placement
 repair_timing_helper
