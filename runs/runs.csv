@@ -37,3 +37,4 @@ r29,14,own checks of 2.0 (port repeaters fixed before repair; three-term port se
 r30,14,GDS and sign-off (release candidate of 2.0; clean clone of 54a0106),+29.1,0,+6.5,0,0,6050,sign-off SS and FF; SIGNOFF PASS; hand-off hold arc of pix_in_ready 1.6 ps off,r30_handoff_port_arcs.rst
 r31,14,GDS and hand-off (output drivers at the pins; kept AND cells at the port outputs),-,-,-,0,-,-,hand-off views and self-test pass; port arcs within 0.3 ps,r30_handoff_port_arcs.rst
 r32,14,GDS and sign-off (release 2.0; clean clone of 19ad8e9),+31.5,0,+6.4,0,0,6045,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass; pin table equal to 1.1,r32_release.rst
+r33,14,GDS of run r28's sources rebuilt (clean clone of c3a4aaf) and its core_clk tree compared with that of r32,-,-,-,-,-,-,clock-tree check and tree report of both layouts; sign-off power and ir of the rebuild (1.77 % VDD as r28),r33_tree_drift.rst
