@@ -11,10 +11,12 @@ over phase and log amplitude, taken from one of 32 calibration sets and
 blended between two temperature planes by a per-sensor weight. The block
 serves up to four 1.2-megapixel sensors at two modulation frequencies and
 90 frames a second, 885 Mpx/s, and takes one pixel each core cycle. This
-specification is that of the 1.25 GHz grade, revision 2.0, whose core clock
-is 800 ps at the slow corner. Revision 2.0 keeps the function, the register
+specification is that of the 1.25 GHz grade, revision 2.1, whose core clock
+is 800 ps at the slow corner. Revision 2.0 kept the function, the register
 map, the ports, the outline and the pin placement of revision 1.1, the
-1.1 GHz grade.
+1.1 GHz grade. Revision 2.1 is a new layout of revision 2.0 with a designed
+clock tree, fewer hold buffers, lower power, spare cells and tie cells for
+the revision code, and the same function, register map and pins.
 
 The block is one flat level, ``dcu``, in ASAP7 with eleven fakeram_256x64
 macros. Ports, registers, the address map and the behaviour seen from outside
@@ -547,12 +549,63 @@ and 18.88 um up the 182.3 x 121.5 um core. On the earlier outline a fixed
 pitch of 21.6 um left the last pair 19 um short of the east edge, and the
 cells of the east strip reached the mesh only along M6 (run r13).
 
+The clock trees are built as follows, from the floorplan of section 7.2.
+Both clocks enter on the north edge, clk_core at x = 35.9 um and clk_axi at
+x = 39.3 um, over the AXI corner.
+
+.. table:: Clock tree structure of revision 2.1 (run r41, SS)
+
+   ========================= ==================================================== ================
+   Level                     Cells and where they stand                           Arrival at input
+   ========================= ==================================================== ================
+   root                      BUFx12f beside the clk_core pin                      4 ps
+   trunk                     BUFx12f at the north edge of the middle band, x = 78 32 ps
+   branches                  BUFx16f and BUFx24 to the west band, the middle      60 to 110 ps
+                             band and the east half; BUFx4 to BUFx12f below them
+                             to the AXI corner, the knot channels and the strip
+   common points             clock_blend_delay (BUFx8) above the eight gates of   120 to 150 ps
+                             the blend's delay chains, clock_east_transfer
+                             (BUFx12f) above the banks' edge-11 gates and the
+                             blend's edge-12 gate
+   clock gates               99 ICG cells, ICGx2 to ICGx8DC by load               140 to 175 ps
+   leaves                    BUFx2 to BUFx6f for most of 460 leaves, a few         170 to 200 ps
+                             BUFx10 to BUFx24 on the widest gates
+   registers                 5,621 core_clk registers                             174 to 227 ps
+   ========================= ==================================================== ================
+
+The tree builder sizes every level from the libraries' buffers by its load
+and aims the leaves at 60 ps of slew at SS, within the Liberty limit of
+320 ps and the sign-off limit of 60 ps at TT. Release 2.0 built every level
+from BUFx12 (run r32), and its leaves alone took 4.9 mW of the 6.5 mW of
+clock power. The builder's first level moved from the middle band to the
+pin between runs r28 and r32, which added one level and 19 ps (run r33).
+
+The gates of the blend's pixel and beat delay chains (edges 4 to 11, in
+the west band) and those of the bank sums' transfer into the east strip
+(each bank's edge 11 and the blend's edge 12) shift data from one gated
+stage to the next. Each set hangs on one buffer placed at the centre of its
+gates, which the tree builder keeps and balances as a sink, so that launch
+and capture share the tree down to just above their gates. Release 2.0
+reached such pairs through different branches, and 13 ps of the 5 %
+derate on the unshared path was their hold need at FF.
+
+The pixel input registers (the input beat and the first valid bit) are
+clocked one tree level early: the clock gate of the input beat, and the
+ungated valid register, take the net above their own buffer. The lead is
+24 to 34 ps at SS and 14 to 19 ps at FF, and the earliest port register
+lies 34.8 ps before the mean at SS, within the 40 ps that sign-off allows
+(run r37). The pixel input delays count from the mean arrival, so the lead
+is hold margin at the input register and costs the port path, which has
+440 ps inside the block, the same time.
+
 The clock pins of the macros are taken off before the tree is built. Each
 macro then gets its own buffer, fed from the net of the register tree whose
 arrival puts the macro about 40 ps ahead of the mean of the registers that
 drive its inputs. Nets behind a clock gate are never used, because a gated
-macro clock would miss the table writes, which use empty slots. The leads
-are measured again on the routed layout.
+macro clock would miss the table writes, which use empty slots. Where no
+net comes within 6 ps of that aim, the macro is fed from the net one level
+above, through BUFx2 delay buffers beside that net's driver. The leads are
+measured again on the routed layout and lie between 20 and 60 ps.
 
 The scan chains are stitched by location after global placement and
 stitched again once the tree is built, in the depth-first order of each
@@ -561,18 +614,20 @@ hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk.
 The core_clk chains differ in length by at most one flip-flop (374 and 375
 in revision 2.0, 310 and 311 in release 1.0), and the axi_clk chain holds
 184. The revision 1.1 ECO put each new flip-flop into the chain of the
-register beside it, chain 14 (312) and chain 15 (184). The axi_clk tree is delayed by
-a buffer chain so that the crossing registers of both trees are clocked
-within the 20 ps that the constraints allow, and a scripted change on the
-routed layout trims that chain and the macro buffers after extraction.
+register beside it, chain 14 (312) and chain 15 (184). The axi_clk tree is
+a chain of BUFx4 from its pin, a BUFx24 and seven BUFx12f leaves. The chain
+is as long as it takes to clock the crossing registers of both trees within
+the 20 ps that the constraints allow. The scripted change on the routed
+layout trims that chain where the two trees lie more than 15 ps apart at
+either corner, and moves macro buffers whose lead left the window.
 
 The clock-tree check holds each tree's skew at the registers to a tenth of
 the core period and its insertion delay to a third of it, so that the port
 budgets keep the mean arrival near the one that the plan assumes. At 800 ps
 the limits are 80 ps of skew and 266.7 ps of insertion at each corner. The
 tree of release 1.1 reached 275.4 ps at the slow corner, over the 2.0
-limit, and that of revision 2.0 reaches 235.5 ps with 31.0 ps of skew
-(run r28).
+limit, that of release 2.0 reached 264.8 ps (run r32), and that of revision
+2.1 aims at 240 ps for its latest register, as a report beside the check.
 
 8. Budgets
 ==========
@@ -606,3 +661,65 @@ and 2.39 % on VSS. The layout of run r28 kept within it (1.77 % and
 1.66 %), and the release layout of run r32 reads 2.30 % on VDD, 0.07 % over,
 and 1.88 % on VSS. The worst node lies at a clock leaf buffer in the knot
 channel below K0.2 in every layout.
+
+8.1 Hold buffers
+----------------
+
+Release 2.0 took 1,558 hold buffers (run r32). Revision 2.1 budgets them
+class by class, as ``make hold-classes`` sorts them, each with the method
+that removes its cause. The figures of the budget come from the FF hold
+paths of the run r32 layout: the slack of each path without its buffers
+for the input lead, the clock paths that launch and capture do not share
+for the common points, and the extracted slack above the flow's 5 ps
+margin for the trim.
+
+.. table:: Hold buffer budget of revision 2.1
+
+   ============== ===== ============================================== ======== =========
+   Class          r32   Method                                         Budget   Run r41
+   ============== ===== ============================================== ======== =========
+   input port     358   pixel input lead (about 16 ps at FF), trim     150      141
+   functional     605   common points above the gates, trim            450      127
+   crossing       478   trim at FF after extraction                    478      130
+   macro input    55    macro leads as in 2.0                          55       61
+   scan links     33    tree-order chains as in 2.0                    33       13
+   scan ports     29    as in 2.0                                      29       11
+   total          1,558                                                1,250    483
+   ============== ===== ============================================== ======== =========
+
+The flow's hold repair pads on placement and global-route estimates, and
+the extracted layout has more margin at FF than those showed: the crossing
+paths of run r32 lay a median of 23 ps over the 5 ps margin, and only 95 of
+the 605 functional buffers were still needed for it. The scripted change
+on the routed layout therefore takes out each hold buffer whose endpoints
+all keep 7 ps of hold at the flow's extraction, the repair margin of 5 ps
+and 2 ps for the wire that joins the buffer's two nets. Endpoints are
+charged for each buffer taken off their paths, and the smallest buffers go
+first. The hold repair may also use the kit's delay cells (HB1xp67 to
+HB4xp67), which the flow otherwise bars with the other weak cells, so that
+one cell does the work of two or three BUFx4 at FF.
+
+8.2 Power
+---------
+
+Total power on the workload at 800 ps (TT, sign-off's activity) was
+74.2 mW in release 2.0 and is held to 72.0 mW in revision 2.1, a goal of
+the sign-off configuration. The macros take 39.05 mW at the drop
+assumption and sequential power (5,805 flops, gating unchanged) does not
+move, so the 2.2 mW come from the clock tree and the combinational logic.
+Cell leakage at TT is about 0.1 mW, so threshold swaps are no lever.
+
+.. table:: Power budget of revision 2.1 (mW)
+
+   ============================== ========= ======================================= ======== =========
+   Group                          r32       Method                                  Budget   Run r41
+   ============================== ========= ======================================= ======== =========
+   clock                          6.46      leaves sized by load (4.86 mW in        5.3      4.41
+                                            BUFx12 leaves in r32)
+   sequential                     12.68     none                                    12.68    12.71
+   combinational                  15.97     fewer hold buffers (0.44 mW in r32),    15.6     15.56
+                                            downsizing on paths with slack
+   macros                         39.05     none (drop assumption)                  39.05    39.05
+   total                          74.16                                             72.0     71.73
+   leakage, inside the groups     1.52                                                       1.51
+   ============================== ========= ======================================= ======== =========
