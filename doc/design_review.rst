@@ -232,8 +232,9 @@ The table gives each fault with its fix and the test or run that covers it.
                  %, both from 1.x.                            the outline to 1.1's and the utilization     Floorplan check: fails on a core wider by one
                                                               below the placement density.                 step and on a density of 60 %.
    S5   medium   With revision 1.1 folded in, make test would The fold moves the patches out of eco/ and   CI of the fold commit; make signoff signs off
-                 apply the eco/ patches a second time and     removes the targets that apply them, and 1.x dcu alone (runs r26, r28).
-                 fail.                                        is rebuilt from its tag.
+                 apply the eco/ patches a second time and     removes the targets that apply them. 1.x is  dcu alone (runs r26, r28).
+                 fail.                                        named by commit (1.0 ce44ae9, 1.1 37f37d9),
+                                                              and its checkouts stop at the lock check.
    F1   medium   pix_out_ready unknown through a core reset,  The port select is a three-term AND-OR cell  Output-port bench, case xready, in the four-
                  or for one cycle with the queue empty, left  whose third term is both choices, so the     state simulator (make bench-hold, in make
                  the queue's credit, ready and pointers       result stays known where they agree.         signoff). It fails on the two-term cell.

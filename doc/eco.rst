@@ -9,7 +9,7 @@ routing stay as they were signed off. The behaviour is given in the
 interface and register manual, revision 1.1, sections 4.2 and 6, and the
 cut of the new bit in the design specification, revision 1.1, section 5.1.
 
-This plan describes release 1.1 as it was built, and tag v1.1 rebuilds it.
+This plan describes release 1.1 as it was built, at commit 37f37d9.
 Revision 2.0 folds the four patches into the sources, which then equal the
 patched copy file for file (run r26). The patches stand in runs/revision_1_1
 as the record of the ECO, eco/ is empty, and the ECO targets of

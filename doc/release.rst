@@ -14,9 +14,14 @@ outline, macro placement and pin table of release 1.1. Revision 1.1 is
 folded into the sources, and the pipeline spends its two reserved edges,
 so the latency is 17 cycles. The figures come from run r32, a clean
 ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
-19ad8e9 in a fresh clone. The release commit adds only documents, the run
-records and the recorded figures to that commit. Release 1.x is rebuilt
-from tag v1.1 or v1.0.
+19ad8e9 in a fresh clone, and the release commit is 8b9e580. The release
+commit adds only documents, the run records and the recorded figures to
+that commit. No tag reaches a clone, so the 1.x releases are named by
+commit: release 1.0 is ce44ae9 and release 1.1 is 37f37d9. Their checkouts
+keep the synthesis and layout targets, but the lock check of the sign-off command
+stops their sign-off, because the locked testbench is now that of 2.0. The
+figures of 1.x therefore stand in runs r23 and r25 and in sections 2 and 3
+below.
 
 ::
 
@@ -101,7 +106,8 @@ macro view, and no antenna or fill rules on this kit.
 2. Release 1.1
 ==============
 
-The sections below are the notes of release 1.1 (tag v1.1), as released.
+The sections below are the notes of release 1.1 (commit 37f37d9), as
+released.
 
 2.1 Release
 -----------

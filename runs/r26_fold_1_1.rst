@@ -14,8 +14,8 @@ hand-off comparison with release 1.0) were taken out of the Makefile. The
 ECO scripts stay, and with eco/ empty ``make signoff`` signs off dcu alone.
 
 The folded sources were compared with the patched copy that
-``make eco-source`` builds from tag v1.1. rtl/, tb/, model/, doc/, tests/
-and sim/ are equal, file for file (``diff -r``). The testbench files and
+``make eco-source`` builds from release 1.1 (commit 37f37d9). rtl/, tb/,
+model/, doc/, tests/ and sim/ are equal, file for file (``diff -r``). The testbench files and
 the bench data equal those of the locked release 1.1 bench byte for byte.
 
 2. Function at 909 ps
