@@ -11,10 +11,10 @@ cut of the new bit in the design specification, revision 1.1, section 5.1.
 
 This plan describes release 1.1 as it was built, at commit 37f37d9.
 Revision 2.0 folds the four patches into the sources, which then equal the
-patched copy file for file (run r26). The patches stand in runs/revision_1_1
-as the record of the ECO, eco/ is empty, and the ECO targets of
-flow/eco.mk stay for a later change on 2.0, which brings its own patches and
-its own configuration dcu_eco.
+patched copy file for file (run r26). The patches and the sign-off
+excerpts of run r25 stand in runs/revision_1_1 as the record of the ECO,
+eco/ is empty, and the ECO targets of flow/eco.mk stay for a later change
+on 2.0, which brings its own patches and its own configuration dcu_eco.
 
 1. Form of the change
 =====================

@@ -29,8 +29,10 @@ The 1.0 layout came out as in run r23: every figure that dcu records in
 runs/signoff.csv was written again with the same value. The patch equals
 that of run r24 line for line, and so do the ECO layout's figures. The
 record check is not applicable in a run that records. The figures were
-written to runs/signoff.csv, and the lines of both configurations to
-signoff/reports.
+written to runs/signoff.csv, and the lines of both configurations, with
+an excerpt of the ECO's report.json, stand in runs/revision_1_1
+(dcu_signoff_r25.txt, dcu_eco_signoff_r25.txt and
+dcu_eco_report_excerpt.json).
 
 2. ECO layout
 =============
