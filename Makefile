@@ -17,6 +17,7 @@ all: test
 -include flow/eco.mk
 -include tb/bench.mk
 -include tb/netlist/scan.mk
+-include formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration: function, model, flow through placement
