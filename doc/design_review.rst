@@ -202,11 +202,11 @@ clock gates in shift mode, the queue's ports in four states, the crossings
 at 625 MHz and 1.25 GHz, the clock tree, the drop at 3.41 mW a macro and
 the fold. Six more faults (F1 to F6) were found. The locked bench was run
 on the 2.0 RTL (1,187 Mpx/s, latency 17), as were the four-state and
-random-start reset runs, and a proof in a scratch copy showed that the
-reviewed queue equals the 1.1 queue cycle by cycle for every combination
-of its inputs held. The port selects on kit cells that F1 and F2 brought
-compute the same functions. A survivor of the mutant check (M1) was
-answered by a bench of its own.
+random-start reset runs, and the reviewed queue was proved equal to the
+1.1 queue cycle by cycle at its ports, from one power-up state through
+reset with every input free (``make proof-queue``, run r34). The port
+selects on kit cells that F1 and F2 brought compute the same functions. A
+survivor of the mutant check (M1) was answered by a bench of its own.
 
 The table gives each fault with its fix and the test or run that covers it.
 

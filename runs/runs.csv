@@ -37,3 +37,4 @@ r29,14,own checks of 2.0 (port repeaters fixed before repair; three-term port se
 r30,14,GDS and sign-off (release candidate of 2.0; clean clone of 54a0106),+29.1,0,+6.5,0,0,6050,sign-off SS and FF; SIGNOFF PASS; hand-off hold arc of pix_in_ready 1.6 ps off,r30_handoff_port_arcs.rst
 r31,14,GDS and hand-off (output drivers at the pins; kept AND cells at the port outputs),-,-,-,0,-,-,hand-off views and self-test pass; port arcs within 0.3 ps,r30_handoff_port_arcs.rst
 r32,14,GDS and sign-off (release 2.0; clean clone of 19ad8e9),+31.5,0,+6.4,0,0,6045,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass; pin table equal to 1.1,r32_release.rst
+r34,14,formal proofs on the RTL (surviving mutant of the log-amplitude product; output queue of 2.0 against 1.1),-,-,-,-,-,-,SBY: mutant PASS (abc pdr; c[3] fault FAIL); queue PASS (smtbmc z3 k-induction),r34_proofs.rst
