@@ -46,11 +46,35 @@ module queue_miter (
   );
 
   // --------------------------------------------------------------------------
+  // Every register equal to its twin
+  // --------------------------------------------------------------------------
+
+  logic [STORE_DEPTH-1:0] entry_twins;
+  logic                   twins;
+
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    assign entry_twins[entry] = (reviewed.g_entry[entry].word == released.g_entry[entry].word) &&
+                                (reviewed.g_entry[entry].u_gate.u_icg.enable_latch ==
+                                 released.g_entry[entry].u_gate.u_icg.enable_latch);
+  end
+
+  assign twins = (&entry_twins) &&
+                 (reviewed.credit        == released.credit) &&
+                 (reviewed.ready         == released.ready) &&
+                 (reviewed.head_valid    == released.head_valid) &&
+                 (reviewed.write_pointer == released.write_pointer) &&
+                 (reviewed.read_pointer  == released.read_pointer) &&
+                 (reviewed.write_lap     == released.write_lap) &&
+                 (reviewed.read_lap      == released.read_lap) &&
+                 (reviewed.pix_out_data  == released.pix_out_data) &&
+                 (reviewed.u_head_gate.u_icg.enable_latch == released.u_head_gate.u_icg.enable_latch);
+
+  // --------------------------------------------------------------------------
   // One power-up state, then reset in the first cycle
   // --------------------------------------------------------------------------
 
   // The store words and the head register have no reset, so both queues
-  // start from one arbitrary state, each register equal to its twin.
+  // start from one arbitrary state.
   logic first = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -60,25 +84,7 @@ module queue_miter (
   always_comb begin
     if (first) begin
       assume (reset);
-      assume (reviewed.credit        == released.credit);
-      assume (reviewed.ready         == released.ready);
-      assume (reviewed.head_valid    == released.head_valid);
-      assume (reviewed.write_pointer == released.write_pointer);
-      assume (reviewed.read_pointer  == released.read_pointer);
-      assume (reviewed.write_lap     == released.write_lap);
-      assume (reviewed.read_lap      == released.read_lap);
-      assume (reviewed.pix_out_data  == released.pix_out_data);
-      assume (reviewed.u_head_gate.u_icg.enable_latch == released.u_head_gate.u_icg.enable_latch);
-    end
-  end
-
-  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
-    always_comb begin
-      if (first) begin
-        assume (reviewed.g_entry[entry].word == released.g_entry[entry].word);
-        assume (reviewed.g_entry[entry].u_gate.u_icg.enable_latch ==
-                released.g_entry[entry].u_gate.u_icg.enable_latch);
-      end
+      assume (twins);
     end
   end
 
@@ -86,37 +92,13 @@ module queue_miter (
   // Equal ports at every step
   // --------------------------------------------------------------------------
 
+  // The twins are asserted as well, which makes the port property inductive.
   always_comb begin
     assert (pix_in_ready[0]  == pix_in_ready[1]);
     assert (in_ready         == pix_in_ready[1]);
     assert (pix_out_valid[0] == pix_out_valid[1]);
     assert (reviewed_data    == released_data);
-  end
-
-  // --------------------------------------------------------------------------
-  // Equal registers at every step
-  // --------------------------------------------------------------------------
-
-  // Each register is held to its twin as well, which makes the port
-  // property inductive.
-  always_comb begin
-    assert (reviewed.credit        == released.credit);
-    assert (reviewed.ready         == released.ready);
-    assert (reviewed.head_valid    == released.head_valid);
-    assert (reviewed.write_pointer == released.write_pointer);
-    assert (reviewed.read_pointer  == released.read_pointer);
-    assert (reviewed.write_lap     == released.write_lap);
-    assert (reviewed.read_lap      == released.read_lap);
-    assert (reviewed.pix_out_data  == released.pix_out_data);
-    assert (reviewed.u_head_gate.u_icg.enable_latch == released.u_head_gate.u_icg.enable_latch);
-  end
-
-  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry_state
-    always_comb begin
-      assert (reviewed.g_entry[entry].word == released.g_entry[entry].word);
-      assert (reviewed.g_entry[entry].u_gate.u_icg.enable_latch ==
-              released.g_entry[entry].u_gate.u_icg.enable_latch);
-    end
+    assert (twins);
   end
 
 endmodule
