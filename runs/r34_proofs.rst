@@ -30,7 +30,7 @@ so equal outputs of the front end give equal outputs of the design.
 
 The proof ran on SBY with ABC's pdr, whose traces are checked again on
 z3, and a limit of 1,200 s. It is unbounded. The lines below are those of
-``make proofs`` at commit 6d1f083, which took 7 min 57 s for both proofs.
+``make proofs`` at commit 6d1f083, which took 7 min 57 s for both.
 
 ::
 
@@ -77,20 +77,21 @@ its twin, which makes the property inductive.
 The proof ran on SBY with smtbmc on z3 by k-induction over 20 steps (ten
 clock cycles), with a limit of 600 s. Induction passed, so the proof is
 unbounded. pdr on the port assertions alone gave no answer within 1,500 s
-and is not used.
+and is not used. The lines below are those of ``make proof-queue`` at
+commit d5942d1, where the twins became one condition.
 
 ::
 
-   SBY  9:32:33 [proof_queue] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:06 (66)
-   SBY  9:32:33 [proof_queue] summary: engine_0 (smtbmc z3) returned pass for basecase
-   SBY  9:32:33 [proof_queue] summary: engine_0 (smtbmc z3) returned pass for induction
-   SBY  9:32:33 [proof_queue] summary: successful proof by k-induction.
+   SBY  9:37:22 [proof_queue] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:16 (76)
+   SBY  9:37:22 [proof_queue] summary: engine_0 (smtbmc z3) returned pass for basecase
+   SBY  9:37:22 [proof_queue] summary: engine_0 (smtbmc z3) returned pass for induction
+   SBY  9:37:22 [proof_queue] summary: successful proof by k-induction.
    PASS  proof_queue
 
 The proof was run once by hand on a faulty copy of the 2.0 queue, in which
 a pop no longer waits for the port hold (can_pop = head_valid). It failed
-in the base case at step 4, on the twin registers, and a bounded run of
-the port assertions alone failed at step 5 on pix_out_valid.
+in the base case at step 4 on the twins, and a bounded run of the port
+assertions alone failed at step 5 on pix_out_data.
 
 3. Not covered
 ==============
