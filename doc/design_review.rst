@@ -200,10 +200,11 @@ the interface manual, the RTL change and the placed paths of the trial at
 testbench, with cases for the new stages against the bench, the copies and
 clock gates in shift mode, the queue's ports in four states, the crossings
 at 625 MHz and 1.25 GHz, the clock tree, the drop at 3.41 mW a macro and
-the fold. Six more faults (F1 to F6) were found. The locked bench on the
-2.0 RTL (1,187 Mpx/s, latency 17), the four-state and random-start reset
-runs, and a proof in a scratch copy that the reviewed queue equals the 1.1
-queue cycle by cycle for every combination of its inputs held. The port
+the fold. Six more faults (F1 to F6) were found. The locked bench was run
+on the 2.0 RTL (1,187 Mpx/s, latency 17), as were the four-state and
+random-start reset runs, and the reviewed queue was proved equal to the
+1.1 queue cycle by cycle at its ports, from one power-up state through
+reset with every input free (``make proof-queue``, run r34). The port
 selects on kit cells that F1 and F2 brought compute the same functions. A
 survivor of the mutant check (M1) was answered by a bench of its own.
 
@@ -232,8 +233,9 @@ The table gives each fault with its fix and the test or run that covers it.
                  %, both from 1.x.                            the outline to 1.1's and the utilization     Floorplan check: fails on a core wider by one
                                                               below the placement density.                 step and on a density of 60 %.
    S5   medium   With revision 1.1 folded in, make test would The fold moves the patches out of eco/ and   CI of the fold commit; make signoff signs off
-                 apply the eco/ patches a second time and     removes the targets that apply them, and 1.x dcu alone (runs r26, r28).
-                 fail.                                        is rebuilt from its tag.
+                 apply the eco/ patches a second time and     removes the targets that apply them. 1.x is  dcu alone (runs r26, r28).
+                 fail.                                        named by commit (1.0 ce44ae9, 1.1 37f37d9),
+                                                              and its checkouts stop at the lock check.
    F1   medium   pix_out_ready unknown through a core reset,  The port select is a three-term AND-OR cell  Output-port bench, case xready, in the four-
                  or for one cycle with the queue empty, left  whose third term is both choices, so the     state simulator (make bench-hold, in make
                  the queue's credit, ready and pointers       result stays known where they agree.         signoff). It fails on the two-term cell.
