@@ -8,10 +8,12 @@ foreach library $::env(LIBRARIES) {
 read_verilog $::env(NETLIST)
 link_design dcu
 
+# The parasitics come first: the port budgets count from the mean clock
+# arrival, which the constraints measure when they are read.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # ------------------------------------------------------------------------------
 # Worst endpoints, one path each
