@@ -284,6 +284,25 @@ proc hold_endpoints {inst} {
   return $found
 }
 
+# A change of the axi_clk chain moves every crossing path after the slacks
+# below were read, so buffers that reach a crossing register then stay.
+set moved_cells {}
+if {$best != 0} {
+  foreach clock {core_clk axi_clk} {
+    foreach name [dict keys [dict get $crossing $clock]] {
+      dict set moved_cells $name 1
+    }
+  }
+}
+
+# So do buffers in front of a macro whose clock moves below.
+foreach move $moves {
+  dict set moved_cells [[lindex $move 0] getName] 1
+}
+foreach buffer $delays {
+  dict set moved_cells [regsub {_clock_(buffer|delay_[0-9]+)$} [$buffer getName] {}] 1
+}
+
 set trim {}
 set endpoint_slack {}
 set candidates {}
@@ -299,6 +318,11 @@ foreach candidate [lsort -real -index 1 $candidates] {
   set ends [hold_endpoints $inst]
   if {![dict size $ends]} continue
   set keep 0
+  foreach name [dict keys $ends] {
+    if {[dict exists $moved_cells [lindex [split $name /] 0]]} {
+      set keep 1
+    }
+  }
   foreach {name object} $ends {
     if {![dict exists $endpoint_slack $name]} {
       dict set endpoint_slack $name [get_property $object slack_min]

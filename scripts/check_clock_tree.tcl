@@ -113,6 +113,10 @@ foreach scene $scenes {
       [format "%.1f ps over %d registers (limit %.1f)" [expr {$high - $low}] [llength $list] $skew_limit]
     check "insertion/$clock/$scene" [expr {$high <= $insertion_limit}] \
       [format "%.1f to %.1f ps, mean %.1f (limit %.1f)" $low $high [mean $list] $insertion_limit]
+    if {$clock eq "core_clk" && $scene eq "slow"} {
+      puts [format "NOTE  %-28s %.1f ps, against the aim of 240.0 ps of revision 2.1 (not judged)" \
+              "latest/$clock/$scene" $high]
+    }
   }
 
   # Crossing registers of the two trees
