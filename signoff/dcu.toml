@@ -93,6 +93,14 @@ figure = "bench_throughput_mpxs"
 min    = 1180
 
 # ------------------------------------------------------------------------------
+# Goals of revision 2.1
+# ------------------------------------------------------------------------------
+# Total power on the same workload, 74.2 mW in release 2.0
+[[goal]]
+figure = "power_mw"
+max    = 72.0
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
