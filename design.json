@@ -5,6 +5,7 @@
     "rtl/dcu_reset_sync.sv",
     "rtl/dcu_clock_gate.sv",
     "rtl/dcu_port_select.sv",
+    "rtl/dcu_revision_ties.sv",
     "rtl/dcu_sram_256x64.sv",
     "rtl/dcu_frontend.sv",
     "rtl/dcu_group_lookup.sv",

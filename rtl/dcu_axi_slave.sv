@@ -293,11 +293,21 @@ module dcu_axi_slave #(
   assign read_region = decode(axi_araddr[15:3]);
   assign read_offset = axi_araddr[11:2];
 
+  // The revision code of ID comes from tie cells that a metal-only change
+  // can rewire.
+  logic [7:0] revision;
+
+  dcu_revision_ties #(
+    .REVISION (BLOCK_ID[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     register_found = 1'b1;
     register_value = '0;
     case (read_offset)
-      ID_OFFSET:          register_value = BLOCK_ID;
+      ID_OFFSET:          register_value = {BLOCK_ID[31:8], revision};
       CONTROL_OFFSET:     register_value = {30'd0, skip_flagged, enable};
       STATUS_OFFSET:      register_value = {11'd0, 5'(KNOT_WIDTH), 14'd0, core_reset, table_request};
       WEIGHT0_OFFSET:     register_value = {23'd0, temp_weight[0]};

@@ -10,7 +10,8 @@ BENCH_JSON     = python3 -c 'import json, sys; print(" ".join(json.load(open("$(
 BENCH_CLOCK   := $(shell python3 -c 'import json; print(json.load(open("$(ROOT)/design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 BENCH_PERIOD   = $(or $(BENCH_CLOCK),$(error tb/bench.mk: design.json gives no period_ns for the first clock))
 BENCH_RTL     := $(addprefix $(ROOT)/,$(shell $(BENCH_JSON) files 2>/dev/null))
-BENCH_MODELS  := $(addprefix $(ROOT)/sim/,fakeram_256x64.v ICGx1_ASAP7_75t_L.v AO222x2_ASAP7_75t_L.v INVx1_ASAP7_75t_L.v AND2x2_ASAP7_75t_L.v BUFx4_ASAP7_75t_L.v)
+BENCH_MODELS  := $(addprefix $(ROOT)/sim/,fakeram_256x64.v ICGx1_ASAP7_75t_L.v AO222x2_ASAP7_75t_L.v INVx1_ASAP7_75t_L.v AND2x2_ASAP7_75t_L.v BUFx4_ASAP7_75t_L.v \
+                                   TIEHIx1_ASAP7_75t_L.v TIELOx1_ASAP7_75t_L.v)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(ROOT)/tb/dcu_tb.sv
 BENCH_DEPENDS := $(BENCH_SOURCES) $(wildcard $(ROOT)/tb/*.svh)
 BENCH_BINARY  := $(BENCH_DIR)/verilator/$(BENCH_TOP)
