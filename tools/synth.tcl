@@ -73,6 +73,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == INVx1_ASAP7_75t_L"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == AND2x2_ASAP7_75t_L"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == BUFx4_ASAP7_75t_L"]
 
+# The revision code's tie pairs stay, and so do the nets that they drive, so
+# that the read multiplexer takes each bit from its tie cell and not from a
+# constant folded into it.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*_ASAP7_75t_L"]
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -hierarchical u_axi_slave.revision*]
+
 synthesize -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
