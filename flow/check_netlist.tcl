@@ -2,6 +2,8 @@
 # check_netlist.tcl : hand-off netlist, SPEF and SDC read back
 # ==============================================================================
 
+source [file join [file dirname [info script]] spare_rule.tcl]
+
 set failed 0
 proc fail {item text} {
   puts "FAIL  handoff/$item  $text"
@@ -120,6 +122,40 @@ if {$status} {
 }
 
 # ------------------------------------------------------------------------------
+# Every scan flop clocked, but for the spares with a tied clock
+# ------------------------------------------------------------------------------
+proc tied_clock {cell} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/CLK]]
+  if {$net eq "" || [llength [get_ports -quiet [get_full_name $net]]]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 &&
+                [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+}
+
+set spare_flops 0
+if {!$failed} {
+  set clocked {}
+  foreach cell [all_registers -cells -clock [all_clocks]] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set unclocked {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+    set name [get_full_name $cell]
+    if {[dict exists $clocked $name]} continue
+    if {[string first $::spare_prefix $name] == 0 && [tied_clock $cell]} {
+      incr spare_flops
+      continue
+    }
+    lappend unclocked $name
+  }
+  if {[llength $unclocked]} {
+    fail netlist "[llength $unclocked] scan flops reached by no clock, first [lrange $unclocked 0 4]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Ports and clocks, for the LEF and Liberty checks
 # ------------------------------------------------------------------------------
 # Each port is listed with the clock port of its worst setup and hold paths,
@@ -163,8 +199,8 @@ if {[info exists ::env(PORTS)] && !$failed} {
 }
 
 if {!$failed} {
-  puts [format "PASS  handoff/netlist  %d instances, %d macros, %d scan flops, %d scan ports connected" \
-    $instances $macros $scan_flops [expr {[llength $heads] + [llength $tails]}]]
+  puts [format "PASS  handoff/netlist  %d instances, %d macros, %d scan flops (%d spares with a tied clock), %d scan ports connected" \
+    $instances $macros $scan_flops $spare_flops [expr {[llength $heads] + [llength $tails]}]]
   puts [format "PASS  handoff/spef     %d loaded nets unannotated, %d dangling drivers left out" [llength $loaded] $dangling]
   puts [format "PASS  handoff/sdc      %s read, self-contained, every name found" [file tail $sdc]]
   if {[llength $ports]} {

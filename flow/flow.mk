@@ -36,7 +36,7 @@ LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WO
   DCU_ROOT=$(ROOT) DCU_SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_HOME)
 
 PLACE_HOOKS   := $(addprefix $(ROOT)/flow/,floorplan_setup.tcl scan_swap.tcl macro_place.tcl bank_regions.tcl \
-                 pdn.tcl check_grid.tcl scan_stitch.tcl pins.tcl pin_positions.tcl save_stage.tcl check_placed.tcl)
+                 pdn.tcl check_grid.tcl scan_stitch.tcl spare_rule.tcl pins.tcl pin_positions.tcl save_stage.tcl check_placed.tcl)
 
 # $(call settings,OUT,SECTIONS): the sections of config.mk that a stage reads,
 # by their ruled titles, so that a stage runs again only when its own

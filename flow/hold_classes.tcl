@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DCU_ROOT)/flow/spare_rule.tcl
 set stage $::env(STAGE)
 load_design $stage.odb $stage.sdc
 
@@ -28,21 +29,40 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # The repair names every buffer that it adds for hold holdN. Anything else of
 # that name would be counted wrongly, so it stops the report.
+set clocked {}
+foreach cell [all_registers -cells -clock [all_clocks]] {
+  dict set clocked [string map {\\ {}} [get_full_name $cell]] 1
+}
 set buffers {}
 set flops 0
 set cells 0
+set spares 0
+set unclocked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} continue
+  if {[string first $::spare_prefix [$inst getName]] == 0} {
+    incr spares
+    if {[$master isSequential] && ![is_spare_flop $inst]} {
+      lappend unclocked [$inst getName]
+    }
+    continue
+  }
   incr cells
   if {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
     incr flops
+    if {![dict exists $clocked [string map {\\ {}} [$inst getName]]]} {
+      lappend unclocked [$inst getName]
+    }
   }
   if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
   if {![regexp {^(BUF|HB)} [$master getName]]} {
     utl::error FLW 171 "[$inst getName] is a [$master getName], not a buffer"
   }
   lappend buffers $inst
+}
+if {[llength $unclocked]} {
+  utl::error FLW 174 "[llength $unclocked] flops reached by no clock, such as [lindex $unclocked 0]"
 }
 if {![llength $buffers]} {
   utl::error FLW 172 "no hold buffer (holdN) in $stage"
@@ -162,7 +182,7 @@ proc median {values} {
 }
 
 set total [llength $buffers]
-puts "hold_classes: $stage, $parasitics, $total hold buffers in $cells cells, $flops flops"
+puts "hold_classes: $stage, $parasitics, $total hold buffers in $cells cells, $flops flops, $spares spare cells left out"
 puts [format "hold_classes: %-12s %8s %6s %10s %9s %11s %11s" class buffers share "area um2" endpoints "worst ps" "median ps"]
 foreach class $classes {
   set values [dict get $slacks $class]

@@ -6,6 +6,8 @@
 # the skew and the derates of two branches. Once the trees are built, each
 # domain's flops are chained in depth-first order of its tree instead.
 
+source $::env(DCU_ROOT)/flow/spare_rule.tcl
+
 set block [ord::get_db_block]
 
 set scan_domains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
@@ -73,8 +75,13 @@ set ::scan_sinks    {}
 set ::scan_centres  {}
 set first_stages    {}
 set domain_flops    {}
+set spares          0
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  if {[is_spare_flop $inst]} {
+    incr spares
+    continue
+  }
   set net [[$inst findITerm CLK] getNet]
   set port [root_port $net]
   if {![dict exists $scan_domains $port]} {
@@ -285,6 +292,9 @@ dict for {port chains} $scan_domains {
   }
 }
 close $report
+if {$spares} {
+  puts "scan_reorder: $spares spare flops with a tied clock left off the chains"
+}
 foreach name [lsort -unique $old_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {

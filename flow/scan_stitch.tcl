@@ -7,6 +7,8 @@
 # SDFH has QN alone, so each flop passes its inverse on, as the scan test
 # patterns assume. No chain ends on the first stage of a synchronizer.
 
+source $::env(DCU_ROOT)/flow/spare_rule.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -69,8 +71,13 @@ proc source_port {net} {
 # ------------------------------------------------------------------------------
 set flops {}
 set first_stages {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  if {[is_spare_flop $inst]} {
+    incr spares
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   set port [expr {$clock_net eq "NULL" ? "" : [source_port $clock_net]}]
   set domain ""
@@ -173,3 +180,6 @@ dict for {domain spec} $domains {
   }
 }
 close $report
+if {$spares} {
+  puts "scan_stitch: $spares spare flops with a tied clock left off the chains"
+}

@@ -5,6 +5,7 @@
 # extracted parasitics, at each corner, in mode func.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DCU_ROOT)/flow/spare_rule.tcl
 set database [expr {[info exists ::env(CLOCK_CHECK_ODB)] ? $::env(CLOCK_CHECK_ODB) : "6_final.odb"}]
 load_design $database 6_final.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -65,9 +66,14 @@ set scenes [lmap scene [sta::scenes] {$scene name}]
 # Registers of each clock, and the crossing registers
 # ------------------------------------------------------------------------------
 set registers {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+  if {[is_spare_flop $inst]} {
+    incr spare_flops
+    continue
+  }
   lappend registers $inst
 }
 
@@ -92,15 +98,24 @@ check crossing_registers [expr {[dict exists $crossing core_clk] && [dict exists
 # ------------------------------------------------------------------------------
 foreach scene $scenes {
   set times {core_clk {} axi_clk {}}
+  set unclocked {}
   foreach inst $registers {
     set pin [clock_pin $inst]
+    set reached 0
     foreach clock {core_clk axi_clk} {
       set time [arrival $pin $clock $scene]
       if {$time ne ""} {
         dict lappend times $clock $time
+        set reached 1
       }
     }
+    if {!$reached} {
+      lappend unclocked [$inst getName]
+    }
   }
+  check "clocked/$scene" [expr {![llength $unclocked]}] \
+    [expr {[llength $unclocked] ? "[llength $unclocked] registers reached by no clock, such as [lindex $unclocked 0]" :
+           "[llength $registers] registers clocked, $spare_flops spare flops with a tied clock left out"}]
   foreach clock {core_clk axi_clk} {
     set list [dict get $times $clock]
     if {![llength $list]} {

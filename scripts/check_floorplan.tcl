@@ -6,6 +6,7 @@
 # on a placed stage the macros, halos, pins, scan chains and routing layers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DCU_ROOT)/flow/spare_rule.tcl
 set stage $::env(STAGE)
 load_design $stage.odb 2_1_floorplan.sdc
 
@@ -373,6 +374,76 @@ if {[regexp {^[456]_} $stage]} {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells, once the clock tree is built
+# ------------------------------------------------------------------------------
+# Each group hangs on one tie cell of the prefix, whose net reaches every
+# input of the group. Gates and ties keep dont_touch, flops do not, and no
+# spare output drives anything. Every logic cell must lie within 20 um of
+# the middle of a group.
+if {[regexp {^[456]_} $stage]} {
+  set spare_radius 20.0
+  set centres {}
+  set spare_count 0
+  set spare_faults {}
+  foreach inst [$block getInsts] {
+    if {[string first $::spare_prefix [$inst getName]] != 0} continue
+    incr spare_count
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {![is_spare_flop $inst] || [$inst isDoNotTouch]} {
+        lappend spare_faults "[$inst getName] is no tied flop free of dont_touch"
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      lappend spare_faults "[$inst getName] has no dont_touch"
+    }
+    set output_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {![regexp {^TIE} [$master getName]]} {
+      if {$output_net ne "NULL" && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
+        lappend spare_faults "[$inst getName] drives [$output_net getName]"
+      }
+      continue
+    }
+    if {$output_net eq "NULL"} {
+      lappend spare_faults "[$inst getName] ties nothing"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$output_net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set worst 0.0
+  set logic 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[string first $::spare_prefix [$inst getName]] == 0} continue
+    incr logic
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest 1e9
+    foreach spot $centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $spot 0], $y - [lindex $spot 1]))}]
+    }
+    set worst [expr {max($worst, $nearest)}]
+  }
+  check spare_cells [expr {[llength $centres] > 0 && ![llength $spare_faults] && $worst <= $spare_radius}] \
+    [expr {[llength $spare_faults] ? [lrange $spare_faults 0 2] :
+           [format "%d groups of %d cells, every one of %d logic cells within %.1f um of a group (limit %.0f)" \
+              [llength $centres] $spare_count $logic $worst $spare_radius]}]
+}
+
+# ------------------------------------------------------------------------------
 # Scan: 16 chains from scan_in[i] to scan_out[i], each in one clock domain
 # ------------------------------------------------------------------------------
 proc is_repeater {inst} {
@@ -429,8 +500,13 @@ proc next_in_chain {net chain} {
 }
 
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[is_spare_flop $inst]} {
+      incr spare_flops
+      continue
+    }
     dict set flops [$inst getId] $inst
   }
 }
@@ -442,7 +518,7 @@ foreach inst [$block getInsts] {
   }
 }
 check scan_flops [expr {$plain_flops == 0 && [dict size $flops] > 0}] \
-  "[dict size $flops] SDFH flops, $plain_flops flops without scan"
+  "[dict size $flops] SDFH flops, $plain_flops flops without scan, $spare_flops spare flops with a tied clock"
 
 set total [dict size $flops]
 set stitched 0

@@ -12,6 +12,7 @@ if {[llength $argv] < 4} {
   exit 2
 }
 set models [lassign $argv netlist chain_report expect_file]
+source [file join [file dirname [info script]] .. .. flow spare_rule.tcl]
 
 set errors 0
 proc fail {message} {
@@ -179,11 +180,23 @@ proc trace_cached {net} {
 # ------------------------------------------------------------------------------
 # Flops: scan pins, clock and scan enable
 # ------------------------------------------------------------------------------
+# A spare flop carries the prefix and a clock that a tie cell drives; it is
+# on no chain. Any other flop is judged.
+proc tied {net} {
+  set driver [lookup $::drivers $net]
+  return [expr {[lindex $driver 0] eq "inst" && [regexp {^TIE(HI|LO)x} [instance_cell [lindex $driver 1]]]}]
+}
+
 set flops       {}
 set flop_clock  {}
+set spare_flops 0
 dict for {name entry} $instances {
   lassign $entry cell pins
   if {![dict exists $storage $cell]} continue
+  if {[string first $::spare_prefix $name] == 0 && [tied [instance_pin $name CLK]]} {
+    incr spare_flops
+    continue
+  }
   dict set flops $name 0
   if {"SI" ni [dict get $cell_inputs $cell]} {
     fail "flop $name ($cell) has no scan input"
@@ -364,4 +377,5 @@ if {$errors} {
   puts "FAIL  scan_chains  $errors errors in $scan_width chains of $flop_count flops"
   exit 1
 }
-puts "PASS  scan_chains  $scan_width chains hold all $flop_count flops, each chain in one clock domain"
+puts "PASS  scan_chains  $scan_width chains hold all $flop_count flops, each chain in one clock domain;\
+  $spare_flops spare flops with a tied clock left out"
