@@ -56,7 +56,8 @@ define hash_inputs
 endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff signoff-dcu placed-timing tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes
+        signoff signoff-dcu placed-timing tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
+        tie-pairs
 
 ci: synth place check-floorplan early equivalence
 
@@ -303,7 +304,7 @@ drop-compare:
 # SIGNOFF_TESTS names the simulations of the testbench that join them.
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= bench-xcheck bench-bank-map bench-hold scan-shift xcheck-netlist
-OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree port-levels $(SIGNOFF_TESTS)
+OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree port-levels tie-pairs $(SIGNOFF_TESTS)
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
@@ -323,6 +324,15 @@ PORT_STAGE ?= 6_final
 port-levels:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_port_levels.tcl RUN_LOG_NAME_STEM=check_port_levels_$(PORT_STAGE) \
 	  STAGE=$(PORT_STAGE); $(ROOT)/scripts/own_check.sh ports $$? $(FLOW_LOGS)/check_port_levels_$(PORT_STAGE).log
+
+# The revision code's tie pairs in the final DEF, or in another one:
+# make tie-pairs TIE_DEF=FILE
+TIE_DEF ?=
+
+tie-pairs: $(if $(TIE_DEF),,$(FINAL).gds)
+	tclsh $(ROOT)/scripts/check_tie_pairs.tcl $(or $(TIE_DEF),$(FINAL).def) $(ROOT)/rtl/dcu_pkg.sv \
+	  > $(DESIGN_BUILD)/tie_pairs.log 2>&1; status=$$?; cat $(DESIGN_BUILD)/tie_pairs.log; \
+	  $(ROOT)/scripts/own_check.sh tie_pairs $$status $(DESIGN_BUILD)/tie_pairs.log
 
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
