@@ -8,10 +8,10 @@
 # it.
 
 # A metal-only change moves the bit's wire from one tie to its partner on
-# the lowest layers. The pair is set down abutting (0.162 um apart) and
-# then fixed, so legalization alone can part it. 2 um is about seven rows
-# or twelve tie widths, more than legalization moves a fixed pair and far
-# less than the 20 um to the nearest spare group, whose tie would do as well.
+# the lowest layers. The pair is set down abutting, 0.162 um apart, and
+# fixed once legalized, so only that legalization can part it. 2 um (four
+# routing cells of 0.57 um, seven rows) keeps the move local and lies far
+# below the 20 um to the nearest spare group, whose tie would serve as well.
 set pair_limit 2.0
 
 if {[llength $argv] != 2} {
