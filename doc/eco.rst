@@ -148,3 +148,98 @@ with its reason.
 
 Every limit of the specification holds for the ECO layout in both modes at
 every corner, as for release 1.0.
+
+6. Metal-only changes on release 2.1
+====================================
+
+From release 2.1 the layout carries spare cells and the revision code's
+tie pairs, so that a small change can be made in the wiring alone, with
+every cell and fill cell left where it stands.
+
+6.1 Spare cells
+---------------
+
+The spares are placed after the repair behind the clock tree, so neither
+the tree nor the repair sees them. Every spare cell's name starts with
+``spare_``, followed by the group and the cell's kind (for example
+``spare_3_2_nand2_1``). Each group holds the cells below, all LVT, with
+every input on the group's TIELO (net ``spare_*_low``) and every output
+open.
+
+.. table:: Cells of one spare group
+
+   ========================= ======= ======================================
+   Cell                      Count   Note
+   ========================= ======= ======================================
+   NAND2x1, NOR2x1           2 each
+   INVx1, BUFx2              1 each  the buffer also serves a hold repair
+   AO21x1, OA21x2            1 each
+   XOR2x1, AO22x1            1 each  AO22 stands in for a multiplexer
+   SDFHx1                    1       clock, scan and data inputs tied low
+   TIELOx1                   1       the group's tie
+   ========================= ======= ======================================
+
+Revision 1.1 added 11 gates, 2 flip-flops and a hold buffer in one corner of
+the block, which two neighbouring groups hold. Every logic cell must have a
+group within 20 um, so the core (182.3 x 121.5 um) is cut into tiles of at
+most 20 um x sqrt(2) = 28.3 um a side, which gives 7 x 5 tiles of 26.0 x
+24.3 um whose points lie within 17.8 um of their middle. A group stands at
+the logic cell nearest to the middle of its tile's logic. A placement
+region that no tile's group reaches gets a group among its own cells, and a
+logic cell still farther than 19 um from every group gets one of its own,
+which leaves 1 um for legalization. That is 35 to 40 groups, about 1.1 %
+of the cells and 0.2 % of the core area. A group inside a placement region
+joins its group, and the final floorplan check holds every logic cell
+within 20 um of a group.
+
+Gates and ties are kept under dont_touch. The flops are not, because the
+tree builder stops at a flip-flop under dont_touch, and their clock is tied
+so that they are no sinks of a tree. The scan scripts and the project's
+checks that count flip-flops leave out exactly the flops that carry the
+prefix and whose clock pin is on a net driven by a tie cell alone. Any
+other flip-flop without a clock still fails them.
+
+6.2 Revision code
+-----------------
+
+Each bit of ID[7:0] is driven by one of two tie cells,
+``u_axi_slave.u_revision.g_bit[N].u_high`` (TIEHI) and ``.u_low``
+(TIELO), which stand abutting beside the read multiplexer cell of the bit
+and are fixed there. The tie of the bit's value drives it, and the other
+is open. A new revision moves the wire of each changed bit to the partner,
+within 2 um, on the lowest layers. The tie-pair check of the final layout
+(``make tie-pairs``) finds every bit on the tie of its value in the RTL,
+with its partner open beside it.
+
+6.3 Making the change
+---------------------
+
+A metal-only change takes its gates from the groups nearest to the logic
+that it changes. Each input of a taken gate is moved from the tie net to
+its signal, and each unused input stays tied. A taken flip-flop gets its
+clock from a leaf net of an ungated branch of its clock's tree, as the
+flip-flops of revision 1.1 did, its scan enable from the scan_en tree, and
+a place in the scan chain of that branch, and the chain list of the hand-off
+changes with it. The change is a patch in eco/ with its own sign-off
+configuration, as in section 5, and only the routing of the touched nets is
+redone.
+
+Its frozen table starts from the final DEF of the release and holds the
+items below. A spare flip-flop joins the clock tree, so the spares are
+listed under except, with that reason.
+
+.. table:: Frozen table of a metal-only change
+
+   ============ ===============================================================
+   Entry        Held
+   ============ ===============================================================
+   keep         base_layers (every cell and fill cell in its place), placement,
+                ports, pins, pin_order, outline
+   layers       the metal and via layers that the change does not use, with
+                their wires, vias and fill
+   except       ``spare_*``: spare cells taken into use change their
+                connections and, for flip-flops, the clock tree
+   ============ ===============================================================
+
+The figures cells_added, cells_removed, cells_resized and cells_moved must
+then be 0, and nets_rerouted is reported.
