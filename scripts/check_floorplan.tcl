@@ -438,8 +438,8 @@ if {[regexp {^[456]_} $stage]} {
     set worst [expr {max($worst, $nearest)}]
   }
   check spare_cells [expr {[llength $centres] > 0 && ![llength $spare_faults] && $worst <= $spare_radius}] \
-    [expr {[llength $spare_faults] ? [lrange $spare_faults 0 2] :
-           [format "%d groups of %d cells, every one of %d logic cells within %.1f um of a group (limit %.0f)" \
+    [expr {[llength $spare_faults] ? [lrange $spare_faults 0 2] : ![llength $centres] ? "no spare group" :
+           [format "%d groups of %d cells, the farthest of %d logic cells %.1f um from a group (limit %.0f)" \
               [llength $centres] $spare_count $logic $worst $spare_radius]}]
 }
 
