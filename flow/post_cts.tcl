@@ -600,3 +600,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+source $::env(DCU_ROOT)/flow/revision_ties.tcl
+source $::env(DCU_ROOT)/flow/spare_cells.tcl
