@@ -18,6 +18,44 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------------------
+# The placer puts a clock gate between its enable logic and its registers,
+# and in run r41 a tenth of the gates stood 23 to 37 um from the centre of
+# their registers, so that the gate's whole subtree was built from there. A
+# gate whose registers lie within 45 um of each other, and whose centre it
+# misses by more than 10 um, is moved to that centre. Gates over wider
+# spans, such as the blend's edge-12 gate over the pixel delay line, stay.
+set gate_reach 10.0
+set gate_span  45.0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  if {![llength $xs]} continue
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($gate_x / double($dbu) - $x) + abs($gate_y / double($dbu) - $y)}]
+  if {$span > $gate_span || $distance <= $gate_reach} continue
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr moved
+}
+puts "clock_points: $moved clock gates moved to the centre of their registers"
+
+# ------------------------------------------------------------------------------
+# Common points
+# ------------------------------------------------------------------------------
 # $patterns match the plain names of the clock gates' instances.
 proc common_point {name patterns cell} {
   set block [ord::get_db_block]

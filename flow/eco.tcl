@@ -309,6 +309,13 @@ set candidates {}
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} continue
   if {[[[$inst findITerm A] getNet] isDoNotTouch] || [[[$inst findITerm Y] getNet] isDoNotTouch]} continue
+  set kept_load 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+      set kept_load 1
+    }
+  }
+  if {$kept_load} continue
   set delay [pin_delay $inst]
   if {$delay eq ""} continue
   lappend candidates [list $inst $delay]

@@ -163,3 +163,47 @@ foreach {clock port} {core_clk clk_core axi_clk clk_axi} {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates against their registers
+# ------------------------------------------------------------------------------
+# Distance from each gate to the centre of the registers below it, through
+# the buffers of its own subtree, and the span of those registers.
+set distances {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set front [list [[$inst findITerm GCLK] getNet]]
+  set xs {}
+  set ys {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+          lassign [location $load] x y
+          lappend xs $x
+          lappend ys $y
+        } else {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $xs]} continue
+  lassign [location $inst] gx gy
+  set cx [mean $xs]
+  set cy [mean $ys]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  lappend distances [list [expr {abs($gx - $cx) + abs($gy - $cy)}] $span [llength $xs] [$inst getName]]
+}
+set sorted [lsort -real -index 0 $distances]
+set count [llength $sorted]
+puts "\ntree_report: $count clock gates, distance to the centre of their registers (um)"
+puts [format "  median %.1f, 90 %% %.1f, largest %.1f" [lindex $sorted [expr {$count / 2}] 0] \
+        [lindex $sorted [expr {$count * 9 / 10}] 0] [lindex $sorted end 0]]
+foreach entry [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
+  puts [format "  %6.1f um, registers over %6.1f um, %4d registers  %s" {*}$entry]
+}
