@@ -8,8 +8,11 @@
 # capture registers of these shifts sit behind different gates, so their
 # hold margin is spent on the clock paths that the two gates do not share.
 # Each such set of gates is driven from one buffer placed at their centre,
-# which the tree builder keeps and balances with the time behind it, so
-# that the shared clock path reaches down to just above the gates.
+# which the tree builder balances with the time behind it, so that the
+# shared clock path reaches down to that buffer, at most one tree level
+# above the gates. The buffer is kept from the builder, which copied it in
+# run r41. Its net is left to the builder: kept whole, a single point over
+# the whole chain and the transfer took the tree to 332 ps (trial r43).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -92,6 +95,7 @@ proc common_point {name patterns cell} {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
   puts [format "clock_points: %s (%s) drives %d clock gates from %.1f, %.1f um" \
           $name [regsub {_ASAP7_75t_[A-Z]+$} $cell {}] [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

@@ -73,8 +73,11 @@ export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 # with leaves aimed at a slew of 60 ps at SS (the Liberty limit is 320 ps).
 # Release 2.0 built every level from BUFx12 and reached 264.8 ps at SS
 # (run r32). The macros hang on the core_clk tree and the scan chains are
-# stitched again in tree order once it is built. The skew limit is the one
-# of 2.0.
+# stitched again in tree order once it is built. The builder's own skew
+# limit of 45 ps stays below the clock-tree check's 80 ps, since the builder
+# reserves about 19 ps of it for routing (CTS-0912), and a tighter tree
+# costs fewer hold buffers. CTS_ARGS replaces the stock argument list, whose
+# sink clustering and clock-net repair this builder always does.
 #
 # The hold margin covers the loss from the global-route estimate to the
 # extracted layout at FF. Endpoints that the repair left within 10 ps of its

@@ -16,7 +16,7 @@ set spef  $::env(RESULTS_DIR)/5_4_eco.spef
 # here: buffers leave or join the chain, and macros move to other tap nets.
 set macro_lead   40.0
 set lead_window  {25.0 55.0}
-set chain_buffer BUFx4_ASAP7_75t_L
+set chain_buffer BUFx2_ASAP7_75t_L
 
 proc extract {} {
   global spef
@@ -96,10 +96,15 @@ foreach scene {slow fast} {
           $scene {*}[dict get $before $scene] [llength $chain] [dict get $step $scene]]
 }
 
-# Buffers to take out of the chain (or, below zero, to add), so that the
-# larger of the two corners' gaps is least. Fewer changes win a tie.
+# Buffers to take out of the chain (or, below zero, to add), so that
+# axi_clk reaches its crossing registers about 10 ps after core_clk at SS,
+# where every crossing path that needs hold buffers launches, and both
+# corners stay within 18 of the 20 ps that the constraints allow. Fewer
+# changes win a tie. The hold trim below is judged after the change.
+set crossing_aim -10.0
 set best 0
 set best_gap 1e9
+set best_miss 1e9
 foreach count {0 1 -1 2 -2 3 -3} {
   if {$count >= [llength $chain]} continue
   set worst 0.0
@@ -107,20 +112,13 @@ foreach count {0 1 -1 2 -2 3 -3} {
     set gap [expr {[lindex [dict get $before $scene] 2] + $count * [dict get $step $scene]}]
     set worst [expr {max($worst, abs($gap))}]
   }
-  if {$worst < $best_gap - 0.5} {
+  set miss [expr {abs([lindex [dict get $before slow] 2] + $count * [dict get $step slow] - $crossing_aim)}]
+  if {$worst > 18.0} continue
+  if {$miss < $best_miss - 0.5} {
     set best $count
     set best_gap $worst
+    set best_miss $miss
   }
-}
-# The chain is left alone while both corners are within 15 ps, because the
-# hold trim below is judged on the trees as they are.
-set standing 0.0
-foreach scene {slow fast} {
-  set standing [expr {max($standing, abs([lindex [dict get $before $scene] 2]))}]
-}
-if {$standing <= 15.0} {
-  set best 0
-  set best_gap $standing
 }
 puts [format "eco: %+d buffers off the axi_clk chain, for at most %.1f ps apart" $best $best_gap]
 
@@ -131,7 +129,8 @@ proc input_registers {macro} {
   set found {}
   set front {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL" &&
+        ![string match wd_in* [[$iterm getMTerm] getName]]} {
       lappend front [$iterm getNet]
     }
   }
@@ -165,6 +164,7 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
   if {[string match *_clock_buffer [[$driver getInst] getName]] || [string match *_clock_delay_* [[$driver getInst] getName]]} continue
+  if {[string match clock_* [[$driver getInst] getName]]} continue
   set time [clock_arrival "[[$driver getInst] getName]/Y" core_clk slow]
   if {$time eq ""} continue
   lassign [$driver getAvgXY] ok x y
@@ -218,6 +218,50 @@ foreach inst [$block getInsts] {
   lappend moves [list $inst $buffer $input $net [expr {$lead - ($time - $feed)}]]
   puts [format "eco: %s lead %.1f ps; its buffer moves to %s, for about %.1f ps" \
           [$inst getName] $lead [$net getName] [expr {$lead - ($time - $feed)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Edits, then routing of the changed nets
+# ------------------------------------------------------------------------------
+# The chain is changed first, so that the hold trim reads the crossing paths
+# as they will be. Its new nets have no parasitics until they are routed,
+# and they are a few um long beside the clk_axi pin.
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+for {set count 0} {$count < $best} {incr count} {
+  # The chain loses its first buffer, so that the AXI input branch before
+  # its last buffer keeps its lead.
+  set chain [delay_chain]
+  set last  [lindex $chain 0]
+  set from  [[$last findITerm A] getNet]
+  set to    [[$last findITerm Y] getNet]
+  foreach iterm [$to getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $last} continue
+    set kept [$load isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch [get_cells [$load getName]]
+    }
+    $iterm disconnect
+    $iterm connect $from
+    if {$kept} {
+      set_dont_touch [get_cells [$load getName]]
+    }
+  }
+  unset_dont_touch [get_cells [$last getName]]
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $to
+  lappend touched [$from getName]
+}
+for {set count 0} {$count > $best} {incr count -1} {
+  set port [[$block findBTerm clk_axi] getNet]
+  set added [insert_buffer -net [$port getName] -buffer_cell $chain_buffer \
+               -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  set_dont_touch $added
+  lappend touched [[[$block findBTerm clk_axi] getNet] getName]
+  lappend touched [[[[$block findInst [get_full_name $added]] findITerm Y] getNet] getName]
 }
 
 # ------------------------------------------------------------------------------
@@ -284,18 +328,10 @@ proc hold_endpoints {inst} {
   return $found
 }
 
-# A change of the axi_clk chain moves every crossing path after the slacks
-# below were read, so buffers that reach a crossing register then stay.
 set moved_cells {}
-if {$best != 0} {
-  foreach clock {core_clk axi_clk} {
-    foreach name [dict keys [dict get $crossing $clock]] {
-      dict set moved_cells $name 1
-    }
-  }
-}
 
-# So do buffers in front of a macro whose clock moves below.
+# Buffers in front of a macro whose clock moves below stay, since their
+# slacks were read before the move.
 foreach move $moves {
   dict set moved_cells [[lindex $move 0] getName] 1
 }
@@ -349,53 +385,10 @@ foreach candidate [lsort -real -index 1 $candidates] {
 puts [format "eco: %d of %d hold buffers can go, keeping %.1f ps of hold at every endpoint that they reach" \
         [llength $trim] [llength $candidates] $hold_margin]
 
-if {$best == 0 && ![llength $moves] && ![llength $delays] && ![llength $trim]} {
-  puts "eco: the routed trees need no trim"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
 
 # ------------------------------------------------------------------------------
-# Edits, then routing of the changed nets
+# Trimmed buffers, macro moves, then routing of the changed nets
 # ------------------------------------------------------------------------------
-remove_fillers
-global_route -start_incremental
-
-set touched {}
-for {set count 0} {$count < $best} {incr count} {
-  # The chain loses its first buffer, so that the AXI input branch before
-  # its last buffer keeps its lead.
-  set chain [delay_chain]
-  set last  [lindex $chain 0]
-  set from  [[$last findITerm A] getNet]
-  set to    [[$last findITerm Y] getNet]
-  foreach iterm [$to getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $last} continue
-    set kept [$load isDoNotTouch]
-    if {$kept} {
-      unset_dont_touch [get_cells [$load getName]]
-    }
-    $iterm disconnect
-    $iterm connect $from
-    if {$kept} {
-      set_dont_touch [get_cells [$load getName]]
-    }
-  }
-  unset_dont_touch [get_cells [$last getName]]
-  odb::dbInst_destroy $last
-  odb::dbNet_destroy $to
-  lappend touched [$from getName]
-}
-for {set count 0} {$count > $best} {incr count -1} {
-  set port [[$block findBTerm clk_axi] getNet]
-  set added [insert_buffer -net [$port getName] -buffer_cell $chain_buffer \
-               -buffer_name axi_clock_delay -net_name axi_clock_delay]
-  set_dont_touch $added
-  lappend touched [[[$block findBTerm clk_axi] getNet] getName]
-  lappend touched [[[[$block findInst [get_full_name $added]] findITerm Y] getNet] getName]
-}
-
 foreach inst $trim {
   set from [[$inst findITerm A] getNet]
   set to   [[$inst findITerm Y] getNet]

@@ -7,7 +7,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set macro_lead    40.0
 set clock_buffer  BUFx4_ASAP7_75t_L
-set delay_buffer  BUFx4_ASAP7_75t_L
+set delay_buffer  BUFx2_ASAP7_75t_L
+set crossing_aim  -10.0
 set delay_cell    BUFx2_ASAP7_75t_L
 
 # Rising-edge clock arrival at a pin, midway between early and late, in ps.
@@ -131,6 +132,41 @@ proc lead_cell {register} {
   return $register
 }
 
+# Registers below a clock gate, through the buffers of its subtree
+proc gated_registers {gate} {
+  set found {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+          lappend found $load
+        } elseif {[regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc core_mean {scene} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+    set time [clock_arrival [pin_name [clock_pin_of $inst]] core_clk $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [mean $times]
+}
+
 set crossing [crossing_registers]
 set crossing_names [concat [dict keys [dict get $crossing core_clk]] [dict keys [dict get $crossing axi_clk]]]
 set lead_cells {}
@@ -141,27 +177,94 @@ foreach register [port_registers {pix_in_*}] {
   set cell [lead_cell $register]
   dict set lead_cells [$cell getName] $cell
 }
-set lead_before {}
-foreach scene {slow fast} {
-  dict set lead_before $scene [lmap register $lead_registers {clock_arrival [pin_name [clock_pin_of $register]] [expr {[string match *axi* [$register getName]] ? "axi_clk" : "core_clk"}] $scene}]
+proc arrivals {registers scene} {
+  return [lmap register $registers {clock_arrival [pin_name [clock_pin_of $register]] core_clk $scene}]
 }
+set lead_before {}
+set means {}
+foreach scene {slow fast} {
+  dict set lead_before $scene [arrivals $lead_registers $scene]
+  dict set means $scene [core_mean $scene]
+}
+
+# Crossing registers below a gate that moves up keep their time: they take
+# a leaf of their own behind BUFx2 delay buffers on the gate's output.
 set lead_moved 0
+set kept_crossing {}
 foreach cell [dict values $lead_cells] {
   set pin [clock_pin_of $cell]
   set leaf [[$pin getNet] getFirstOutput]
   if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} continue
+  set below {}
+  if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+    foreach register [gated_registers $cell] {
+      if {[$register getName] in $crossing_names} {
+        lappend below $register
+      }
+    }
+  }
+  set below_before [arrivals $below slow]
   set upper [[[$leaf getInst] findITerm A] getNet]
+  set old   [$pin getNet]
   $pin disconnect
   $pin connect $upper
   incr lead_moved
+  if {![llength $below]} continue
+
+  set xs [lmap register $below {lindex [$register getLocation] 0}]
+  set ys [lmap register $below {lindex [$register getLocation] 1}]
+  set x [expr {round([mean $xs])}]
+  set y [expr {round([mean $ys])}]
+  set name "[$cell getName]_crossing"
+  set leaf_cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_leaf"]
+  set leaf_net  [odb::dbNet_create $block "${name}_leaf_net"]
+  $leaf_net setSigType CLOCK
+  [$leaf_cell findITerm Y] connect $leaf_net
+  [$leaf_cell findITerm A] connect [[$cell findITerm GCLK] getNet]
+  $leaf_cell setLocation $x $y
+  $leaf_cell setPlacementStatus PLACED
+  foreach register $below {
+    set register_pin [clock_pin_of $register]
+    $register_pin disconnect
+    $register_pin connect $leaf_net
+  }
+  set feed $leaf_cell
+  for {set count 1} {$count <= 3} {incr count} {
+    estimate_parasitics -placement
+    if {[mean [arrivals $below slow]] >= [mean $below_before] - 5.0} break
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "${name}_delay_$count"]
+    set delay_net [odb::dbNet_create $block "${name}_delay_net_$count"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [[$feed findITerm A] getNet]
+    [$delay findITerm Y] connect $delay_net
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $delay_net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set feed $delay
+  }
+  estimate_parasitics -placement
+  lappend kept_crossing [format "%d crossing registers below %s from %.1f to %.1f ps at SS" \
+                           [llength $below] [$cell getName] [mean $below_before] [mean [arrivals $below slow]]]
 }
 estimate_parasitics -placement
+
+# No register may lead the mean by more than 35 ps, 5 ps inside the 40 ps
+# that sign-off allows port registers.
+set lead_bound 35.0
 foreach scene {slow fast} {
   set before [dict get $lead_before $scene]
-  set after  [lmap register $lead_registers {clock_arrival [pin_name [clock_pin_of $register]] [expr {[string match *axi* [$register getName]] ? "axi_clk" : "core_clk"}] $scene}]
+  set after  [arrivals $lead_registers $scene]
   set gains  [lmap old $before new $after {expr {$old - $new}}]
-  puts [format "post_cts: %d input registers through %d cells one level up the tree, at %s %.1f to %.1f ps earlier" \
-          [llength $lead_registers] $lead_moved $scene [tcl::mathfunc::min {*}$gains] [tcl::mathfunc::max {*}$gains]]
+  set ahead  [expr {[dict get $means $scene] - [tcl::mathfunc::min {*}$after]}]
+  puts [format "post_cts: %d input registers through %d cells one level up the tree, at %s %.1f to %.1f ps earlier, the earliest %.1f ps ahead of the mean" \
+          [llength $lead_registers] $lead_moved $scene [tcl::mathfunc::min {*}$gains] [tcl::mathfunc::max {*}$gains] $ahead]
+  if {$ahead > $lead_bound} {
+    utl::error FLW 175 [format "an input register leads the mean by %.1f ps at %s, over %.1f" $ahead $scene $lead_bound]
+  }
+}
+foreach line $kept_crossing {
+  puts "post_cts: $line"
 }
 
 # ------------------------------------------------------------------------------
@@ -219,6 +322,7 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   if {![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} continue
+  if {[string match clock_* [[$driver getInst] getName]]} continue
   if {[behind_clock_gate $net]} continue
   set time [clock_arrival [pin_name $driver] core_clk]
   if {$time eq "" || [string match {*INV*} [[[$driver getInst] getMaster] getName]]} continue
@@ -226,12 +330,15 @@ foreach net [$block getNets] {
 }
 puts "post_cts: [llength $taps] nets of the core_clk tree can feed a macro"
 
-# Registers within a few cells before a macro input
+# Registers within a few cells before a macro's address and control pins.
+# The write data registers sit further from the tree's root and would pull
+# the mean late, while the address registers' hold is the one at stake.
 proc input_registers {macro} {
   set found {}
   set front {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL" &&
+        ![string match wd_in* [[$iterm getMTerm] getName]]} {
       lappend front [$iterm getNet]
     }
   }
@@ -424,8 +531,12 @@ foreach line $macro_report {
 # ------------------------------------------------------------------------------
 # axi_clk has a few hundred registers and a short tree, so it is delayed at
 # its root by a chain of buffers until its crossing registers are clocked
-# with those of core_clk.
-proc match_axi_chain {crossing delay_buffer} {
+# about 10 ps after those of core_clk at SS. Every crossing path that needs
+# hold buffers runs from axi_clk to core_clk (run r41), and the later launch
+# spares them, while the 20 ps that the constraints allow between the two
+# trees still holds at both corners. BUFx2 steps of about 15 ps keep the
+# chain within the window.
+proc match_axi_chain {crossing delay_buffer crossing_aim} {
   set block [ord::get_db_block]
   set chain 0
   set delay 0.0
@@ -440,8 +551,10 @@ proc match_axi_chain {crossing delay_buffer} {
       set delay [expr {$previous - $gap}]
     }
 
-    # Stop where one more buffer would overshoot by more than it gains.
-    if {$gap <= 0.0 || ($delay > 0.0 && $gap < $delay / 2.0)} break
+    # Stop where one more buffer would overshoot the aim by more than it
+    # gains.
+    set excess [expr {$gap - $crossing_aim}]
+    if {$excess <= 0.0 || ($delay > 0.0 && $excess < $delay / 2.0)} break
     set previous $gap
     set root [[$block findBTerm clk_axi] getNet]
     set buffer [insert_buffer -net [$root getName] -buffer_cell $delay_buffer \
@@ -457,7 +570,7 @@ proc match_axi_chain {crossing delay_buffer} {
 }
 
 set crossing [crossing_registers]
-match_axi_chain $crossing $delay_buffer
+match_axi_chain $crossing $delay_buffer $crossing_aim
 
 # ------------------------------------------------------------------------------
 # A repeater beside every input pin

@@ -159,7 +159,8 @@ proc input_registers {macro} {
   set found {}
   set front {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL" &&
+        ![string match wd_in* [[$iterm getMTerm] getName]]} {
       lappend front [$iterm getNet]
     }
   }
@@ -187,26 +188,33 @@ proc input_registers {macro} {
   return [dict values $found]
 }
 
-set slow [lindex $scenes 0]
-set leads {}
-set macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  incr macros
-  set times [lmap register [input_registers $inst] {arrival [clock_pin $register] core_clk $slow}]
-  set times [lsearch -all -inline -not $times {}]
-  set macro [arrival "[$inst getName]/clk" core_clk $slow]
-  if {![llength $times] || $macro eq ""} {
-    check "macro_clock" 0 "[$inst getName] or its registers are not on core_clk"
-    continue
+# Leads count from the registers of the address and control pins. The lead
+# at the fast corner is reported beside the judged one at the slow corner.
+foreach scene $scenes {
+  set leads {}
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    set times [lmap register [input_registers $inst] {arrival [clock_pin $register] core_clk $scene}]
+    set times [lsearch -all -inline -not $times {}]
+    set macro [arrival "[$inst getName]/clk" core_clk $scene]
+    if {![llength $times] || $macro eq ""} {
+      check "macro_clock" 0 "[$inst getName] or its registers are not on core_clk"
+      continue
+    }
+    lappend leads [expr {[mean $times] - $macro}]
   }
-  lappend leads [expr {[mean $times] - $macro}]
+  set low  [tcl::mathfunc::min {*}$leads]
+  set high [tcl::mathfunc::max {*}$leads]
+  set text [format "%d macros clocked %.1f to %.1f ps ahead of their address registers" [llength $leads] $low $high]
+  if {$scene eq [lindex $scenes 0]} {
+    check "macro_lead/$scene" [expr {[llength $leads] == $macros && $low >= [lindex $macro_lead 0] && $high <= [lindex $macro_lead 1]}] \
+      [format "%s (limits %.0f to %.0f)" $text {*}$macro_lead]
+  } else {
+    puts [format "NOTE  %-28s %s (not judged)" "macro_lead/$scene" $text]
+  }
 }
-set low  [tcl::mathfunc::min {*}$leads]
-set high [tcl::mathfunc::max {*}$leads]
-check "macro_lead/$slow" [expr {[llength $leads] == $macros && $low >= [lindex $macro_lead 0] && $high <= [lindex $macro_lead 1]}] \
-  [format "%d macros clocked %.1f to %.1f ps ahead of their input registers (limits %.0f to %.0f)" \
-     [llength $leads] $low $high {*}$macro_lead]
 
 # ------------------------------------------------------------------------------
 # Macro clocks free of clock gates
