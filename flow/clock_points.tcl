@@ -60,7 +60,7 @@ puts "clock_points: $moved clock gates moved to the centre of their registers"
 # Common points
 # ------------------------------------------------------------------------------
 # $patterns match the plain names of the clock gates' instances.
-proc common_point {name patterns cell} {
+proc common_point {name patterns cell {keep_net 1}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set pins {}
@@ -96,6 +96,9 @@ proc common_point {name patterns cell} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
+  if {$keep_net} {
+    set_dont_touch [get_nets "${name}_net"]
+  }
   puts [format "clock_points: %s (%s) drives %d clock gates from %.1f, %.1f um" \
           $name [regsub {_ASAP7_75t_[A-Z]+$} $cell {}] [llength $pins] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
@@ -109,4 +112,4 @@ common_point clock_blend_delay {{^u_blend\.g_gate\[([4-9]|1[01])\]\.}} BUFx8_ASA
 # Bank sums into the east strip: the banks' edge 11 and the blend's edge 12
 # ------------------------------------------------------------------------------
 common_point clock_east_transfer {{^g_mac\[[0-7]\]\.u_bank_mac\.g_gate\[11\]\.} {^u_blend\.g_gate\[12\]\.}} \
-  BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L 0

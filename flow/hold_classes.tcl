@@ -194,6 +194,14 @@ foreach class $classes {
 }
 puts "hold_classes: slack is that of the worst early path through each buffer, at any corner"
 
+# The repair after the tree may use the kit's delay cells, and the one after
+# global routing uses buffers alone, so the cells are counted by kind too.
+set kinds {}
+foreach inst $buffers {
+  dict incr kinds [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+}
+puts "hold_classes: cells [join [lmap kind [lsort [dict keys $kinds]] {format "%s %d" $kind [dict get $kinds $kind]}] {, }]"
+
 if {[llength $unknown]} {
   foreach row [lrange $unknown 0 19] {
     puts "hold_classes: unknown [join $row { }]"

@@ -167,8 +167,10 @@ proc core_mean {scene} {
   return [mean $times]
 }
 
+# The timer's names lack the escapes of the database's, so the crossing
+# registers are named from their database instances.
 set crossing [crossing_registers]
-set crossing_names [concat [dict keys [dict get $crossing core_clk]] [dict keys [dict get $crossing axi_clk]]]
+set crossing_names [lmap inst [concat [dict values [dict get $crossing core_clk]] [dict values [dict get $crossing axi_clk]]] {$inst getName}]
 set lead_cells {}
 set lead_registers {}
 foreach register [port_registers {pix_in_*}] {
@@ -190,6 +192,7 @@ foreach scene {slow fast} {
 # Crossing registers below a gate that moves up keep their time: they take
 # a leaf of their own behind BUFx2 delay buffers on the gate's output.
 set lead_moved 0
+set lead_moves {}
 set kept_crossing {}
 foreach cell [dict values $lead_cells] {
   set pin [clock_pin_of $cell]
@@ -209,6 +212,7 @@ foreach cell [dict values $lead_cells] {
   $pin disconnect
   $pin connect $upper
   incr lead_moved
+  lappend lead_moves [list $cell $pin $old]
   if {![llength $below]} continue
 
   set xs [lmap register $below {lindex [$register getLocation] 0}]
@@ -250,8 +254,28 @@ foreach cell [dict values $lead_cells] {
 estimate_parasitics -placement
 
 # No register may lead the mean by more than 35 ps, 5 ps inside the 40 ps
-# that sign-off allows port registers.
+# that sign-off allows port registers. A cell whose registers would lead
+# further goes back to its own net.
 set lead_bound 35.0
+foreach move $lead_moves {
+  lassign $move cell pin old
+  set registers [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? [gated_registers $cell] : [list $cell]}]
+  set registers [lmap register $registers {expr {$register in $lead_registers ? $register : [continue]}}]
+  set over 0
+  foreach scene {slow fast} {
+    foreach time [arrivals $registers $scene] {
+      if {$time ne "" && [dict get $means $scene] - $time > $lead_bound} {
+        set over 1
+      }
+    }
+  }
+  if {!$over} continue
+  $pin disconnect
+  $pin connect $old
+  incr lead_moved -1
+  puts "post_cts: [$cell getName] stays on its own net, since one level up would lead the mean by over $lead_bound ps"
+  estimate_parasitics -placement
+}
 foreach scene {slow fast} {
   set before [dict get $lead_before $scene]
   set after  [arrivals $lead_registers $scene]

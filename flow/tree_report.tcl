@@ -207,3 +207,31 @@ puts [format "  median %.1f, 90 %% %.1f, largest %.1f" [lindex $sorted [expr {$c
 foreach entry [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
   puts [format "  %6.1f um, registers over %6.1f um, %4d registers  %s" {*}$entry]
 }
+
+# ------------------------------------------------------------------------------
+# Common points
+# ------------------------------------------------------------------------------
+# What each common point drives on the final layout: its gates directly, or
+# through the buffers that the builder put below it.
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]] || [[$inst getMaster] isSequential]} continue
+  set direct 0
+  set buffers 0
+  set below 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[regexp {^ICG} [[$load getMaster] getName]]} {
+      incr direct
+    } else {
+      incr buffers
+      foreach next [[[$load findITerm Y] getNet] getITerms] {
+        if {[$next isInputSignal] && [regexp {^ICG} [[[$next getInst] getMaster] getName]]} {
+          incr below
+        }
+      }
+    }
+  }
+  puts [format "tree_report: %s drives %d clock gates, and %d buffers with %d more gates below them" \
+          [$inst getName] $direct $buffers $below]
+}
