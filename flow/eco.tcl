@@ -84,6 +84,62 @@ proc delay_chain {} {
 }
 
 extract
+
+# ------------------------------------------------------------------------------
+# Flip-flops back to LVT where setup allows
+# ------------------------------------------------------------------------------
+# The repairs take flip-flops to SLVT on late paths, and an SLVT flop draws
+# more internal energy on each clock edge than an LVT one: 531 such flops
+# of run r32 took 0.32 mW at TT. On the extracted layout a flop whose data
+# input and output both keep 30 ps of setup slack may go back to LVT. The
+# two flavours share one footprint, so no wire changes.
+set swap_margin 30.0
+set swap_floor  15.0
+set candidates {}
+set slvt_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || ![regexp {^(SDFH[A-Za-z0-9]+)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+  incr slvt_flops
+  set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  if {$lvt eq "NULL" || [$inst isDoNotTouch]} continue
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$iterm isClocked]} continue
+    if {[[$iterm getMTerm] getName] in {SI SE}} continue
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst >= $swap_margin} {
+    lappend candidates [list $inst $worst $master $lvt]
+  }
+}
+
+# The flops with the most slack go first, fifty at a time, and a batch that
+# takes the worst setup slack of the block under 15 ps comes back. An LVT
+# flop also drives its load more weakly, so the pin slacks alone let the
+# worst path fall to +5 ps (trial r50).
+set floor [expr {min($swap_floor, [sta::worst_slack -max])}]
+set swapped 0
+set ordered [lsort -real -decreasing -index 1 $candidates]
+for {set first 0} {$first < [llength $ordered]} {incr first 50} {
+  set batch [lrange $ordered $first [expr {$first + 49}]]
+  foreach entry $batch {
+    [lindex $entry 0] swapMaster [lindex $entry 3]
+  }
+  if {[sta::worst_slack -max] < $floor} {
+    foreach entry $batch {
+      [lindex $entry 0] swapMaster [lindex $entry 2]
+    }
+    break
+  }
+  incr swapped [llength $batch]
+}
+puts [format "eco: %d of %d SLVT flip-flops back to LVT, worst setup slack %.1f ps" $swapped $slvt_flops [sta::worst_slack -max]]
+report_worst_slack -max
+
 set chain [delay_chain]
 set before {}
 foreach scene {slow fast} {

@@ -220,17 +220,37 @@ foreach cell [dict values $lead_cells] {
   set x [expr {round([mean $xs])}]
   set y [expr {round([mean $ys])}]
   set name "[$cell getName]_crossing"
-  set leaf_cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_leaf"]
-  set leaf_net  [odb::dbNet_create $block "${name}_leaf_net"]
-  $leaf_net setSigType CLOCK
-  [$leaf_cell findITerm Y] connect $leaf_net
+
+  # The leaves take at most 16 registers each, in order across the area, so
+  # that the clock slew stays well inside sign-off's 60 ps at TT (one BUFx4
+  # over the 61 settings registers gave 81 ps, trial r49). A BUFx2 in front
+  # of them takes the place of the level that the gate gained, and more
+  # follow while the registers are still early.
+  set feed_net [odb::dbNet_create $block "${name}_net"]
+  $feed_net setSigType CLOCK
+  set leaf_cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "${name}_feed"]
   [$leaf_cell findITerm A] connect [[$cell findITerm GCLK] getNet]
+  [$leaf_cell findITerm Y] connect $feed_net
   $leaf_cell setLocation $x $y
   $leaf_cell setPlacementStatus PLACED
-  foreach register $below {
-    set register_pin [clock_pin_of $register]
-    $register_pin disconnect
-    $register_pin connect $leaf_net
+  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $below]
+  set groups [expr {([llength $ordered] + 15) / 16}]
+  set size   [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_leaf_$group"]
+    set leaf_net [odb::dbNet_create $block "${name}_leaf_net_$group"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $feed_net
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation [expr {round([mean [lmap register $members {lindex [$register getLocation] 0}]])}] \
+      [expr {round([mean [lmap register $members {lindex [$register getLocation] 1}]])}]
+    $leaf setPlacementStatus PLACED
+    foreach register $members {
+      set register_pin [clock_pin_of $register]
+      $register_pin disconnect
+      $register_pin connect $leaf_net
+    }
   }
   set feed $leaf_cell
   for {set count 1} {$count <= 3} {incr count} {
