@@ -266,3 +266,100 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+6. Revision 2.1 change
+======================
+
+The plan for revision 2.1 was reviewed before it was filed, and five
+faults (T1 to T5) were fixed in it. The first layout of the change, run
+r41, with the specification's 2.1 sections, the flow scripts and the spare
+cells and revision ties as they stood, was then read against the
+requirements, with cases for the tree against the skew, port-register and
+crossing limits at SS and FF, the hold trim against sign-off's extraction,
+the input lead against the 40 ps bound, the macro feeds, the delay cells,
+the spares against scan and the own counts, the tie pairs through the flow,
+and the power budget. Ten more faults (F1 to F10) were found. The trim was
+checked on that layout: 123 delay cells of the tree stage were gone from
+the final database, and their 126 endpoints all kept at least 7.8 ps of
+hold at FF.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 2.1 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   T1   high     Synthesis keeps only the cells it is told to dcu_revision_ties gives each bit of the      make tie-pairs in make signoff: 8 bits driven
+                 and places its own ties, the floorplan's tie revision byte a TIEHI and a TIELO, kept by   by their tie, partners 0.16 to 0.49 um away
+                 repair makes a new tie at every load and     synthesis and under dont_touch in the        (limit 2 um), run r53. Fails on the 2.0 layout
+                 deletes the original, and the open partner   floorplan ahead of the tie repair, and set   (no pair) and on a placed layout with partners
+                 is deleted too. Nothing would show that the  down beside the read multiplexer by          109 to 115 um away. ID reads 0x44435502 in the
+                 layout has no pair left.                     flow/revision_ties.tcl. Simulation models in locked bench.
+                                                              sim/.
+   T2   medium   1,558 to 1,200 hold buffers needs 358 fewer, Budget by class with its method (plan,       make hold-classes on the release layout (run
+                 and neither the repair alone nor the         section 8.1): the pixel input lead, common   r53): 431 in all, input port 126, functional
+                 regrouping of run r12h (skew 66.5 ps) could  points above the delay-chain gates, and a    94, crossing 153. Clock-tree check: skew 47.8
+                 take them.                                   trim after extraction in the routed ECO. The ps at SS, crossing registers 0.7 ps apart.
+                                                              45 ps skew target is withdrawn; the limit
+                                                              stays 80 ps.
+   T3   medium   Logic and clock must give 2.16 mW of 22.43   Budget by method from the 2.0 power by       Sign-off power on the workload at 800 ps:
+                 mW, leakage at TT is 0.1 mW, and leakage as  instance (plan, section 8.2), with leakage   71.68 mW against the goal of 72.0 mW (run
+                 a fifth group would count it twice.          inside the four groups. Setup may fall to    r53): clock 4.68, sequential 12.53,
+                                                              +10 ps at SS.                                combinational 15.42, macros 39.05.
+   T4   medium   Spare flops present when the tree-order      Spares go in after the repair behind the     Scan shift of the release layout: 16 chains,
+                 restitch runs stop it (FLW 161), and scan    tree under the prefix ``spare_``, dont_touch 5,805 flops, 37 spares left out. A tied flop
+                 stitching (FLW 131), and a dont_touch flop   on the gates only, clock tied. The scan      outside the prefix fails the floorplan, clock-
+                 stops the tree builder.                      scripts and the own counts skip exactly that tree, hold-class, scan-chain and netlist
+                                                              prefix with a tied clock.                    checks and stops both scan scripts.
+   T5   low      The input registers' lead had no bound, and  The lead is one tree level, stated at SS and Sign-off port skew of the release layout,
+                 sign-off holds port registers within 40 ps   FF, and a cell whose registers would lead by within 40 ps at SS, TT and FF (run r53). The
+                 of the mean.                                 over 35 ps keeps its net.                    valid register stayed on its own net in trial
+                                                                                                           r48.
+   F1   high     A spare SDFHx1 with its clock tied reads as  None in the design. The spares stay          Sign-off constrained and clocks with 37 spare
+                 an unclocked register in a timer's setup     unclocked, as the plan asks.                 flops: pass ("0 register clock pins have no
+                 check, which sign-off's constrained check                                                 clock"), run r53.
+                 runs.
+   F2   medium   The common points did not survive the tree:  The point buffers are dont_touch. The        make tree-report of the release layout: what
+                 the builder copied the blend's point into    blend's point keeps its net too and drives   each point drives (run r53). The east-strip
+                 four buffers and built a subtree below the   its 8 gates directly. Kept whole, the east   transfer has no common point above its gates,
+                 east one (trial r41).                        point took the tree to 295 ps (trial r48),   and its hold is left to the trim.
+                                                              so its net is left to the builder, which
+                                                              moved 7 of its 9 gates to other nets.
+   F3   medium   The two point sets split the chain at their  One point over the whole chain and the       make hold-classes: functional 94 in all,
+                 edges, 11 to 12 and 3 to 4, which took 52 of transfer took the tree to 332 ps (trial      within 450 (run r53).
+                 127 functional buffers (trial r41).          r43), so the boundaries stay and are
+                                                              budgeted in section 8.1.
+   F4   medium   The input gate also clocks 61 settings       The crossing registers are named from the    post_cts log of the release run: 61 crossing
+                 registers, which are crossing registers, and database, and those below a led gate take    registers at 232.7 ps against 222.4 ps before
+                 leading it moved them 28 ps ahead of the     leaves of their own behind a BUFx2.          the lead. Clock-tree check: crossing registers
+                 other crossing registers. A name mismatch                                                 0.7 ps apart at SS.
+                 between the timer and the database hid them
+                 from the exclusion.
+   F5   medium   The macro lead was counted from every        Leads count from the registers of the        Clock-tree check: 27.6 to 42.8 ps at SS
+                 register within four levels of the macro,    address and control pins in the flow, the    (limits 20 to 60), 16.9 to 34.7 ps at FF.
+                 mostly write data, so the address registers  ECO and the clock-tree check, which reports  Macro-input class 28 (budget 55), run r53.
+                 had about 19 ps of lead, and sign-off's      the FF lead too.
+                 worst hold was K0.3 row[2] to addr_in[2].
+   F6   low      Macros could be fed from a common-point net, The point nets are no taps in the flow or    make tree-report of the release layout: the
+                 and a macro move in the ECO would then shift the ECO.                                     blend point drives its gates alone.
+                 the transfer gates after their slacks were
+                 read.
+   F7   low      The delay cells are freed in the repair      None in the flow. The hold-class report      make hold-classes: 396 delay cells and 35
+                 after the tree only; the global-route stage  counts the cells by kind.                    buffers of 431 (run r53).
+                 reads the flow's dont-use list again and
+                 adds BUFx2 and BUFx4.
+   F8   low      The builder's skew limit of 45 ps stayed     The configuration gives the reason: the      Clock-tree check: skew 47.8 ps at SS (limit
+                 after the target was withdrawn, and CTS_ARGS builder reserves about 19 ps for routing,    80).
+                 drops the stock clustering and clock-net     and it clusters sinks and repairs clock nets
+                 repair flags.                                always.
+   F9   low      Nothing bounded the lead: the ungated valid  A cell whose registers would lead the mean   The valid register kept its net in trial r48;
+                 register moved 36 ps and sat 35.0 of 40 ps   by over 35 ps at SS or FF goes back to its   sign-off port skew within 40 ps (run r53).
+                 from the mean.                               own net.
+   F10  low      The plan gave the macros' 39.05 mW as the    The plan gives what makes up the 39.05 mW:   This document set.
+                 drop assumption, which is 37.5 mW.           the Liberty clock-pin energy at 1.25 GHz,
+                                                              the 0.047 mW added, the view's leakage and
+                                                              pin power.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

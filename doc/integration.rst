@@ -32,39 +32,41 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r32, the release run of version
-2.0: a clean ``make signoff`` and ``make handoff`` of commit 19ad8e9, which
+The figures in these notes come from run r53, the release run of version
+2.1: a clean ``make signoff`` and ``make handoff`` of commit 4a4e55c, which
 gave SIGNOFF PASS with every check of the project's own and every hand-off
 check passing.
 
-Release 2.0 is the 1.25 GHz grade of revision 1.1. It takes the place of
-release 1.1 in the chip floorplan: the outline, the macro placement, the
-pins and the supply straps are those of 1.1, and ``make handoff`` compares
-the pin table and every pin's position with the 1.1 layout. The table gives
-what changed for chip integration.
+Release 2.1 is a new layout of release 2.0, the 1.25 GHz grade of
+revision 1.1, and takes its place in the chip floorplan: the outline, the
+macro placement, the pins and the supply straps are those of 1.1, and
+``make handoff`` compares the pin table and every pin's position with the
+1.1 layout. The table gives what changed for chip integration.
 
-.. table:: Changes from release 1.1 to 2.0
+.. table:: Changes from release 2.0 to 2.1
 
    ==================== ==========================================================
-   View or item         Release 2.0 against 1.1
+   View or item         Release 2.1 against 2.0
    ==================== ==========================================================
-   clocks               core_clk 800 ps (1.25 GHz), axi_clk 1,600 ps (625 MHz)
-   latency              17 core cycles in place of 15, constant
-   throughput           1,250 Mpx/s at full rate, 1,187 Mpx/s on the workload
-   dcu.gds, dcu.v       laid out anew, 5,805 flip-flops in place of 4,849
+   dcu.gds, dcu.v       laid out anew with a new clock tree, 431 hold cells in
+                        place of 1,558, 37 groups of spare cells (444 cells under
+                        the prefix spare\_, 37 flip-flops with a tied clock and on
+                        no chain) and the revision code on tie-cell pairs
    dcu.spef             extracted anew
-   dcu_SS/TT/FF.lib     written anew at 800 ps, 268 pins
-   dcu_func/shift.sdc   periods of 800 and 1,600 ps; other figures unchanged
-   power                74.2 mW over the pixel stream, in place of 63.2 mW
-   drop share           2.30 % VDD, 0.07 % over the 1.1 share, and 1.88 % VSS,
-                        within it: the chip's VDD grid gets 0.70 % (section 7)
-   scan chains          lengths 374 to 375 on core_clk and 184 on axi_clk
-                        (section 6), chain report dcu_scan_chains.tsv
+   dcu_SS/TT/FF.lib     written anew, 268 pins; core_clk insertion of the models
+                        203.3, 155.0 and 125.8 ps at SS, TT and FF (section 3)
+   power                71.7 mW over the pixel stream, in place of 74.2 mW
+   drop share           2.10 % VDD and 1.85 % VSS, within the 1.1 share: the
+                        chip's grid gets 0.90 % and 1.15 % (section 7)
+   dcu_func/shift.sdc   unchanged
+   scan chains          lengths unchanged, 374 to 375 on core_clk and 184 on
+                        axi_clk; the order of the flops changed (section 6)
    dcu.lef, pin table   pins and straps equal to 1.1, compared by ``make handoff``
    outline, macros      unchanged
-   register map         unchanged, ID 0x44435502 as in 1.1
-   bank map, resets,    unchanged; reset pulses in ns follow the clocks
-   port budgets         (section 5)
+   function, latency    unchanged: 17 cycles, 1,187 Mpx/s on the workload
+   register map         unchanged, ID 0x44435502 as in 1.1 and 2.0
+   bank map, resets,    unchanged
+   port budgets
    ==================== ==========================================================
 
 The macro has a typical Liberty view only. Its power, every figure that
@@ -115,29 +117,32 @@ add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
 The two trees are matched at the 151 core_clk and 99 axi_clk registers
-that cross between the domains. The insertion delays of run r32 are given
+that cross between the domains. The insertion delays of run r53 are given
 below. The range over all registers of each tree and the mean at the
 crossing registers come from the project's clock check. The mean at the
 port registers is the clock arrival of the sign-off report, from which the
 port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r32, ps
+.. table:: Clock insertion delay, run r53, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     227.7 to 264.8 242.5         239.0
-   axi_clk  SS     240.6 to 242.4 239.8         241.3
-   core_clk FF     136.4 to 163.8 148.3         147.5
-   axi_clk  FF     140.1 to 141.6 140.0         140.7
+   core_clk SS     190.5 to 238.3 223.7         233.6
+   axi_clk  SS     232.2 to 233.6 230.7         233.0
+   core_clk FF     118.1 to 152.1 138.3         140.0
+   axi_clk  FF     131.7 to 133.1 131.4         132.4
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 2.3 ps apart at SS and 6.8 ps
-at FF, inside the block's own allowance of 20 ps. The timing views are
-written with the propagated trees, so their port arcs include these delays.
-In run r32 the worst setup slack was +31.5 ps at SS and the worst hold
-slack +6.4 ps at FF, both in mode func. Paths to and from the macros rest
-on the typical view with a 10 % derate, so their slack is an estimate.
+The crossing registers of the two trees are 0.7 ps apart at SS and 7.6 ps
+at FF, inside the block's own allowance of 20 ps. The pixel input
+registers are clocked one tree level ahead of the rest, up to 32.2 ps
+before the mean at SS, and the macros 27.6 to 42.8 ps ahead of their
+address registers. The timing views are written with the propagated trees,
+so their port arcs include these delays. In run r53 the worst setup slack
+was +24.2 ps at SS and the worst hold slack +2.9 ps at FF, both in mode
+func. Paths to and from the macros rest on the typical view with a 10 %
+derate, so their slack is an estimate.
 
 4. Timing models
 ================
@@ -157,9 +162,9 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (runs r14, r23, r25 and r32;
-in run r32 every setup arc agreed within 1.0 ps and every hold arc within
-0.3 ps). Each input pin drives one repeater within 20 um, and each output
+the block's own timing report, within 1.5 ps (runs r14, r23, r25, r32 and
+r53; in run r53 every setup arc agreed within 1.2 ps and every hold arc
+within 0.4 ps). Each input pin drives one repeater within 20 um, and each output
 pin is driven by one cell within 20 um, so the model's pin timing sees the
 same wire as the block (runs r22 and r31). pix_in_ready and pix_out_valid
 leave through an AND cell and a buffer that the layout keeps, whose arcs do
@@ -193,7 +198,7 @@ rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
 Sixteen chains hold all 5,805 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r32, from the chain
+to scan_out[i]. The lengths below are those of run r53, from the chain
 report of the layout, which the hand-off carries as dcu_scan_chains.tsv.
 Every scan flop (SDFH) passes its QN on, so a chain of odd length is
 inverted. The scan shift simulation of the final netlist (775 shifts
@@ -201,8 +206,10 @@ through every chain) passed with these polarities. An inverted chain
 returns at scan_out the complement of the bit shifted in. The chains follow
 the clock tree's order, which the layout flow sets after the tree is built,
 so test patterns must be made from the chain report of the released layout.
+The 37 spare flip-flops (prefix spare\_) have their clock, data, scan input
+and scan enable tied low and are on no chain.
 
-.. table:: Scan chains, run r32
+.. table:: Scan chains, run r53
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
@@ -225,8 +232,8 @@ so test patterns must be made from the chain report of the released layout.
    15      scan_in[15] to scan_out[15]  axi_clk  184   direct
    ======= ============================ ======== ===== ==================
 
-In mode shift the setup slack was +5,741.2 ps at SS and the hold slack
-+6.4 ps at FF (run r32). The order of the flip-flops on each chain is in
+In mode shift the setup slack was +5,684.4 ps at SS and the hold slack
++2.9 ps at FF (run r53). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
@@ -235,38 +242,40 @@ the same chain report.
 The power below was taken over the pixel stream of the testbench's workload
 run at 800 ps (mode func, typical corner, 0.7 V), in which a pixel enters on
 nearly every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r32. Each macro is taken at 2.73 pJ a read,
+block's M9 pins, both in run r53. Each macro is taken at 2.73 pJ a read,
 read on every cycle, which is 3.41 mW at 1.25 GHz: its Liberty view charges
 3.36 mW on the clock pin, 0.047 mW is added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r32
+.. table:: Power over the pixel stream, run r53
 
    ================================ ========= ===========================
    Part                             Power     Basis
    ================================ ========= ===========================
-   macros, 11 x fakeram_256x64      39.0 mW   macro's view, estimate
-   standard cells                   35.1 mW   kit's typical Liberty
-   block                            74.2 mW   estimate
+   macros, 11 x fakeram_256x64      39.1 mW   macro's view, estimate
+   standard cells                   32.6 mW   kit's typical Liberty
+   block                            71.7 mW   estimate
    ================================ ========= ===========================
 
 The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
-Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS. Release 2.0
-leaves 0.70 % on VDD, 0.07 % less, which chip integration must take as a
-change, and 1.12 % on VSS.
+Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS, and release 2.0
+0.70 % on VDD. Release 2.1 leaves 0.90 % on VDD and 1.15 % on VSS, more than
+release 1.1 on both rails, so a chip grid laid out for release 1.1 serves
+it.
 
-.. table:: Static drop and share of the 3 % limit, run r32 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r53 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
    ==== ================ =============== ================================
-   VDD  2.30 %, 16.1 mV  77 %            0.70 %, 4.9 mV
-   VSS  1.88 %, 13.2 mV  63 %            1.12 %, 7.9 mV
+   VDD  2.10 %, 14.7 mV  70 %            0.90 %, 6.3 mV
+   VSS  1.85 %, 13.0 mV  62 %            1.15 %, 8.0 mV
    ==== ================ =============== ================================
 
-The worst point of VDD lies at clkbuf_leaf_2_g_mac_2__u_bank_mac__0289_
-(128.574, 80.19) um and that of VSS at _15314_ (128.223, 44.82) um.
+The worst point of VDD lies at clkbuf_0_clock_east_transfer_net
+(128.52, 80.19) um and that of VSS at clkbuf_leaf_2_g_mac_2__u_bank_mac__0288_
+(128.682, 79.92) um, both at the mouth of the knot channel beside K0.2.
 
 8. Firmware
 ===========
@@ -277,7 +286,9 @@ the macros. The correction stays off (CONTROL.ENABLE = 0) until the tables
 and registers are loaded. Every table word is written low half first, and a
 word whose high half answers SLVERR must be written again from its low half.
 Firmware can tell the revisions apart by the revision code in the low byte
-of ID (0x01 for 1.0, 0x02 for 1.1 and 2.0). Release 2.0 changes nothing
-that software sees, so its ID is that of 1.1, and firmware cannot tell the
-two grades apart by it. SKIP_FLAGGED resets to 0, so firmware written for
+of ID (0x01 for 1.0, 0x02 for 1.1, 2.0 and 2.1). Releases 2.0 and 2.1
+change nothing that software sees, so their ID is that of 1.1, and firmware
+cannot tell them apart by it. From 2.1 each bit of the revision code is
+driven by one of a pair of tie cells, so that a later revision can change
+it in metal alone. SKIP_FLAGGED resets to 0, so firmware written for
 1.0 sees the behaviour of 1.0.

@@ -551,57 +551,75 @@ cells of the east strip reached the mesh only along M6 (run r13).
 
 The clock trees are built as follows, from the floorplan of section 7.2.
 Both clocks enter on the north edge, clk_core at x = 35.9 um and clk_axi at
-x = 39.3 um, over the AXI corner.
+x = 39.3 um, over the AXI corner. The tree builder of the layout flow
+builds the levels and sizes each of them from the libraries' buffers by its
+load, with the leaves aimed at 60 ps of slew at SS, within the Liberty
+limit of 320 ps and the sign-off limit of 60 ps at TT. The flow's own
+scripts place the clock gates, the common points, the input lead, the
+macro feeds and the axi_clk chain around it, as the paragraphs below give.
 
-.. table:: Clock tree structure of revision 2.1 (run r41, SS)
+.. table:: core_clk tree of revision 2.1 (release layout, run r53)
 
-   ========================= ==================================================== ================
-   Level                     Cells and where they stand                           Arrival at input
-   ========================= ==================================================== ================
-   root                      BUFx12f beside the clk_core pin                      4 ps
-   trunk                     BUFx12f at the north edge of the middle band, x = 78 32 ps
-   branches                  BUFx16f and BUFx24 to the west band, the middle      60 to 110 ps
-                             band and the east half; BUFx4 to BUFx12f below them
-                             to the AXI corner, the knot channels and the strip
-   common points             clock_blend_delay (BUFx8) above the eight gates of   120 to 150 ps
-                             the blend's delay chains, clock_east_transfer
-                             (BUFx12f) above the banks' edge-11 gates and the
-                             blend's edge-12 gate
-   clock gates               99 ICG cells, ICGx2 to ICGx8DC by load               140 to 175 ps
-   leaves                    BUFx2 to BUFx6f for most of 460 leaves, a few         170 to 200 ps
-                             BUFx10 to BUFx24 on the widest gates
-   registers                 5,621 core_clk registers                             174 to 227 ps
-   ========================= ==================================================== ================
+   ============== ======================================================== =================
+   Level          Cells and where they stand                               Cells
+   ============== ======================================================== =================
+   1              BUFx12f beside the clk_core pin                          1
+   2              BUFx16f at the north edge of the middle band, x = 85     1
+   3 and 4        BUFx2 to BUFx16f towards the west band, the AXI corner,  63 buffers, 12
+                  the middle band, the knot channels and the east strip,   gates
+                  with the BUFx2 macro feeds and the first clock gates
+   5 and 6        clock gates (ICGx4DC to ICGx8DC) and leaves of BUFx2 to  328 buffers, 77
+                  BUFx6f for most, BUFx10 to BUFx24 on the widest gates    gates
+   7              the last leaves and gates of the deepest branches        21 buffers, 10
+                                                                           gates
+   registers      core_clk registers, 190.5 to 238.3 ps at SS              5,621
+   ============== ======================================================== =================
 
-The tree builder sizes every level from the libraries' buffers by its load
-and aims the leaves at 60 ps of slew at SS, within the Liberty limit of
-320 ps and the sign-off limit of 60 ps at TT. Release 2.0 built every level
-from BUFx12 (run r32), and its leaves alone took 4.9 mW of the 6.5 mW of
-clock power. The builder's first level moved from the middle band to the
-pin between runs r28 and r32, which added one level and 19 ps (run r33).
+Release 2.0 built every level from BUFx12 (run r32), whose leaves alone
+took 4.9 mW of its 6.5 mW of clock power. Its first level had moved from
+the middle band to the pin between runs r28 and r32, which added a level
+and 19 ps (run r33). The 2.1 tree has no more levels than the 2.0 tree,
+but smaller cells at the bottom, and its latest register is clocked at
+238.3 ps at SS against 264.8 ps, with 47.8 ps of skew.
+
+The placer puts a clock gate between its enable logic and its registers. A
+gate whose registers lie within 45 um of each other and whose centre it
+misses by more than 10 um is moved to that centre before the tree is
+built, 29 gates in all. Gates over wider spans, such as the blend's edge-12
+gate over the pixel delay line, stay. The gates of the release layout lie
+a median of 6.5 um from the centre of their registers.
 
 The gates of the blend's pixel and beat delay chains (edges 4 to 11, in
-the west band) and those of the bank sums' transfer into the east strip
-(each bank's edge 11 and the blend's edge 12) shift data from one gated
-stage to the next. Each set hangs on one buffer placed at the centre of its
-gates, which the tree builder keeps and balances as a sink, so that launch
-and capture share the tree down to just above their gates. Release 2.0
-reached such pairs through different branches, and 13 ps of the 5 %
-derate on the unshared path was their hold need at FF.
+the west band) shift data from one gated stage to the next. They hang on
+one buffer, clock_blend_delay, placed at their centre and kept with its net
+from the tree builder, which balances it as a sink. Launch and capture of
+these shifts then share the tree down to that buffer, one level above the
+gates. The bank sums' transfer into the east strip (each bank's edge 11 and
+the blend's edge 12) has a buffer of its own, clock_east_transfer, but its
+net is left to the builder, because its nine gates span 67 um and the
+builder balanced the whole tree to it when it was kept (295 ps, trial
+r48). The builder moved seven of its gates to other nets, so the transfer
+has no common point above its gates, and its hold padding is left to the
+trim of section 8.1. The chain's shifts from edge 3 to 4 and from 11 to 12
+cross from one set to another, and a single point over the whole chain
+took the tree to 332 ps (trial r43).
 
 The pixel input registers (the input beat and the first valid bit) are
 clocked one tree level early: the clock gate of the input beat, and the
-ungated valid register, take the net above their own buffer. The lead is
-24 to 34 ps at SS and 14 to 19 ps at FF, and the earliest port register
-lies 34.8 ps before the mean at SS, within the 40 ps that sign-off allows
-(run r37). The pixel input delays count from the mean arrival, so the lead
-is hold margin at the input register and costs the port path, which has
-440 ps inside the block, the same time.
+ungated valid register, take the net above their own buffer, unless one of
+their registers would then lead the tree's mean by more than 35 ps at SS
+or FF, 5 ps inside the 40 ps that sign-off allows port registers. The
+input gate also clocks the 61 settings registers, which are crossing
+registers, and they keep their time on leaves of their own behind a
+BUFx2. The pixel input delays count from the mean arrival, so the lead is
+hold margin at the input register, and the port path, which has 440 ps
+inside the block, pays the same time.
 
 The clock pins of the macros are taken off before the tree is built. Each
 macro then gets its own buffer, fed from the net of the register tree whose
 arrival puts the macro about 40 ps ahead of the mean of the registers that
-drive its inputs. Nets behind a clock gate are never used, because a gated
+drive its address and control pins, whose hold is the one at stake (the
+write data registers stand further from the root). Nets behind a clock gate are never used, because a gated
 macro clock would miss the table writes, which use empty slots. Where no
 net comes within 6 ps of that aim, the macro is fed from the net one level
 above, through BUFx2 delay buffers beside that net's driver. The leads are
@@ -615,19 +633,46 @@ The core_clk chains differ in length by at most one flip-flop (374 and 375
 in revision 2.0, 310 and 311 in release 1.0), and the axi_clk chain holds
 184. The revision 1.1 ECO put each new flip-flop into the chain of the
 register beside it, chain 14 (312) and chain 15 (184). The axi_clk tree is
-a chain of BUFx4 from its pin, a BUFx24 and seven BUFx12f leaves. The chain
-is as long as it takes to clock the crossing registers of both trees within
-the 20 ps that the constraints allow. The scripted change on the routed
-layout trims that chain where the two trees lie more than 15 ps apart at
-either corner, and moves macro buffers whose lead left the window.
+a chain of BUFx2 from its pin, a BUFx24 and seven BUFx12f leaves. Every
+crossing path that needs hold buffers runs from axi_clk to core_clk, so
+the chain aims to clock the axi_clk crossing registers about 10 ps after
+those of core_clk at SS, inside the 20 ps that the constraints allow. The
+scripted change on the routed layout sets the chain again on the extracted
+trees, first of its edits, and moves macro buffers whose lead left the
+window.
 
 The clock-tree check holds each tree's skew at the registers to a tenth of
 the core period and its insertion delay to a third of it, so that the port
 budgets keep the mean arrival near the one that the plan assumes. At 800 ps
 the limits are 80 ps of skew and 266.7 ps of insertion at each corner. The
 tree of release 1.1 reached 275.4 ps at the slow corner, over the 2.0
-limit, that of release 2.0 reached 264.8 ps (run r32), and that of revision
-2.1 aims at 240 ps for its latest register, as a report beside the check.
+limit, and that of release 2.0 reached 264.8 ps (run r32). Revision 2.1
+aims at 240 ps for its latest register, which the check reports beside its
+limits, with the macro leads at FF.
+
+7.4 Spare cells and revision ties
+---------------------------------
+
+The layout carries spare cells and tie pairs for the revision code, so
+that a later change can be made in metal alone (revision 1.1 ECO plan,
+section 6). The spares are placed after the repair behind the clock tree
+in groups of ten gates (two NAND2, two NOR2, INV, BUF, AO21, OA21, XOR2 and
+AO22) and one scan flip-flop on one TIELO each, sized from the revision 1.1
+change, which added 11 gates and 2 flip-flops. Every logic cell must have a
+group within 20 um, so the core is cut into 7 x 5 tiles of 26.0 x 24.3 um,
+at most 20 um x sqrt(2) a side, and a group stands at the logic cell
+nearest the middle of its tile's logic. A placement region that no tile's
+group reaches, and any cell still farther than 19 um, gets a group of its
+own. The release layout holds 37 groups, 444 cells with their ties, 1.1 %
+of the logic cells, and its farthest logic cell lies 18.1 um from a group.
+The spare flip-flops have their clock tied, so they are no sinks of the
+tree and on no scan chain.
+
+Each bit of the revision byte of ID (0x02) is driven by one cell of a
+TIEHI and TIELO pair, whose other cell stands open beside it. The pairs
+stand behind the module dcu_revision_ties, which synthesis and the
+floorplan's tie repair keep, and a script sets each pair down beside the
+read multiplexer cell of its bit and fixes it there.
 
 8. Budgets
 ==========
@@ -676,15 +721,15 @@ margin for the trim.
 .. table:: Hold buffer budget of revision 2.1
 
    ============== ===== ============================================== ======== =========
-   Class          r32   Method                                         Budget   Run r41
+   Class          r32   Method                                         Budget   Run r53
    ============== ===== ============================================== ======== =========
-   input port     358   pixel input lead (about 16 ps at FF), trim     150      141
-   functional     605   common points above the gates, trim            450      127
-   crossing       478   trim at FF after extraction                    478      130
-   macro input    55    macro leads as in 2.0                          55       61
-   scan links     33    tree-order chains as in 2.0                    33       13
+   input port     358   pixel input lead (about 16 ps at FF), trim     150      126
+   functional     605   common points above the gates, trim            450      94
+   crossing       478   axi_clk matched late, trim after extraction    478      153
+   macro input    55    leads counted from the address registers       55       28
+   scan links     33    tree-order chains as in 2.0                    33       19
    scan ports     29    as in 2.0                                      29       11
-   total          1,558                                                1,250    483
+   total          1,558                                                1,250    431
    ============== ===== ============================================== ======== =========
 
 The flow's hold repair pads on placement and global-route estimates, and
@@ -694,32 +739,68 @@ the 605 functional buffers were still needed for it. The scripted change
 on the routed layout therefore takes out each hold buffer whose endpoints
 all keep 7 ps of hold at the flow's extraction, the repair margin of 5 ps
 and 2 ps for the wire that joins the buffer's two nets. Endpoints are
-charged for each buffer taken off their paths, and the smallest buffers go
-first. The hold repair may also use the kit's delay cells (HB1xp67 to
+charged for each buffer taken off their paths, the smallest buffers go
+first, and buffers that drive kept cells or a macro whose clock moves
+stay. The change sets the axi_clk chain first, so that the crossing paths
+are judged on the trees they keep. Sign-off reads about 3 ps less hold
+than the flow's extraction (+2.9 ps at FF against +6.0 ps, run r53).
+
+The hold repair after the tree may use the kit's delay cells (HB1xp67 to
 HB4xp67), which the flow otherwise bars with the other weak cells, so that
-one cell does the work of two or three BUFx4 at FF.
+one cell does the work of two or three BUFx4 at FF. The repair after global
+routing reads the flow's list of barred cells again and uses buffers
+alone. Of the 431 hold cells of the release layout, 396 are delay cells.
+
+The lead of the input registers takes hold margin from the paths that leave
+them, the input beat into edge 1 above all, and those are counted in the
+functional class. The shifts of the delay chain from edge 3 to 4 and from
+edge 11 to 12 cross from one common point to another (section 7.3), and so
+does the bank sums' transfer, whose point the builder took apart; their
+padding is left to the trim. The AXI input registers that are also
+crossing registers (the write data and address) cannot lead, and a branch
+of the axi_clk tree for the others saved 9 buffers and cost the crossing
+class 120 (trial r39), so the AXI inputs rely on the trim alone.
 
 8.2 Power
 ---------
 
 Total power on the workload at 800 ps (TT, sign-off's activity) was
 74.2 mW in release 2.0 and is held to 72.0 mW in revision 2.1, a goal of
-the sign-off configuration. The macros take 39.05 mW at the drop
-assumption and sequential power (5,805 flops, gating unchanged) does not
-move, so the 2.2 mW come from the clock tree and the combinational logic.
-Cell leakage at TT is about 0.1 mW, so threshold swaps are no lever.
+the sign-off configuration. The macros' group of 39.05 mW is the Liberty
+view's clock-pin energy of 3.36 mW at 1.25 GHz, the 0.047 mW added to meet
+the drop assumption of 3.41 mW, the view's leakage of 0.129 mW and about
+0.01 mW of pin power, for each of the 11 macros, so the goal carries the
+leakage on top of the assumption. Sequential power (5,805 flops, gating
+unchanged) was taken to stay, so the 2.2 mW were to come from the clock
+tree and the combinational logic.
 
 .. table:: Power budget of revision 2.1 (mW)
 
    ============================== ========= ======================================= ======== =========
-   Group                          r32       Method                                  Budget   Run r41
+   Group                          r32       Method                                  Budget   Run r53
    ============================== ========= ======================================= ======== =========
-   clock                          6.46      leaves sized by load (4.86 mW in        5.3      4.41
+   clock                          6.46      leaves sized by load (4.86 mW in        5.3      4.68
                                             BUFx12 leaves in r32)
-   sequential                     12.68     none                                    12.68    12.71
-   combinational                  15.97     fewer hold buffers (0.44 mW in r32),    15.6     15.56
+   sequential                     12.68     SLVT flops back to LVT where setup      12.68    12.53
+                                            allows
+   combinational                  15.97     fewer hold buffers (0.44 mW in r32),    15.6     15.42
                                             downsizing on paths with slack
    macros                         39.05     none (drop assumption)                  39.05    39.05
-   total                          74.16                                             72.0     71.73
-   leakage, inside the groups     1.52                                                       1.51
+   total                          74.16                                             72.0     71.68
+   leakage, inside the groups     1.52                                                       1.49
    ============================== ========= ======================================= ======== =========
+
+The layouts with the spare cells and the revision ties read 0.3 mW more,
+mostly sequential and clock power, than those without them (72.01 mW in
+trial r49 against 71.73 mW in trial r41), with the review's tree changes
+between the two. Cell leakage
+at TT is only about 0.1 mW, but an SLVT flop draws more internal energy on
+each clock edge than an LVT one, so the routed change takes flops that the
+repairs made SLVT back to LVT, fifty at a time, where their pins keep 30 ps
+of setup slack and the block keeps 15 ps (350 of 402 in the release run,
+0.3 mW). No downsizing step was added, because the goal was met without
+one: power recovery by the repair on the r32 layout saved 0.5 mW at
+placement estimates and read -16.1 ps of setup at SS once extracted. A
+synthesis margin of 100 ps in place of 160 ps gave 4.5 % fewer cells but
+no power (71.72 against 71.73 mW) and 8.5 ps less setup slack (run r35,
+section 3), so the margin stays.

@@ -2,10 +2,140 @@
 Saumur-DCU releases
 ==============================
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release
+-----------
+
+Version 2.1 of ``dcu`` is a new layout of the 1.25 GHz grade with the
+function, register map (ID 0x44435502), ports, outline, macro placement and
+pin table of release 2.0. It brings a clock tree sized by level with the
+flow's own points around the tree builder, hold buffers budgeted by class
+and trimmed on the extracted layout, lower power, spare cells and the
+revision code of ID on tie-cell pairs. The figures come from run r53, a
+clean ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
+4a4e55c in a fresh clone, and the release commit adds only documents, the
+run records, the recorded figures and the pictures to that commit. No tag
+reaches a clone, so the releases are named by commit: 1.0 is ce44ae9, 1.1
+is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   handoff-selftest: 15 checks failed on their faulty views, as they must
+   PASS  pin_table_equal  the pin table, supply straps included, equals that of release 1.1
+   PASS  pin_positions  each of 268 signal pins at its position, layer and size in pin_positions.tcl
+
+``make signoff`` took 16 min 20 s on eight threads and ``make handoff``
+4 min 39 s.
+
+1.2 Timing and results
+----------------------
+
+Worst slack by mode and corner, in ps, is given below, with release 2.0
+beside it.
+
+.. table:: Slack, run r53 (run r32 in brackets)
+
+   ====== ====== ======================= ====================
+   Mode   Corner Setup                   Hold
+   ====== ====== ======================= ====================
+   func   SS     +24.2 (+31.5)           +22.1 (+12.2)
+   func   TT     +117.9 (+127.7)         +12.3 (+11.5)
+   func   FF     +171.3 (+175.8)         +2.9 (+6.4)
+   shift  SS     +5,684.4 (+5,741.2)     +22.1 (+12.2)
+   shift  TT     +5,768.0 (+5,802.6)     +12.3 (+11.5)
+   shift  FF     +5,813.3 (+5,834.3)     +2.9 (+6.4)
+   ====== ====== ======================= ====================
+
+The clock trees of the release layout are given below. The insertion
+ranges and the crossing means come from the project's clock check, the
+skew at the port registers from the sign-off report.
+
+.. table:: Clock insertion and skew, run r53, ps
+
+   ======== ====== ============== ======= ============== =================
+   Clock    Corner Insertion      Skew    Crossing, mean Port registers
+   ======== ====== ============== ======= ============== =================
+   core_clk SS     190.5 to 238.3 47.8    233.6          32.2 from the mean
+   axi_clk  SS     232.2 to 233.6 1.4     233.0          0.7
+   core_clk FF     118.1 to 152.1 34.0    140.0          19.0
+   axi_clk  FF     131.7 to 133.1 1.4     132.4          0.7
+   ======== ====== ============== ======= ============== =================
+
+Power on the workload at 800 ps (TT) is given by sign-off's group, with
+leakage inside the groups.
+
+.. table:: Power, mW (estimates)
+
+   ============== ========= =========
+   Group          r32       r53
+   ============== ========= =========
+   clock          6.46      4.68
+   sequential     12.68     12.53
+   combinational  15.97     15.42
+   macros         39.05     39.05
+   total          74.16     71.68
+   leakage        1.52      1.49
+   ============== ========= =========
+
+.. table:: Hold buffers by class
+
+   ============== ===== =====
+   Class          r32   r53
+   ============== ===== =====
+   input port     358   126
+   functional     605   94
+   crossing       478   153
+   macro input    55    28
+   scan links     33    19
+   scan ports     29    11
+   total          1,558 431
+   ============== ===== =====
+
+.. table:: Other results, run r53
+
+   ================================ ==============================================
+   Figure                           Result
+   ================================ ==============================================
+   throughput, latency              1,187 Mpx/s, 17 cycles, constant
+   static drop VDD, VSS             2.10 %, 1.85 % (share of 1.1: 2.23 %, 2.39 %)
+   placed timing at SS              +23.6 ps at global placement, -6.5 ps repaired
+   utilization                      60.36 % at the floorplan, 62.1 % routed
+   SLVT share                       11.1 %
+   cells, placed                    37,917 (35,596 logic)
+   spare cells                      37 groups of ten gates and a flip-flop on one
+                                    tie, the farthest logic cell 18.0 um away
+   revision tie pairs               8, partners 0.16 to 0.49 um from their ties
+   mutants                          29 of 30, control 20 of 20
+   coverage                         100 % of lines and branches
+   ================================ ==============================================
+
+1.3 Views
+---------
+
+Every view was built from the final layout and read back by its check.
+The timing views' port arcs agreed with the block's own report within 1.2 ps for setup at SS and 0.4 ps for hold at FF. The pin table of the layout, supply straps included, and every
+signal pin's position, layer and size equal those of release 1.1. The
+integration notes give what changed for chip integration.
+
+1.4 Open items
+--------------
+
+The open items are those of the README: pix_in_valid, pix_in_ready and
+pix_out_valid against the port rule of one gate level, the latency at its
+limit of 17 cycles, the east-strip transfer without a common point, the
+latest register within 1.7 ps of the 240 ps aim, the buffers of the
+global-route repair, the hold slack at FF of +2.9 ps, the survivor mutant
+of the log-amplitude product, the typical macro view, and no antenna or
+fill rules on this kit.
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
@@ -20,7 +150,7 @@ that commit. No tag reaches a clone, so the 1.x releases are named by
 commit: release 1.0 is ce44ae9 and release 1.1 is 37f37d9. Their checkouts
 keep the synthesis and layout targets, but the lock check of the sign-off command
 stops their sign-off, because the locked testbench is now that of 2.0. The
-figures of 1.x therefore stand in runs r23 and r25 and in sections 2 and 3
+figures of 1.x therefore stand in runs r23 and r25 and in sections 3 and 4
 below.
 
 ::
@@ -34,7 +164,7 @@ below.
 ``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
 5 min 9 s.
 
-1.2 Timing and results
+2.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below.
@@ -82,7 +212,7 @@ derates and uncertainty, before and after the RTL change.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-1.3 Views
+2.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check. The
@@ -92,7 +222,7 @@ layout, supply straps included, and every signal pin's position, layer and
 size equal those of release 1.1. The integration notes give what changed
 for chip integration.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -103,20 +233,20 @@ VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 The sections below are the notes of release 1.1 (commit 37f37d9), as
 released.
 
-2.1 Release
+3.1 Release
 -----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
 SKIP_FLAGGED and the revision code 0x02 in ID) built into the routed layout
 of version 1.0 by a functional ECO. The released sources are unchanged,
-revision 1.1 is the set of patches in eco/, and doc/eco.rst gives the ECO
-plan. The figures come from run r25, a clean ``make signoff`` and
+revision 1.1 is the set of patches in eco/, which the revision 1.1 ECO
+plan describes. The figures come from run r25, a clean ``make signoff`` and
 ``make handoff`` of commit bd1663d in a fresh clone. The release commit adds
 only documents, the run records and the recorded figures to that commit.
 ``make signoff`` rebuilt and signed off the 1.0 layout, built the ECO layout
@@ -135,12 +265,12 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-2.2 ECO record
+3.2 ECO record
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
-(doc/eco.rst, section 3) and found five changed endpoints: the data inputs
-of the new registers u_axi_slave.skip_flagged and u_frontend.skip_sample,
+(revision 1.1 ECO plan, section 3) and found five changed endpoints: the
+data inputs of the new registers u_axi_slave.skip_flagged and u_frontend.skip_sample,
 of the pixel's enable bit u_frontend.pixel_1[9] and of the read data bits
 u_axi_slave.axi_rdata[1:0]. The table gives the size of the patch as the
 frozen check of sign-off counted it.
@@ -196,7 +326,7 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
@@ -229,7 +359,7 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following items are open in this release.
@@ -255,7 +385,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 
@@ -279,7 +409,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-3.1 Views
+4.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -311,7 +441,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The following items are open in this release.

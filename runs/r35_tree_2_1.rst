@@ -1,6 +1,6 @@
-==============================================================
-Runs r35 to r48: the clock tree, hold and power of revision 2.1
-==============================================================
+===============================================================
+Runs r35 to r52: the clock tree, hold and power of revision 2.1
+===============================================================
 
 1. Trees built on the release placement
 =======================================
@@ -65,6 +65,11 @@ with the spare cells and revision ties.
    r46   review fixes; axi_clk matched 10 ps late       182.5 to 236.4  53.9  454   131   112   143   38
    r47   crossing registers below the input gate keep   178.6 to 245.5  67.0  430   124   105   134   38
          their time
+   r48   both common points kept with their nets        220.6 to 295.4  74.8  839   129   509   129   27
+   r49   the blend's point kept with its net, leads     187.3 to 236.3  49.0  423   125   97    140   28
+         bounded to 35 ps
+   r52   SLVT flops back to LVT in the ECO; settings    190.5 to 238.3  47.8  431   126   94    153   28
+         leaves of 16 behind a BUFx2
    ===== ============================================== =============== ===== ===== ===== ===== ===== =====
 
 Some trials decided more than their figures show:
@@ -97,14 +102,29 @@ Some trials decided more than their figures show:
 - r46 and r47: the review of trial r41 (design review notes, section 6)
   found the input gate's 61 settings registers, which are crossing
   registers, led with it. A name mismatch between the timer and the
-  database had hidden them from the flow's exclusion.
+  database had hidden them from the flow's exclusion. r46 was signed off
+  in full in the working folder: 27 checks passed and the power goal
+  failed at 72.156 mW (the record check also failed, on figures of 2.0).
+- r48: both points kept whole with their nets drove their gates directly,
+  but the builder balanced the tree to the east point, whose nine gates
+  span 67 um, and the valid register would have led by 47 ps, which the
+  new bound refused. Only the blend's point keeps its net.
+- r49: the settings registers' own leaf, one BUFx4 over 61 registers, gave
+  81.4 ps of clock slew at TT against sign-off's 60 ps, and power read
+  72.006 mW. Leaves of at most 16 registers followed.
+- r50 to r52: flip-flops that the repairs made SLVT went back to LVT in the
+  routed ECO. Judged on their pin slacks alone, 785 swaps left +5.1 ps of
+  setup (r50); in batches of fifty under a floor of 15 ps, and with the
+  settings leaves behind a BUFx2 in place of a BUFx4, 350 of 402 went and
+  setup stayed at +17.1 ps in the flow, +24.2 ps at sign-off (r52).
+  Sequential power fell from 12.84 to 12.53 mW.
 
 3. Power and drop of the trials
 ===============================
 
 The sign-off command was run with ``--only timing,power,ir,clocks`` on
-trials r41 and r42 and on r41's flow with a synthesis margin of 100 ps in
-place of 160 ps.
+trials r41, r42, r49 and r52 and on r41's flow with a synthesis margin of
+100 ps in place of 160 ps, and in full on r46.
 
 .. table:: Sign-off figures of the trials (power on the workload at TT)
 
@@ -114,10 +134,16 @@ place of 160 ps.
    r32, release 2.0              74.16     6.46      12.68     15.97     2.30     1.88     +31.5   +6.4
    r41                           71.73     4.41      12.71     15.56     1.74     1.70     +30.8   +5.0
    r42                           71.74     4.46      12.69     15.54     1.69     1.80     +24.8   +6.1
+   r46, with spares and ties     72.16     4.63      12.95     15.52     2.58     1.62     +32.8   +3.4
+   r49                           72.01     4.66      12.84     15.46     2.01     1.88     +26.9   +4.7
+   r52                           71.68     4.68      12.53     15.42     2.10     1.85     +24.2   +2.9
    r41, synthesis margin 100 ps  71.72     -         -         -         -        -        +22.3   -9.3
    ============================= ========= ========= ========= ========= ======== ======== ======= =======
 
-The tree's leaves sized by load took 2.0 mW off the clock group. The
+The tree's leaves sized by load took 2.0 mW off the clock group, and the
+LVT flops 0.3 mW off the sequential group. The drop moves with the tree
+cells at the mouth of channel K0.2/3 (x = 128 um, y = 80 um), where the
+worst node of every layout lies: 2.58 % on VDD in r46, 2.10 % in r52. The
 smaller synthesis margin gave 33,991 cells against 35,591 and -23.2 ps
 of placed timing, but no power (71.72 against 71.73 mW) and 8.5 ps less
 setup slack, so the margin stays at 160 ps. That trial's hold miss came

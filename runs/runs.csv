@@ -39,3 +39,22 @@ r31,14,GDS and hand-off (output drivers at the pins; kept AND cells at the port 
 r32,14,GDS and sign-off (release 2.0; clean clone of 19ad8e9),+31.5,0,+6.4,0,0,6045,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass; pin table equal to 1.1,r32_release.rst
 r33,14,GDS of run r28's sources rebuilt (clean clone of c3a4aaf) and its core_clk tree compared with that of r32,-,-,-,-,-,-,clock-tree check and tree report of both layouts; sign-off power and ir of the rebuild (1.77 % VDD as r28),r33_tree_drift.rst
 r34,14,formal proofs on the RTL (surviving mutant of the log-amplitude product; output queue of 2.0 against 1.1),-,-,-,-,-,-,SBY: mutant PASS (abc pdr; c[3] fault FAIL); queue PASS (smtbmc z3 k-induction),r34_proofs.rst
+r35,14,GDS (trial of the 2.1 tree: library's buffers sized by load; common points; input registers on their gate's net),-,-,-,0,-,-,clock-tree check (macro lead failed); hold classes 1512,r35_tree_2_1.rst
+r36,14,GDS (trial: input gate and AXI input registers one tree level up),-,-,-,0,-,-,clock-tree check (macro lead failed); hold classes 1558,r35_tree_2_1.rst
+r37,14,GDS (trial: pixel lead only; macro feeds through delay buffers; hold trim in the routed ECO),+33.6,0,+4.1,0,-,-,sign-off timing and clocks pass; parasitics failed on a name clash; hold classes 560,r35_tree_2_1.rst
+r38,14,GDS (trial: AXI input registers one level up),-,-,-,0,-,-,clock-tree check; hold classes 529 (input port 210),r35_tree_2_1.rst
+r39,14,GDS (trial: AXI input registers on a branch before the last chain buffer),-,-,-,0,-,-,clock-tree check; hold classes 695 (crossing 275),r35_tree_2_1.rst
+r40,14,GDS (trial: r39 with the trees matched again),-,-,-5.2,0,-,-,ECO chain change after the hold trim; flow hold -5.2 ps,r35_tree_2_1.rst
+r41,14,GDS (trial: delay cells for the hold repair; no AXI branch),+30.8,0,+5.0,0,-,-,sign-off timing power ir clocks pass; 71.73 mW; VDD 1.74 %; hold classes 483,r35_tree_2_1.rst
+r42,14,GDS (trial: clock gates moved to their registers),+24.8,0,+6.1,0,-,-,sign-off timing power ir clocks pass; 71.74 mW; hold classes 609,r35_tree_2_1.rst
+r43,14,GDS (trial: one kept common point over the chain and the transfer),-,-,-,0,-,-,clock-tree check failed: insertion 332.2 ps,r35_tree_2_1.rst
+r44,14,GDS (trial: spares and revision ties merged),-,-,-,0,-,-,clock-tree check; hold classes 596,r35_tree_2_1.rst
+r45,14,GDS (trial: axi_clk matched 10 ps late in BUFx2 steps),-,-,-,0,-,-,clock-tree check; hold classes 606,r35_tree_2_1.rst
+r46,14,GDS and sign-off (trial: review fixes; ECO sets the chain before the hold trim),+32.8,0,+3.4,0,0,5932,SIGNOFF FAIL: goal power_mw 72.156 and record; hold classes 454,r35_tree_2_1.rst
+r47,14,GDS (trial: crossing registers below the led input gate keep their time),-,-,-,0,-,-,clock-tree check (latest 245.5 ps); hold classes 430,r35_tree_2_1.rst
+r48,14,GDS (trial: both common points kept with their nets),-,-,-,0,-,-,clock-tree check failed: insertion 295.4 ps,r35_tree_2_1.rst
+r49,14,GDS (trial: the blend point kept with its net; leads bounded),+26.9,0,+4.7,0,-,-,sign-off timing power ir: 72.006 mW; clock slew 81.4 ps at TT failed,r35_tree_2_1.rst
+r50,14,GDS (trial: SLVT flops back to LVT on pin slack alone),-,-,-,0,-,-,flow setup +5.1 ps; stopped,r35_tree_2_1.rst
+r51,14,GDS (trial: the swap in batches under a 15 ps floor; settings leaves of 16),-,-,-,0,-,-,flow setup +12.1 ps; settings registers 11 ps late,r35_tree_2_1.rst
+r52,14,GDS (trial: the settings leaves behind a BUFx2),+24.2,0,+2.9,0,-,-,sign-off timing power ir clocks pass; 71.68 mW; VDD 2.10 %; hold classes 431,r35_tree_2_1.rst
+r53,14,GDS and sign-off (release 2.1; clean clone of 4a4e55c),+24.2,0,+2.9,0,0,5929,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass; pin table equal to 1.1; 71.68 mW; 431 hold buffers,r53_release.rst
