@@ -613,7 +613,17 @@ input gate also clocks the 61 settings registers, which are crossing
 registers, and they keep their time on leaves of their own behind a
 BUFx2. The pixel input delays count from the mean arrival, so the lead is
 hold margin at the input register, and the port path, which has 440 ps
-inside the block, pays the same time.
+inside the block, pays the same time. In the release layout the input
+registers lead by 14.7 to 31.7 ps at SS and 8.5 to 18.4 ps at FF (placement
+estimates after the tree) against
+their places below their own buffers, and the earliest port register lies
+32.2 ps before the mean at SS and 19.0 ps at FF, within sign-off's 40 ps
+(run r53). Read from the FF hold paths of run r32, the 252 buffers on the
+pixel inputs would fall to 177, 99 and 37 at leads of 10, 20 and 30 ps at
+FF, so the lead alone was budgeted to leave about 100 to 130 there, and the
+trim the rest. The tree meets the Liberty slew limits at every corner
+(sign-off's electrical check) and sign-off's 60 ps at the register clock
+pins at TT (41.8 ps, run r53).
 
 The clock pins of the macros are taken off before the tree is built. Each
 macro then gets its own buffer, fed from the net of the register tree whose

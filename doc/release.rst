@@ -15,8 +15,9 @@ flow's own points around the tree builder, hold buffers budgeted by class
 and trimmed on the extracted layout, lower power, spare cells and the
 revision code of ID on tie-cell pairs. The figures come from run r53, a
 clean ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
-4a4e55c in a fresh clone, and the release commit adds only documents, the
-run records, the recorded figures and the pictures to that commit. No tag
+4a4e55c in a fresh clone. Release 2.1 is that commit (tag v2.1), and the
+commits after it add only documents, the run records, the recorded figures
+and the pictures. No tag
 reaches a clone, so the releases are named by commit: 1.0 is ce44ae9, 1.1
 is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
 
