@@ -188,7 +188,7 @@ check_liberty.tcl        setup arc of axi_arvalid removed           1 arcs of ti
 check_liberty.tcl        SS view labelled FF, with FF voltage       clock insertion of axi_clk is 259.5 ps, nearest the SS arrival
 check_port_models.tcl    every setup arc 10 ps later                pix_in_valid rise: model 79.2 ps, block 68.7 ps
 check_port_models.tcl    FF early clock-to-output 5 % later         pix_in_ready rise: model 235.9 ps, block 224.4 ps
-check_netlist.tcl        port pattern pix_in_valid one letter short Warning 366: port 'pix_in_vali' not found
+check_netlist.tcl        pix_in_valid written one letter short      Warning 366: port 'pix_in_vali' not found
 check_netlist.tcl        a source line in the SDC                   sdc_outside.sdc reaches outside itself on lines 23
 check_netlist.tcl        one fakeram_256x64 instance removed        10 fakeram_256x64 instances, expected 11
 check_netlist.tcl        driver of scan_out[0] cut                  1 scan ports not connected to a cell: {scan_out[0]}
