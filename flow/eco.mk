@@ -4,9 +4,8 @@
 # The released sources stay as they are. A change is a set of patches in
 # eco/, applied to a copy in build/dcu_eco/source, which is synthesized on
 # its own and then built into the routed database by a scripted stage. Its
-# sign-off configuration is signoff/dcu_eco.toml, written for the change with
-# a [frozen] table that starts from the released layout. With eco/ empty,
-# none of these targets is part of make test, make signoff or make handoff.
+# sign-off configuration is signoff/dcu_eco.toml, with a [frozen] table that
+# starts from the released layout.
 
 ECO_BUILD      := $(BUILD_DIR)/dcu_eco
 ECO_SOURCE     := $(ECO_BUILD)/source
@@ -48,58 +47,137 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco RTL_FILES="$(ECO_RTL)" synth
 
 # ------------------------------------------------------------------------------
-# Patch of the routed layout
+# Patch onto the spare cells of the routed layout
 # ------------------------------------------------------------------------------
-# The patch is derived from the two synthesized netlists and the released
-# final netlist, and applied by a layout script that saves its result as
-# 6_1_fill of the ECO's own flow folder. Finishing and the GDS then run as
-# for the released layout.
+# The patch is derived from the two synthesized netlists, the released final
+# netlist and the clock leaves with their arrivals, and applied by a layout
+# script on the released database. Only the touched nets are routed, on M2
+# to M4 with every other wire held, and the result is saved as 6_1_fill of
+# the ECO's own flow folder. Finishing and the GDS then run as for the
+# released layout.
 ifneq ($(BUILD_NAME),dcu_eco)
 ECO_FLOW_WORK := $(ECO_BUILD)/flow
 ECO_RESULTS   := $(ECO_FLOW_WORK)/results/asap7/dcu/base
 ECO_REPORTS   := $(ECO_FLOW_WORK)/reports/asap7/dcu/base
 ECO_LOGS      := $(ECO_FLOW_WORK)/logs/asap7/dcu/base
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_STAGE     := $(ECO_BUILD)/stage
 ECO_FINAL     := $(ECO_RESULTS)/6_final
+ECO_LEAVES    := $(ECO_BUILD)/leaves.tsv
 ECO_LIBERTY    = $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBS))
+ECO_LEFS       = $(addprefix $(PLATFORM_HOME)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 ECO_LAYOUT     = $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) \
   DCU_ROOT=$(ROOT) DCU_SYNTH_DIR=$(ECO_BUILD)/synth PLATFORM_DIR=$(PLATFORM_HOME)
 
-.PHONY: eco-patch eco-layout
+.PHONY: eco-leaves eco-patch eco-layout
 
-$(ECO_BUILD)/stamps/patch.hash: FORCE $(FINAL).gds eco-synth
-	$(call hash_inputs,$@,$(FINAL).v $(FINAL).def $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v \
+# Clock leaves of the released layout, with their arrivals at both corners
+$(ECO_BUILD)/stamps/leaves.hash: FORCE $(FINAL).gds
+	$(call hash_inputs,$@,$(FINAL).odb $(FINAL).spef $(ROOT)/flow/eco_leaves.tcl $(ROOT)/constraints/dcu_func.sdc)
+
+$(ECO_LEAVES): $(ECO_BUILD)/stamps/leaves.hash
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves ECO_LEAVES=$@
+	grep '^eco_leaves:' $(FLOW_LOGS)/eco_leaves.log
+
+eco-leaves: $(ECO_LEAVES)
+
+$(ECO_BUILD)/stamps/patch.hash: FORCE $(FINAL).gds eco-synth $(ECO_LEAVES)
+	$(call hash_inputs,$@,$(FINAL).v $(FINAL).def $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v $(ECO_LEAVES) \
 	  $(FLOW_REPORTS)/scan_chains.tsv $(ROOT)/flow/eco_patch.py $(ROOT)/flow/eco_netlist.py)
 
 $(ECO_PATCH_DIR)/patch.tcl: $(ECO_BUILD)/stamps/patch.hash
 	rm -rf $(ECO_PATCH_DIR)
 	python3 $(ROOT)/flow/eco_patch.py $(ECO_PATCH_DIR) $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v \
-	  $(FINAL).v $(FINAL).def $(FLOW_REPORTS)/scan_chains.tsv $(ECO_LIBERTY) > $(ECO_BUILD)/patch.log 2>&1 \
+	  $(FINAL).v $(FINAL).def $(FLOW_REPORTS)/scan_chains.tsv $(ECO_LEAVES) $(ECO_LIBERTY) > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -n 5 $(ECO_BUILD)/patch.log; exit 1; }
-	grep -E 'changed endpoint|registers rewired' $(ECO_PATCH_DIR)/patch.txt
+	grep -E 'changed endpoint|endpoints rewired|register .* on spare|spares left' $(ECO_PATCH_DIR)/patch.txt
 
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+
+# $(call eco_route,IN,NETS,TAPS,OUT): one routing session on a DEF, spliced
+eco_route = ECO_DEF_IN=$(1) ECO_NETS=$(2) ECO_TAPS=$(3) ECO_DEF_OUT=$(4).routed.def ECO_REPORT=$(4).drc.rpt \
+  ECO_LEFS="$(ECO_LEFS)" $(LAYOUT_SHELL) $(ROOT)/flow/eco_route.tcl > $(4).log 2>&1 \
+  || { tail -n 20 $(4).log; exit 1; }; grep '^eco_route:' $(4).log; \
+  python3 $(ROOT)/flow/eco_splice.py --lef $(TECH_LEF) $(if $(3),--taps $(3)) $(1) $(4).routed.def $(2) $(4).def \
+  || exit 1
 
 $(ECO_BUILD)/stamps/layout.hash: FORCE $(ECO_PATCH_DIR)/patch.tcl
 	$(call settings,$(ECO_BUILD)/stamps/layout.settings,Netlist Routing Finishing)
 	$(call hash_inputs,$@,$(ECO_BUILD)/stamps/patch.hash $(ECO_PATCH_DIR)/patch.tcl $(ROOT)/flow/eco_apply.tcl \
+	  $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_splice.py $(ROOT)/flow/eco_import.tcl $(ROOT)/flow/eco_hold.tcl \
+	  $(ROOT)/flow/eco.mk $(ROOT)/constraints/dcu_func.sdc $(ROOT)/constraints/dcu_shift.sdc \
 	  $(ECO_BUILD)/stamps/layout.settings $(FINAL_HOOKS))
 
+# A pass applies the patch and the hold buffers found so far, routes, and
+# finishes. Nets wired on M1 to M4 alone are routed again in one session;
+# each net wired above M4 keeps its wiring and gets its branches in a
+# session of its own, since its own wiring is out of that session. Hold is
+# then read in both modes, and a pass that adds buffers is followed by
+# another, three at most.
+ECO_PASSES := 1 2 3
+
 $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/layout.hash
-	rm -rf $(ECO_FLOW_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(FINAL).odb $(ECO_RESULTS)/5_9_eco_start.odb
-	cp $(FINAL).sdc $(ECO_RESULTS)/5_9_eco_start.sdc
+	rm -rf $(ECO_FLOW_WORK) $(ECO_STAGE)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_STAGE)
 	cp $(ECO_PATCH_DIR)/scan_chains.tsv $(ECO_REPORTS)/scan_chains.tsv
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl
-	grep '^eco:' $(ECO_LOGS)/5_9_eco.log
-	cp $(FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FINAL).sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_LAYOUT) do-6_report
+	: > $(ECO_STAGE)/none.txt
+	printf '# generated by flow/eco_hold.tcl; spare buffers for hold on the new paths\n' > $(ECO_STAGE)/hold.tcl
+	for pass in $(ECO_PASSES); do \
+	  echo "eco: pass $$pass"; \
+	  rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_9_*; \
+	  cp $(FINAL).odb $(ECO_RESULTS)/5_9_eco_start.odb; \
+	  cp $(FINAL).sdc $(ECO_RESULTS)/5_9_eco_start.sdc; \
+	  $(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_9_eco \
+	    ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_HOLD=$(ECO_STAGE)/hold.tcl ECO_OUT=$(ECO_STAGE) || exit 1; \
+	  grep '^eco:' $(ECO_LOGS)/5_9_eco.log; \
+	  awk -F'\t' '$$1 == "route" {print $$2}' $(ECO_STAGE)/eco_nets.tsv > $(ECO_STAGE)/route.txt; \
+	  awk -F'\t' '$$1 == "tap" {print $$2}' $(ECO_STAGE)/eco_nets.tsv | sort -u > $(ECO_STAGE)/tapped.txt; \
+	  $(call eco_route,$(ECO_STAGE)/eco_patched.def,$(ECO_STAGE)/route.txt,,$(ECO_STAGE)/step_0); \
+	  previous=$(ECO_STAGE)/step_0; index=0; \
+	  while read -r net; do index=$$((index + 1)); \
+	    awk -F'\t' -v net="$$net" '$$1 == "tap" && $$2 == net {print $$2 "\t" $$3 "\t" $$4}' \
+	      $(ECO_STAGE)/eco_nets.tsv > $(ECO_STAGE)/tap_$$index.tsv; \
+	    $(call eco_route,$$previous.def,$(ECO_STAGE)/none.txt,$(ECO_STAGE)/tap_$$index.tsv,$(ECO_STAGE)/step_$$index); \
+	    previous=$(ECO_STAGE)/step_$$index; \
+	  done < $(ECO_STAGE)/tapped.txt; \
+	  cp $$previous.def $(ECO_STAGE)/eco_routed.def; \
+	  $(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_import.tcl RUN_LOG_NAME_STEM=5_9_import \
+	    ECO_DEF=$(ECO_STAGE)/eco_routed.def ECO_LEFS="$(ECO_LEFS)" ECO_TAKEN=$(ECO_STAGE)/taken.txt || exit 1; \
+	  cp $(FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(FINAL).sdc $(ECO_RESULTS)/6_final.sdc; \
+	  $(ECO_LAYOUT) do-6_report || exit 1; \
+	  cp $(ECO_STAGE)/hold.tcl $(ECO_STAGE)/hold_$$pass.tcl; \
+	  for mode in func shift; do \
+	    $(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_$$mode \
+	      ECO_MODE_SDC=$(ROOT)/constraints/dcu_$$mode.sdc ECO_TAKEN=$(ECO_STAGE)/taken.txt \
+	      ECO_BUDGET=$(ECO_PATCH_DIR)/hold_budget.tsv ECO_HOLD=$(ECO_STAGE)/hold.tcl \
+	      ECO_HOLD_BEFORE=$(ECO_STAGE)/hold_$$pass.tcl ECO_ENDPOINTS=$(ECO_STAGE)/endpoints.txt || exit 1; \
+	    grep '^eco_hold:' $(ECO_LOGS)/eco_hold_$$mode.log; \
+	  done; \
+	  if cmp -s $(ECO_STAGE)/hold.tcl $(ECO_STAGE)/hold_$$pass.tcl; then break; fi; \
+	  if [ $$pass = $(lastword $(ECO_PASSES)) ]; then echo "eco: hold still short after pass $$pass"; exit 1; fi; \
+	done
 	$(ECO_LAYOUT) do-gds
 	$(ROOT)/scripts/check_no_256x128.sh $(ECO_FINAL).v
 
 eco-layout: $(ECO_FINAL).gds
+
+# ------------------------------------------------------------------------------
+# Sign-off of both layouts
+# ------------------------------------------------------------------------------
+# The released layout is rebuilt and signed off first, and held to the
+# digest of the released masks. The ECO then starts from it, and is signed
+# off only where the rebuilt layout equals the released one.
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -C $(ROOT) signoff-dcu || status=1; \
+	if $(MAKE) --no-print-directory -C $(ROOT) layout-digest; then \
+	  $(MAKE) --no-print-directory -C $(ROOT) signoff-eco || status=1; \
+	else echo "signoff: the rebuilt 2.1 layout differs from the released one, dcu_eco not signed off"; status=1; fi; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO layout
@@ -107,8 +185,8 @@ eco-layout: $(ECO_FINAL).gds
 # The command with configuration dcu_eco, then the project's own checks on
 # the ECO layout and the patched copy: its testbench and the copy's netlist
 # tests run with the copy as their root.
-ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-bench-xcheck eco-bench-bank-map \
-              eco-scan-shift eco-xcheck-netlist
+ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-port-levels eco-tie-pairs \
+              eco-bench-xcheck eco-bench-bank-map eco-bench-hold eco-scan-shift eco-xcheck-netlist
 ECO_WORK   := $(ECO_BUILD)/checks
 
 .PHONY: signoff-eco $(ECO_CHECKS)
@@ -119,15 +197,27 @@ eco-vt-mix:
 eco-no-256x128:
 	$(ROOT)/scripts/check_no_256x128.sh $(ECO_BUILD)/synth/dcu.v $(ECO_FINAL).v
 
+# The taken spares are logic to this check, and every spare rule holds for
+# the spares left.
 eco-floorplan-final:
 	cp $(FLOW_RESULTS)/2_1_floorplan.sdc $(ECO_RESULTS)/2_1_floorplan.sdc
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  STAGE=6_final; $(ROOT)/scripts/own_check.sh floorplan $$? $(ECO_LOGS)/check_final.log
+	  STAGE=6_final SPARE_TAKEN=$(ECO_STAGE)/taken.txt; \
+	  $(ROOT)/scripts/own_check.sh floorplan $$? $(ECO_LOGS)/check_final.log
 
 eco-clock-tree:
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
 
-eco-bench-xcheck eco-bench-bank-map: eco-source
+eco-port-levels:
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_port_levels.tcl RUN_LOG_NAME_STEM=check_port_levels \
+	  STAGE=6_final; $(ROOT)/scripts/own_check.sh ports $$? $(ECO_LOGS)/check_port_levels.log
+
+eco-tie-pairs: eco-source
+	tclsh $(ROOT)/scripts/check_tie_pairs.tcl $(ECO_FINAL).def $(ECO_SOURCE)/rtl/dcu_pkg.sv \
+	  > $(ECO_BUILD)/tie_pairs.log 2>&1; status=$$?; cat $(ECO_BUILD)/tie_pairs.log; \
+	  $(ROOT)/scripts/own_check.sh tie_pairs $$status $(ECO_BUILD)/tie_pairs.log
+
+eco-bench-xcheck eco-bench-bank-map eco-bench-hold: eco-source
 	$(MAKE) --no-print-directory -C $(ROOT) ROOT=$(ECO_SOURCE) $(patsubst eco-%,%,$@)
 
 eco-scan-shift eco-xcheck-netlist: eco-source
@@ -146,5 +236,47 @@ signoff-eco: $(ECO_FINAL).gds eco-source
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff-eco: the command passed, own checks open:$$open (signoff/pending)"; exit 0; fi; \
 	echo "signoff-eco: the command and every own check passed"
+
+# ------------------------------------------------------------------------------
+# New paths on sign-off's parasitics
+# ------------------------------------------------------------------------------
+# Hold at FF and setup at SS of every endpoint that the change feeds, one
+# corner a session, in both modes. Reads the saved results of make signoff.
+ECO_SPEF_DIR ?= $(BUILD_DIR)/signoff/dcu_eco/parasitics
+
+.PHONY: eco-paths
+
+eco-paths:
+	@for file in $(ECO_FINAL).v $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(ECO_STAGE)/endpoints.txt; do \
+	  [ -r $$file ] || { echo "FAIL  $$file is missing"; exit 1; }; done
+	for run in "hold FF func" "hold FF shift" "setup SS func"; do set -- $$run; \
+	  LIBRARIES="$(call corner_libs,$$2)" NETLIST=$(ECO_FINAL).v SPEF=$(ECO_SPEF_DIR)/$$2.spef \
+	    MODE_SDC=$(ROOT)/constraints/dcu_$$3.sdc MODE=$$3 CHECK=$$1 CORNER=$$2 ENDPOINTS=$(ECO_STAGE)/endpoints.txt \
+	    sta -no_init -no_splash -exit $(ROOT)/flow/eco_paths.tcl | grep -E '^(hold|setup|worst|FAIL)' || exit 1; \
+	done | tee $(ECO_BUILD)/new_paths.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off of revision 2.2
+# ------------------------------------------------------------------------------
+# The views of the ECO layout, each read back by its check, the checks'
+# self-test, the pin comparison with 1.1 and the chain list, and the masks
+# that changed from release 2.1, by GDS layer, against its digest. Every
+# changed layer must lie below V4 (GDS layer 45).
+.PHONY: handoff eco-masks
+
+handoff:
+	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco handoff-layout
+	$(MAKE) --no-print-directory -C $(ROOT) eco-masks
+	cp $(ECO_BUILD)/masks.txt $(HANDOFF_DIR)/dcu_masks_changed.txt
+
+eco-masks: $(ECO_FINAL).gds
+	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py compare $(ECO_FINAL).def $(ECO_FINAL).gds $(LAYOUT_DIGEST) \
+	  > $(ECO_BUILD)/masks.log 2>&1; status=$$?; cat $(ECO_BUILD)/masks.log; [ $$status -le 1 ] || exit 1; \
+	grep -q '^PASS  layout/instances' $(ECO_BUILD)/masks.log || { echo "FAIL  masks  cells differ from release 2.1"; exit 1; }; \
+	sed -n 's|^ *layer \([0-9]*\)/\([0-9]*\):.*|\1/\2|p' $(ECO_BUILD)/masks.log > $(ECO_BUILD)/masks.txt; \
+	[ -s $(ECO_BUILD)/masks.txt ] || { echo "FAIL  masks  no layer changed"; exit 1; }; \
+	upper=$$(awk -F/ '$$1 >= 45' $(ECO_BUILD)/masks.txt | tr '\n' ' '); \
+	if [ -n "$$upper" ]; then echo "FAIL  masks  layers at V4 or above changed: $$upper"; exit 1; fi; \
+	echo "PASS  masks  GDS layers changed from release 2.1: $$(tr '\n' ' ' < $(ECO_BUILD)/masks.txt)"
 
 endif

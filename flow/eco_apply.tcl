@@ -1,20 +1,13 @@
 # ==============================================================================
-# eco_apply.tcl : revision 1.1 patch on the routed 1.0 layout
+# eco_apply.tcl : metal-only patch on the routed 2.1 layout
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_start.odb 5_9_eco_start.sdc
-set_propagated_clock [all_clocks]
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set patch $::env(ECO_PATCH)
-
-# Hold margin of the new paths, as the layout flow repairs with
-set hold_margin  5.0
-set hold_buffer  BUFx2_ASAP7_75t_L
-set hold_rounds  6
+set out   $::env(ECO_OUT)
 
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -38,71 +31,66 @@ proc find_inst {name} {
   return $inst
 }
 
-proc signal_iterms {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend found $iterm
-    }
-  }
-  return $found
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ------------------------------------------------------------------------------
-# Start: every placed cell is locked, and the fill leaves
+# Start: pins of every net, and every cell's place
 # ------------------------------------------------------------------------------
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+set start_pins {}
+set pin_places {}
+proc remember {net} {
+  global start_pins pin_places
+  set name [$net getName]
+  if {![dict exists $start_pins $name]} {
+    dict set start_pins $name [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+    foreach iterm [$net getITerms] {
+      dict set pin_places [pin_name $iterm] [pin_centre $iterm]
+    }
   }
 }
 
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
-set added     {}
-set reused    {}
-set touched   {}
-set removed   {}
+# Spare gates and ties are under dont_touch, and so are the groups' tie
+# nets. A taken spare loses it for good; each tie net loses it for the edit
+# and gets it back, since the spares left on it stay spares.
+set taken        {}
+set touched      {}
+set created      {}
+set kept_nets    {}
+
+proc release_net {net} {
+  global kept_nets
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+
+proc eco_take {name} {
+  global taken
+  set inst [find_inst $name]
+  $inst setDoNotTouch 0
+  lappend taken $inst
+}
 
 proc eco_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
-}
-
-proc eco_cell {name master x y} {
-  global added dbu
-  set cell [[ord::get_db] findMaster $master]
-  if {$cell eq "NULL"} {
-    utl::error FLW 203 "eco: no master $master"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-}
-
-proc eco_reuse {name} {
-  global reused touched
-  set inst [find_inst $name]
-  foreach iterm [signal_iterms $inst] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend touched [$net getName]
-      $iterm disconnect
-    }
-  }
-  lappend reused $inst
+  global created
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend created $name
 }
 
 proc eco_connect {name pin net_name} {
@@ -111,176 +99,179 @@ proc eco_connect {name pin net_name} {
   if {$iterm eq "NULL"} {
     utl::error FLW 204 "eco: no pin $name/$pin"
   }
+  set net [find_net $net_name]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    remember $old
+    release_net $old
     lappend touched [$old getName]
     $iterm disconnect
   }
-  set net [find_net $net_name]
+  remember $net
+  release_net $net
   $iterm connect $net
   lappend touched [$net getName]
 }
 
-# The clock comes from the leaf net of a register on the same tree, and the
-# scan enable from its net.
-proc eco_clock_like {name reference} {
+# The two ties of a revision bit swap nets: the bit's loads keep theirs.
+proc eco_tie_swap {old_name new_name} {
   global touched
-  set inst [find_inst $name]
-  set model [find_inst $reference]
-  foreach pin {CLK SE} {
-    set net [[$model findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
+  set old [find_inst $old_name]
+  set new [find_inst $new_name]
+  foreach iterm [concat [$old getITerms] [$new getITerms]] {
+    if {[$iterm isOutputSignal]} {
+      set output([$iterm getInst]) $iterm
+    }
+  }
+  set old_pin $output($old)
+  set new_pin $output($new)
+  set bit_net  [$old_pin getNet]
+  set open_net [$new_pin getNet]
+  foreach inst [list $old $new] {
+    set keep($inst) [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+  foreach net [list $bit_net $open_net] {
+    remember $net
+    release_net $net
     lappend touched [$net getName]
   }
+  $old_pin disconnect
+  $new_pin disconnect
+  $new_pin connect $bit_net
+  $old_pin connect $open_net
+  foreach inst [list $old $new] {
+    $inst setDoNotTouch $keep($inst)
+  }
 }
 
-# The new flop goes into the chain after the reference register and its
-# scan link, and before the flop that followed it.
-proc eco_scan_after {name reference following} {
+proc eco_clock {name leaf} {
+  eco_connect $name CLK $leaf
+}
+
+# The flop follows its neighbour on the chain: it takes the link that fed
+# the neighbour's successor, and the neighbour's scan enable net.
+proc eco_scan_after {name neighbour following} {
+  set inst [find_inst $name]
+  set model [find_inst $neighbour]
+  eco_connect $name SE [[[$model findITerm SE] getNet] getName]
+  if {$following ne ""} {
+    set next [[find_inst $following] findITerm SI]
+    set link [[$next getNet] getName]
+    eco_connect $name SI $link
+    eco_connect $following SI [[[$inst findITerm QN] getNet] getName]
+  } else {
+    eco_connect $name SI [[[$model findITerm QN] getNet] getName]
+  }
+}
+
+# A hold buffer of the budget goes in front of a register input.
+proc eco_hold_buffer {buffer name pin} {
   global touched
-  set inst [find_inst $name]
-  set next [[find_inst $following] findITerm SI]
-  set link [$next getNet]
-  $next disconnect
-  [$inst findITerm SI] connect $link
-  $next connect [[$inst findITerm QN] getNet]
-  lappend touched [$link getName] [[[$inst findITerm QN] getNet] getName]
+  eco_take $buffer
+  set load [[find_inst $name] findITerm $pin]
+  set net  [[$load getNet] getName]
+  set held "eco_hold_$buffer"
+  eco_net $held
+  eco_connect $buffer A $net
+  eco_connect $buffer Y $held
+  eco_connect $name $pin $held
 }
 
-proc eco_remove {name} {
-  global removed touched
-  set inst [find_inst $name]
-  set nets {}
-  foreach iterm [signal_iterms $inst] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
+proc eco_done {} {
+  global kept_nets
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
   }
-  lappend removed $name
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+}
+
+source $::env(ECO_PATCH)
+if {[info exists ::env(ECO_HOLD)] && [file exists $::env(ECO_HOLD)]} {
+  source $::env(ECO_HOLD)
+  eco_done
+}
+set taken_list [open $out/taken.txt w]
+foreach inst $taken {
+  puts $taken_list [$inst getName]
+}
+close $taken_list
+
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+# A net wired on M1 to M4 alone is routed again as a whole. A net with
+# wiring above M4 keeps it, and may only gain pins: a branch is routed from
+# each new pin to the nearest of its old pins.
+proc upper_wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape  [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [lmap box [$via getBoxes] {[$box getTechLayer] getRoutingLevel}]
     } else {
-      lappend touched [$net getName]
+      set layers [list [[$shape getTechLayer] getRoutingLevel]]
+    }
+    if {[tcl::mathfunc::max {*}$layers] > 4} {
+      return 1
     }
   }
+  return 0
 }
 
-source $patch
-
-# A new cell starts at the mean of the existing pins that it connects to.
-foreach inst $added {
-  set xs {}
-  set ys {}
-  foreach iterm [signal_iterms $inst] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {$owner eq $inst || $owner in $added} continue
-      set box [$owner getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+set plan [open $out/eco_nets.tsv w]
+puts $plan "# generated by flow/eco_apply.tcl; nets of the patch and how each is routed"
+set touched [lsort -unique $touched]
+set rerouted 0
+set tapped 0
+foreach name $touched {
+  set net [find_net $name]
+  set now [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+  set before [expr {[dict exists $start_pins $name] ? [dict get $start_pins $name] : {}}]
+  set lost [lmap pin $before {expr {$pin in $now ? [continue] : $pin}}]
+  set gained [lmap pin $now {expr {$pin in $before ? [continue] : $pin}}]
+  set upper [upper_wiring $net]
+  if {$upper && [llength $lost]} {
+    utl::error FLW 208 "eco: $name is wired above M4 and loses [join $lost {, }]"
+  }
+  if {!$upper} {
+    puts $plan "route\t$name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
+    continue
   }
-  if {[llength $xs]} {
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  }
-}
-
-global_connect
-detailed_placement
-puts "eco: [llength $added] cells added, [llength $reused] freed cells used again, [llength $removed] removed"
-
-# ------------------------------------------------------------------------------
-# Hold of the new paths, at the fast corner
-# ------------------------------------------------------------------------------
-# Only the endpoints that the patch feeds are repaired: the D pins of the
-# rewired and new registers and the scan inputs that the new flops drive.
-set endpoints {}
-foreach inst [concat $added $reused] {
-  foreach iterm [signal_iterms $inst] {
-    if {[$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      if {[[[$load getInst] getMaster] isSequential] && [$load isInputSignal]} {
-        lappend endpoints [$load getName]
+  foreach pin $gained {
+    foreach iterm [$net getITerms] {
+      if {[pin_name $iterm] eq $pin} {
+        lassign [pin_centre $iterm] x y
       }
     }
-  }
-  if {[[$inst getMaster] isSequential]} {
-    lappend endpoints "[$inst getName]/D" "[$inst getName]/SI"
-  }
-}
-set endpoints [lsort -unique $endpoints]
-
-proc worst_hold {pin} {
-  set paths [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  return [expr {[get_property [lindex $paths 0] slack] * 1.0}]
-}
-
-set hold_added {}
-for {set round 0} {$round < $hold_rounds} {incr round} {
-  estimate_parasitics -placement
-  set short {}
-  foreach pin $endpoints {
-    set slack [worst_hold $pin]
-    if {$slack ne "" && $slack < $hold_margin} {
-      lappend short $pin $slack
+    set anchor ""
+    set best 1e18
+    foreach other $before {
+      lassign [dict get $pin_places $other] ox oy
+      set d [expr {hypot($ox - $x, $oy - $y)}]
+      if {$d < $best} {
+        set best $d
+        set anchor $other
+      }
     }
-  }
-  if {[llength $short] == 0} break
-  foreach {pin slack} $short {
-    puts [format "eco: hold %s %.1f ps, round %d" $pin $slack $round]
-    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_buffer \
-                  -buffer_name eco_hold -net_name eco_hold]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend hold_added $inst
-    lappend added $inst
-    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-  }
-  detailed_placement
-}
-foreach pin $endpoints {
-  set slack [worst_hold $pin]
-  if {$slack ne "" && $slack < 0.0} {
-    utl::error FLW 205 [format "eco: hold of %s stays at %.1f ps" $pin $slack]
+    puts $plan [format "tap\t%s\t%s\t%s\t%.1f" $name $pin $anchor [expr {$best / double($dbu)}]]
+    incr tapped
   }
 }
-puts "eco: [llength $hold_added] hold buffers on the new paths"
-
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Routing of the touched nets
-# ------------------------------------------------------------------------------
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $touched] nets rerouted by the patch"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
+close $plan
+puts "eco: [llength $taken] spares taken, [llength $touched] nets touched, $rerouted routed again, $tapped branches"
 
 # ------------------------------------------------------------------------------
 # Results
@@ -288,17 +279,17 @@ global_connect
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_cells $name] && ![string match FILLER* $name]} {
-    lassign [dict get $start_cells $name] origin master
-    if {$origin ne [$inst getLocation]} {
-      puts "eco: moved $name"
-      incr moved
-    }
+  if {![dict exists $start_cells $name]} {
+    utl::error FLW 206 "eco: $name is a new cell"
+  }
+  if {[dict get $start_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    puts "eco: changed $name"
+    incr moved
   }
 }
-puts "eco: [llength $added] cells added, [llength $removed] removed, $moved moved"
-if {$moved} {
-  utl::error FLW 206 "eco: $moved cells of the released layout moved"
+if {$moved || [$block getInsts] eq "" || [llength [$block getInsts]] != [dict size $start_cells]} {
+  utl::error FLW 207 "eco: cells of the released layout changed"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $out/eco_patched.odb
+write_def $out/eco_patched.def

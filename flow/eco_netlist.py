@@ -299,6 +299,21 @@ def cone_leaves(netlist, net):
     return leaves
 
 
+def exhaustive_patterns(leaves):
+    """Every value of the leaves, one bit a pattern: leaf i toggles every 2^i."""
+    width = 1 << len(leaves)
+    patterns = {}
+    for index, leaf in enumerate(leaves):
+        block = 1 << index
+        value = ((1 << block) - 1) << block
+        size = 2 * block
+        while size < width:
+            value |= value << size
+            size *= 2
+        patterns[leaf] = value & ((1 << width) - 1)
+    return patterns
+
+
 def same_function(first, first_net, second, second_net, most_leaves):
     """True only if both nets are equal for every value of their leaves.
 
@@ -310,15 +325,7 @@ def same_function(first, first_net, second, second_net, most_leaves):
     if len(leaves) > most_leaves:
         return False
     width = 1 << len(leaves)
-    patterns = {}
-    for index, leaf in enumerate(leaves):
-        block = 1 << index
-        value = ((1 << block) - 1) << block
-        size = 2 * block
-        while size < width:
-            value |= value << size
-            size *= 2
-        patterns[leaf] = value & ((1 << width) - 1)
+    patterns = exhaustive_patterns(leaves)
 
     def value(leaf):
         if leaf[0] == "constant":

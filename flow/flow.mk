@@ -337,8 +337,6 @@ tie-pairs: $(if $(TIE_DEF),,$(FINAL).gds)
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
 
-signoff: signoff-dcu
-
 signoff-dcu: $(FINAL).gds
 	cd $(ROOT); failed=""; open=""; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
@@ -350,6 +348,31 @@ signoff-dcu: $(FINAL).gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: the command passed, own checks open:$$open (signoff/pending)"; exit 0; fi; \
 	echo "signoff: the command and every own check passed"
+
+# ------------------------------------------------------------------------------
+# Released layout digest
+# ------------------------------------------------------------------------------
+# The rebuilt 2.1 layout is held to the digest of the released masks (run
+# r53) before the metal-only change is signed off against it. A new release
+# writes the digest from its own final layout:
+# make layout-digest-write DIGEST_DEF=FILE DIGEST_GDS=FILE DIGEST_RUN=RUN DIGEST_COMMIT=HASH
+LAYOUT_DIGEST ?= $(ROOT)/signoff/released/dcu_2_1_layout.json
+DIGEST_DEF    ?=
+DIGEST_GDS    ?=
+DIGEST_RUN    ?=
+DIGEST_COMMIT ?=
+
+.PHONY: layout-digest layout-digest-write
+
+layout-digest: $(FINAL).gds
+	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py compare $(FINAL).def $(FINAL).gds $(LAYOUT_DIGEST) \
+	  > $(DESIGN_BUILD)/layout_digest.log 2>&1; status=$$?; cat $(DESIGN_BUILD)/layout_digest.log; exit $$status
+
+layout-digest-write:
+	@[ -n "$(DIGEST_DEF)" ] && [ -n "$(DIGEST_GDS)" ] && [ -n "$(DIGEST_RUN)" ] && [ -n "$(DIGEST_COMMIT)" ] || \
+	  { echo "layout-digest-write: DIGEST_DEF, DIGEST_GDS, DIGEST_RUN and DIGEST_COMMIT must be given"; exit 1; }
+	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py write $(DIGEST_DEF) $(DIGEST_GDS) $(LAYOUT_DIGEST) \
+	  --run $(DIGEST_RUN) --commit $(DIGEST_COMMIT)
 
 # ------------------------------------------------------------------------------
 # Worst paths of the final layout, five setup at SS and five hold at FF

@@ -60,11 +60,12 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
               $(addprefix $(STAMPS)/handoff_,lib_$(corner).hash check_liberty_$(corner).hash)) \
             $(STAMPS)/handoff_port_report_SS.hash $(STAMPS)/handoff_port_report_FF.hash
 
-.PHONY: handoff handoff-views handoff-selftest readme-picture pin-table pin-compare
+.PHONY: handoff-layout handoff-views handoff-selftest readme-picture pin-table pin-compare
 
 # The views and the checks' self-test, with the scan chain report of the
-# layout beside them, and the pins compared with release 1.1
-handoff: handoff-views handoff-selftest pin-compare
+# layout beside them, and the pins compared with release 1.1. make handoff
+# (flow/eco.mk) runs it on the layout of the release.
+handoff-layout: handoff-views handoff-selftest pin-compare
 	cp $(FLOW_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
 
 # ------------------------------------------------------------------------------

@@ -379,14 +379,38 @@ if {[regexp {^[456]_} $stage]} {
 # Each group hangs on one tie cell of the prefix, whose net reaches every
 # input of the group. Gates and ties keep dont_touch, flops do not, and no
 # spare output drives anything. Every logic cell must lie within 20 um of
-# the middle of a group.
+# the middle of a group. After a metal-only change, the spares that its
+# record lists as taken (SPARE_TAKEN) count as logic, and the groups are
+# judged on the spares left.
+set taken {}
+if {[info exists ::env(SPARE_TAKEN)]} {
+  set stream [open $::env(SPARE_TAKEN)]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "instance\t*" $line]} continue
+    set name [lindex [split $line "\t"] 0]
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 260 "check_floorplan: taken spare $name is not in the layout"
+    }
+    lappend taken $name
+  }
+  close $stream
+  if {![llength $taken]} {
+    utl::error FLW 261 "check_floorplan: $::env(SPARE_TAKEN) lists no spare"
+  }
+}
+
+proc is_spare {inst} {
+  global taken
+  return [expr {[string first $::spare_prefix [$inst getName]] == 0 && [$inst getName] ni $taken}]
+}
+
 if {[regexp {^[456]_} $stage]} {
   set spare_radius 20.0
   set centres {}
   set spare_count 0
   set spare_faults {}
   foreach inst [$block getInsts] {
-    if {[string first $::spare_prefix [$inst getName]] != 0} continue
+    if {![is_spare $inst]} continue
     incr spare_count
     set master [$inst getMaster]
     if {[$master isSequential]} {
@@ -415,6 +439,7 @@ if {[regexp {^[456]_} $stage]} {
     set xs {}
     set ys {}
     foreach iterm [$output_net getITerms] {
+      if {[[$iterm getInst] getName] in $taken} continue
       set box [[$iterm getInst] getBBox]
       lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -426,7 +451,7 @@ if {[regexp {^[456]_} $stage]} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
-    if {[string first $::spare_prefix [$inst getName]] == 0} continue
+    if {[is_spare $inst]} continue
     incr logic
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
