@@ -238,6 +238,21 @@ signoff-eco: $(ECO_FINAL).gds eco-source
 	echo "signoff-eco: the command and every own check passed"
 
 # ------------------------------------------------------------------------------
+# Clock leaves of the taken flops, before and after
+# ------------------------------------------------------------------------------
+# Mean arrival of each chosen leaf at both corners on the released and on
+# the ECO layout, each with the flow's extraction.
+.PHONY: eco-leaves-after
+
+eco-leaves-after: $(ECO_FINAL).gds $(ECO_LEAVES)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_leaves.tcl RUN_LOG_NAME_STEM=eco_leaves \
+	  ECO_LEAVES=$(ECO_BUILD)/leaves_after.tsv > /dev/null
+	for net in $$(sed -n 's/.*clock leaf \([^ ]*\) .*/\1/p' $(ECO_PATCH_DIR)/patch.txt); do \
+	  awk -F'\t' -v net="$$net" '$$2 == net {print "before", $$0}' $(ECO_LEAVES); \
+	  awk -F'\t' -v net="$$net" '$$2 == net {print "after ", $$0}' $(ECO_BUILD)/leaves_after.tsv; \
+	done | tee $(ECO_BUILD)/leaves_compared.txt
+
+# ------------------------------------------------------------------------------
 # New paths on sign-off's parasitics
 # ------------------------------------------------------------------------------
 # Hold at FF and setup at SS of every endpoint that the change feeds, one
