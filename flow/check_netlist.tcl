@@ -76,15 +76,18 @@ set dangling 0
 set loaded {}
 foreach line [split $report "\n"] {
   if {![string match " *" $line]} continue
-  set pin [get_pins -quiet [string trim $line]]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet [string trim $line]]
+  set name [string trim $line]
+  set net ""
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's net carries its name
+    set net [get_nets -quiet $name]
   }
-  set net [expr {$pin eq "" ? "NULL" : [$pin net]}]
-  if {$net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr dangling
   } else {
-    lappend loaded [string trim $line]
+    lappend loaded $name
   }
 }
 if {[llength $loaded] > $::env(UNANNOTATED_LIMIT)} {

@@ -10,7 +10,7 @@
 ECO_BUILD      := $(BUILD_DIR)/dcu_eco
 ECO_SOURCE     := $(ECO_BUILD)/source
 ECO_PATCHES    := $(sort $(wildcard $(ROOT)/eco/*.patch))
-ECO_COPIED     := rtl tb model doc tests sim design.json
+ECO_COPIED     := rtl tb model doc tests sim design.json flow/spare_rule.tcl
 ECO_CONFIG     := signoff/dcu_eco.toml
 
 .PHONY: eco-source eco-synth eco-model
@@ -27,7 +27,7 @@ $(ECO_BUILD)/stamps/source.hash: FORCE
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/source.hash
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cd $(ROOT) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	cd $(ROOT) && cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
@@ -143,7 +143,7 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/layout.hash
 	  done < $(ECO_STAGE)/tapped.txt; \
 	  cp $$previous.def $(ECO_STAGE)/eco_routed.def; \
 	  $(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_import.tcl RUN_LOG_NAME_STEM=5_9_import \
-	    ECO_DEF=$(ECO_STAGE)/eco_routed.def ECO_LEFS="$(ECO_LEFS)" ECO_TAKEN=$(ECO_STAGE)/taken.txt || exit 1; \
+	    ECO_DEF=$(ECO_STAGE)/eco_routed.def ECO_LEFS="$(ECO_LEFS)" ECO_DONT_TOUCH=$(ECO_STAGE)/dont_touch.txt || exit 1; \
 	  cp $(FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	  cp $(FINAL).sdc $(ECO_RESULTS)/6_final.sdc; \
 	  $(ECO_LAYOUT) do-6_report || exit 1; \
@@ -152,12 +152,17 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/layout.hash
 	    $(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_$$mode \
 	      ECO_MODE_SDC=$(ROOT)/constraints/dcu_$$mode.sdc ECO_TAKEN=$(ECO_STAGE)/taken.txt \
 	      ECO_BUDGET=$(ECO_PATCH_DIR)/hold_budget.tsv ECO_HOLD=$(ECO_STAGE)/hold.tcl \
-	      ECO_HOLD_BEFORE=$(ECO_STAGE)/hold_$$pass.tcl ECO_ENDPOINTS=$(ECO_STAGE)/endpoints.txt || exit 1; \
+	      ECO_HOLD_BEFORE=$(ECO_STAGE)/hold_$$pass.tcl ECO_ENDPOINTS=$(ECO_STAGE)/endpoints.txt \
+	      ECO_NETS=$(ECO_STAGE)/eco_nets.tsv ECO_RECORD=$(ECO_PATCH_DIR)/taken_spares.tsv \
+	      ECO_RECORD_OUT=$(ECO_BUILD)/taken_spares.tsv || exit 1; \
 	    grep '^eco_hold:' $(ECO_LOGS)/eco_hold_$$mode.log; \
 	  done; \
 	  if cmp -s $(ECO_STAGE)/hold.tcl $(ECO_STAGE)/hold_$$pass.tcl; then break; fi; \
 	  if [ $$pass = $(lastword $(ECO_PASSES)) ]; then echo "eco: hold still short after pass $$pass"; exit 1; fi; \
 	done
+	grep -v -e '^#' -e '^instance' $(ECO_BUILD)/taken_spares.tsv | cut -f1 | sort > $(ECO_STAGE)/recorded.txt
+	sort $(ECO_STAGE)/taken.txt | cmp -s - $(ECO_STAGE)/recorded.txt \
+	  || { echo "eco: the record of taken spares differs from the layout's"; exit 1; }
 	$(ECO_LAYOUT) do-gds
 	$(ROOT)/scripts/check_no_256x128.sh $(ECO_FINAL).v
 
@@ -186,7 +191,7 @@ signoff:
 # the ECO layout and the patched copy: its testbench and the copy's netlist
 # tests run with the copy as their root.
 ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-port-levels eco-tie-pairs \
-              eco-bench-xcheck eco-bench-bank-map eco-bench-hold eco-scan-shift eco-xcheck-netlist
+              eco-paths eco-bench-xcheck eco-bench-bank-map eco-bench-hold eco-scan-shift eco-xcheck-netlist
 ECO_WORK   := $(ECO_BUILD)/checks
 
 .PHONY: signoff-eco $(ECO_CHECKS)
@@ -202,7 +207,7 @@ eco-no-256x128:
 eco-floorplan-final:
 	cp $(FLOW_RESULTS)/2_1_floorplan.sdc $(ECO_RESULTS)/2_1_floorplan.sdc
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  STAGE=6_final SPARE_TAKEN=$(ECO_STAGE)/taken.txt; \
+	  STAGE=6_final SPARE_TAKEN=$(ECO_BUILD)/taken_spares.tsv; \
 	  $(ROOT)/scripts/own_check.sh floorplan $$? $(ECO_LOGS)/check_final.log
 
 eco-clock-tree:
@@ -264,11 +269,15 @@ ECO_SPEF_DIR ?= $(BUILD_DIR)/signoff/dcu_eco/parasitics
 eco-paths:
 	@for file in $(ECO_FINAL).v $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef $(ECO_STAGE)/endpoints.txt; do \
 	  [ -r $$file ] || { echo "FAIL  $$file is missing"; exit 1; }; done
+	rm -f $(ECO_BUILD)/new_paths.txt; failed=0; \
 	for run in "hold FF func" "hold FF shift" "setup SS func"; do set -- $$run; \
 	  LIBRARIES="$(call corner_libs,$$2)" NETLIST=$(ECO_FINAL).v SPEF=$(ECO_SPEF_DIR)/$$2.spef \
 	    MODE_SDC=$(ROOT)/constraints/dcu_$$3.sdc MODE=$$3 CHECK=$$1 CORNER=$$2 ENDPOINTS=$(ECO_STAGE)/endpoints.txt \
-	    sta -no_init -no_splash -exit $(ROOT)/flow/eco_paths.tcl | grep -E '^(hold|setup|worst|FAIL)' || exit 1; \
-	done | tee $(ECO_BUILD)/new_paths.txt
+	    sta -no_init -no_splash -exit $(ROOT)/flow/eco_paths.tcl > $(ECO_BUILD)/new_paths_$$1_$$3.log 2>&1; \
+	  status=$$?; grep -E '^(hold|setup) ' $(ECO_BUILD)/new_paths_$$1_$$3.log >> $(ECO_BUILD)/new_paths.txt; \
+	  grep -E '^(PASS|FAIL)' $(ECO_BUILD)/new_paths_$$1_$$3.log || echo "FAIL  new_paths/$$1/$$3/$$2  no result"; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
 
 # ------------------------------------------------------------------------------
 # Hand-off of revision 2.2

@@ -161,21 +161,34 @@ proc eco_scan_after {name neighbour following} {
     eco_connect $name SI $link
     eco_connect $following SI [[[$inst findITerm QN] getNet] getName]
   } else {
-    eco_connect $name SI [[[$model findITerm QN] getNet] getName]
+    utl::error FLW 209 "eco: $neighbour ends its chain, so $name would take its scan_out"
   }
 }
 
-# A hold buffer of the budget goes in front of a register input.
+# A hold buffer of the budget goes in front of a register input. Where the
+# input has buffers already, the new one goes at the driver's end of them:
+# the budget is ordered from the input outwards.
+set hold_chains {}
+
 proc eco_hold_buffer {buffer name pin} {
-  global touched
+  global hold_chains
   eco_take $buffer
-  set load [[find_inst $name] findITerm $pin]
-  set net  [[$load getNet] getName]
   set held "eco_hold_$buffer"
   eco_net $held
-  eco_connect $buffer A $net
-  eco_connect $buffer Y $held
-  eco_connect $name $pin $held
+  set key "$name/$pin"
+  if {[dict exists $hold_chains $key]} {
+    set first [lindex [dict get $hold_chains $key] 0]
+    set net [[[[find_inst $first] findITerm A] getNet] getName]
+    eco_connect $buffer A $net
+    eco_connect $buffer Y $held
+    eco_connect $first A $held
+  } else {
+    set net [[[[find_inst $name] findITerm $pin] getNet] getName]
+    eco_connect $buffer A $net
+    eco_connect $buffer Y $held
+    eco_connect $name $pin $held
+  }
+  dict set hold_chains $key [concat [list $buffer] [expr {[dict exists $hold_chains $key] ? [dict get $hold_chains $key] : {}}]]
 }
 
 proc eco_done {} {
@@ -195,6 +208,21 @@ foreach inst $taken {
   puts $taken_list [$inst getName]
 }
 close $taken_list
+
+# The routed layout comes back through DEF, which has no dont_touch, so the
+# flags are kept beside it.
+set kept [open $out/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $kept "inst\t[$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $kept "net\t[$net getName]"
+  }
+}
+close $kept
 
 # ------------------------------------------------------------------------------
 # Nets to route

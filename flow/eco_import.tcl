@@ -7,26 +7,27 @@ foreach lef $::env(ECO_LEFS) {
 }
 read_def $::env(ECO_DEF)
 
-# The spare gates and ties left, and the revision ties, keep dont_touch.
-set taken {}
-set stream [open $::env(ECO_TAKEN)]
+# The dont_touch flags of the patched database, which DEF does not carry
+set block [ord::get_db_block]
+set cells 0
+set nets  0
+set stream [open $::env(ECO_DONT_TOUCH)]
 foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string match "#*" $line] || [string match "instance\t*" $line]} continue
-  lappend taken [lindex [split $line "\t"] 0]
+  if {$line eq ""} continue
+  lassign [split $line "\t"] kind name
+  if {$kind eq "inst"} {
+    set object [$block findInst $name]
+    incr cells
+  } else {
+    set object [$block findNet $name]
+    incr nets
+  }
+  if {$object eq "NULL"} {
+    utl::error FLW 261 "eco_import: no $kind $name for its dont_touch"
+  }
+  $object setDoNotTouch 1
 }
 close $stream
-
-set block [ord::get_db_block]
-set kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match spare_* $name] || [string match *.u_revision.* $name]} {
-    if {$name in $taken} continue
-    if {[[$inst getMaster] isSequential]} continue
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "eco_import: [llength [$block getInsts]] cells, $kept spares and ties kept under dont_touch"
+puts "eco_import: [llength [$block getInsts]] cells, dont_touch on $cells cells and $nets nets"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

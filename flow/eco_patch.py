@@ -828,9 +828,16 @@ with open(chains_path) as handle:
             sys.exit("eco_patch: unparsed chain line: %s" % line.strip())
         chains.append([int(fields[0]), fields[1], int(fields[2]), fields[3].replace("\\", "")])
 on_chain = {entry[3]: entry for entry in chains}
+# A neighbour must have a successor on its chain, so that the taken flop
+# sits between two registers and the chain keeps its scan_out.
+chain_ends = {}
+for entry in chains:
+    if entry[2] > chain_ends.get(entry[0], (-1, None))[0]:
+        chain_ends[entry[0]] = (entry[2], entry[3])
+last_on_chain = {name for position, name in chain_ends.values()}
 clocked = {}
 for other, (other_master, pins) in final.instances.items():
-    if other in on_chain and pins.get("CLK"):
+    if other in on_chain and other not in last_on_chain and pins.get("CLK"):
         clocked.setdefault(pins["CLK"], []).append(other)
 
 flops = []

@@ -22,11 +22,18 @@ if {![llength $endpoints]} {
   exit 1
 }
 
+# In func every input must be timed. In shift the data inputs are not, and
+# neither is any register behind a clock gate, whose SE held at 1 passes no
+# edge in this timer: sign-off times those, so they are only listed here.
 set worst ""
+set faults {}
 foreach pin $endpoints {
   set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 1]
   if {![llength $paths]} {
     puts [format "%-6s %-6s %-6s %9s  %s" $::env(CHECK) $::env(MODE) $::env(CORNER) untimed $pin]
+    if {$::env(MODE) ne "shift"} {
+      lappend faults "$pin untimed"
+    }
     continue
   }
   set path  [lindex $paths 0]
@@ -36,9 +43,17 @@ foreach pin $endpoints {
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }
+  if {$slack < 0.0} {
+    lappend faults [format "%s %.1f ps" $pin $slack]
+  }
 }
+set name "new_paths/$::env(CHECK)/$::env(MODE)/$::env(CORNER)"
 if {$worst eq ""} {
-  puts "FAIL  no new path is timed"
+  puts "FAIL  $name  no new path is timed"
   exit 1
 }
-puts [format "worst  %-6s %-6s %-6s %9.1f" $::env(CHECK) $::env(MODE) $::env(CORNER) $worst]
+if {[llength $faults]} {
+  puts [format "FAIL  %s  %d endpoints: %s" $name [llength $faults] [join [lrange $faults 0 3] ", "]]
+  exit 1
+}
+puts [format "PASS  %s  %d endpoints, worst %.1f ps" $name [llength $endpoints] $worst]

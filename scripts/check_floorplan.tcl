@@ -462,6 +462,42 @@ if {[regexp {^[456]_} $stage]} {
     }
     set worst [expr {max($worst, $nearest)}]
   }
+  # Reach of each spare master left, reported and not judged: the rule is
+  # the group's
+  set kinds {}
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [regexp {^TIE} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend kinds [[$inst getMaster] getName] \
+      [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [is_spare $inst]} continue
+    set box [$inst getBBox]
+    lappend cells [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach master [lsort [dict keys $kinds]] {
+    set spots [dict get $kinds $master]
+    set farthest 0.0
+    foreach {x y} $cells {
+      set nearest 1e9
+      foreach spot $spots {
+        lassign $spot sx sy
+        set d [expr {hypot($x - $sx, $y - $sy)}]
+        if {$d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+      }
+    }
+    puts [format "NOTE  spare_reach/%-14s %2d left, the farthest logic cell %.1f um away (not judged)" \
+            [regsub {_ASAP7_75t_\w+$} $master {}] [llength $spots] $farthest]
+  }
+
   check spare_cells [expr {[llength $centres] > 0 && ![llength $spare_faults] && $worst <= $spare_radius}] \
     [expr {[llength $spare_faults] ? [lrange $spare_faults 0 2] : ![llength $centres] ? "no spare group" :
            [format "%d groups of %d cells, the farthest of %d logic cells %.1f um from a group (limit %.0f)" \
