@@ -664,7 +664,7 @@ limits, with the macro leads at FF.
 ---------------------------------
 
 The layout carries spare cells and tie pairs for the revision code, so
-that a later change can be made in metal alone (revision 1.1 ECO plan,
+that a later change can be made in metal alone (ECO plan,
 section 6). The spares are placed after the repair behind the clock tree
 in groups of ten gates (two NAND2, two NOR2, INV, BUF, AO21, OA21, XOR2 and
 AO22) and one scan flip-flop on one TIELO each, sized from the revision 1.1

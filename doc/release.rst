@@ -270,7 +270,7 @@ both sign-offs, and ``make handoff`` took 5 min 32 s.
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
-(revision 1.1 ECO plan, section 3) and found five changed endpoints: the
+(ECO plan, section 3) and found five changed endpoints: the
 data inputs of the new registers u_axi_slave.skip_flagged and u_frontend.skip_sample,
 of the pixel's enable bit u_frontend.pixel_1[9] and of the read data bits
 u_axi_slave.axi_rdata[1:0]. The table gives the size of the patch as the

@@ -1,6 +1,6 @@
 diff -ruN orig/doc/interface.rst new/doc/interface.rst
---- orig/doc/interface.rst	2026-12-26 11:50:11.361087384 +0000
-+++ new/doc/interface.rst	2026-12-26 11:50:50.348989366 +0000
+--- orig/doc/interface.rst	2026-12-26 13:24:47.350027967 +0000
++++ new/doc/interface.rst	2026-12-26 13:24:47.354502290 +0000
 @@ -60,7 +60,7 @@
     44:32   tile      0 to 4,799, row-major over 80 x 60 tiles of 16 x 16
     45      freq      modulation frequency, 0 or 1
@@ -109,8 +109,8 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  4.3 Responses
  -------------
 diff -ruN orig/doc/plan.rst new/doc/plan.rst
---- orig/doc/plan.rst	2026-12-26 11:50:11.361319209 +0000
-+++ new/doc/plan.rst	2026-12-26 11:51:45.777976687 +0000
+--- orig/doc/plan.rst	2026-12-26 13:24:47.350436123 +0000
++++ new/doc/plan.rst	2026-12-26 13:24:47.353658127 +0000
 @@ -11,12 +11,15 @@
  blended between two temperature planes by a per-sensor weight. The block
  serves up to four 1.2-megapixel sensors at two modulation frequencies and
@@ -190,9 +190,25 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  
  The weights are formed in dcu_weight_gen from edge 4, from the fractions of
  edges 1 and 3, and meet the knot words at edges 8 and 10. dcu_rotator turns
-@@ -678,12 +696,52 @@
+@@ -642,7 +660,10 @@
+ The core_clk chains differ in length by at most one flip-flop (374 and 375
+ in revision 2.0, 310 and 311 in release 1.0), and the axi_clk chain holds
+ 184. The revision 1.1 ECO put each new flip-flop into the chain of the
+-register beside it, chain 14 (312) and chain 15 (184). The axi_clk tree is
++register beside it, chain 14 (312) and chain 15 (184). Revision 2.2 puts
++its two flip-flops behind a register on the same clock leaf, on chain 5
++(376 flip-flops) and chain 15 (185), so that each of those chains is one
++longer and its scan output changes polarity (section 7.5). The axi_clk tree is
+ a chain of BUFx2 from its pin, a BUFx24 and seven BUFx12f leaves. Every
+ crossing path that needs hold buffers runs from axi_clk to core_clk, so
+ the chain aims to clock the axi_clk crossing registers about 10 ps after
+@@ -676,14 +697,55 @@
+ own. The release layout holds 37 groups, 444 cells with their ties, 1.1 %
+ of the logic cells, and its farthest logic cell lies 18.1 um from a group.
  The spare flip-flops have their clock tied, so they are no sinks of the
- tree and on no scan chain.
+-tree and on no scan chain.
++tree and on no scan chain. The two that revision 2.2 takes are clocked
++and stand on chains 5 and 15, and 35 are left.
  
 -Each bit of the revision byte of ID (0x02) is driven by one cell of a
 -TIEHI and TIELO pair, whose other cell stands open beside it. The pairs
