@@ -363,3 +363,84 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+7. Revision 2.2 change
+======================
+
+The plan for revision 2.2, the metal-only change on the 2.1 layout, was
+reviewed before it was filed, and five faults (U1 to U5) were fixed in it.
+The patches, the scripts of the change and its first layout (run r54b),
+with the partial sign-off reports of that layout, were then read against
+the requirements, with cases for the spares against scan, equivalence, LVS
+and the own counts, the new crossing and scan links at FF, the held layers,
+the hold loop, the patch derivation and the digest. Fourteen more faults
+(V1 to V14) were found. Equivalence had matched the taken spare flops to
+their synthesized registers by function, under their spare names, and the
+checks of chains, ties, held layers and pin access on that layout were
+sound.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 2.2 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   U1   high     The control-cut test writes random upper     The testbench patch extends the bench model  Sign-off bench and gate simulation of dcu_eco,
+                 bits into CONTROL and its beats carry random (settings, register read and write of bit    every 2.1 test and the new ones (run r55).
+                 flags, so bit 2 and flags bit 1 would fail   2, the pass rule on flags bit 1); the 2.1    Mutants and coverage on the patched RTL
+                 the 2.1 bench model on 2.2.                  tests keep their stimulus; new tests cover   (run r55).
+                                                              the CONTROL[2] cut, its AXI reset and
+                                                              strobe, both skip bits and ID.
+   U2   medium   A frozen table that starts from the rebuild  A committed digest of the released layout    make signoff compares the rebuilt 2.1 layout
+                 of the same run proves the change only       (signoff/released), made from run r53 by     with the digest before dcu_eco (run r55); a
+                 against that rebuild.                        flow/layout_digest.py.                       filler moved by one site stops it (run r54).
+   U3   medium   Scan enable from the port net would change   Scan enable from the tree net of the chain   Sign-off frozen layers M5 to M9 and V4 to V8:
+                 M5 and V4, and a tapped net with M5 wiring   neighbour. A net wired above M4 keeps its    0 changes; electrical items pass; the routed
+                 would lose it if routed on M1 to M4.         wiring and gets a branch routed alone.       nets with their layers (run r55).
+   U4   medium   With 34 ps of core_clk skew at FF a scan     The leaf is chosen first; the flop follows a Shift hold at FF of the new links, +17.3 to
+                 link to a late leaf misses shift hold, and   register on that leaf; the spare BUFx2s are  +30.2 ps (make eco-paths); scan shift of 16
+                 each group has one BUFx2.                    budgeted before any is taken.                chains, 5,807 flops (run r55).
+   U5   medium   Spare gates and ties are dont_touch, and the The edit clears dont_touch on each taken     ECO floorplan check; seen to fail with a taken
+                 floorplan check fails a spare that drives a  spare and restores it on the tie nets; the   spare left out of the record (run r54).
+                 net or is clocked.                           record lists the taken spares, which the
+                                                              checks treat as logic.
+   V1   high     The integration notes kept 2.1's chains and  Integration notes of 2.2 from the chain list Scan shift of the 2.2 netlist: chain 5 has
+                 ID: chain 5 is now 376 long and direct,      and the tracer, and the specification patch  376 flops, chain 15 185 (run r55); the notes'
+                 chain 15 185 and inverted, 5,807 flops.      gives the two chains.                        chain table of this document set.
+   V2   medium   Sign-off's DRC deck draws 50 of the die's    None in the project: the deck is the         Sign-off DRC of run r55 and two more draws
+                 247 windows, and only four of those held     command's. Its routing check holds the       (seeds 2 and 3) on the same layout; the
+                 ECO wiring.                                  technology LEF's rules over the whole die.   windows not drawn stay unchecked.
+   V3   medium   The hold budget was looked up with escaped   Backslashes are dropped on both sides.       A scratch run with a 20 ps aim took
+                 names, so the links of low_address[3] and                                                 spare_3_4_buf for low_address[3]/SI
+                 write_data[47] could never take a buffer.                                                 (run r54).
+   V4   medium   After the change the spare rule still holds  The final floorplan check reports the reach  ECO floorplan check of run r55 (NOTE lines);
+                 by group, but SDFH is 37 um from the         of each spare master left, which is not      the ECO plan, section 6.4.
+                 farthest logic cell, AO21 40, OA21 49.       judged: the rule is the group's.
+   V5   medium   The DEF round trip dropped dont_touch from   The patched database's flags are written     eco_import log: 742 cells and 266 nets (run
+                 345 cells and every net, and the 2.2         beside the DEF and set again.                r55).
+                 database starts the next change.
+   V6   low      The endpoint search and the kept endpoint    None: stated in the ECO plan. Equivalence of Sign-off equivalence of dcu_eco (run r55).
+                 of the tie swap rest on random patterns,     the final netlist is the proof.
+                 which miss rare differences.
+   V7   low      The hold loop read only the new endpoints,   The registers on every rerouted net and      eco_hold log: 73 registers, worst 6.8 ps on
+                 not the other sinks of the rerouted nets and tapped leaf are read, and fail below 3       the flow's extraction (run r55).
+                 tapped leaves.                               ps.
+   V8   low      make eco-paths judged nothing.               It fails on negative slack and on an         Own check eco-paths (run r55).
+                                                              untimed endpoint in func, and runs among
+                                                              the own checks.
+   V9   low      The record of taken spares missed the hold   The record is written after the hold loop    End of make eco-layout (run r55).
+                 buffers.                                     and held to the layout's list.
+   V10  low      The digest names run r53 but no r53 layout   The release run compares a clean rebuild of  make signoff of run r55.
+                 is in the repository.                        4a4e55c's sources with it.
+   V11  low      A neighbour at the end of its chain would    A chain's last register is no neighbour.     The patch of run r55.
+                 leave scan_out on it.
+   V12  low      The second hold buffer went between the      A new buffer goes at the driver's end, the   Crossing hold +20.4 ps at FF with two buffers
+                 first and the flop, and the path ran back    budget ordered from the input outwards.      (run r54c).
+                 and forth over 26 um.
+   V13  low      Run r54 was cited but had no record.         Run record r54.                              This document set.
+   V14  low      Column alignment of three new RTL lines.     None: the longer names would realign         This document set.
+                                                              released lines.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

@@ -1,6 +1,6 @@
-=====================================
-Saumur-DCU revision 1.1 ECO plan
-=====================================
+======================
+Saumur-DCU ECO plan
+======================
 
 Revision 1.1 adds one control bit, CONTROL[1] SKIP_FLAGGED, and the revision
 code 0x02 in ID. It is built into the routed layout of release 1.0 as a
@@ -9,12 +9,13 @@ routing stay as they were signed off. The behaviour is given in the
 interface and register manual, revision 1.1, sections 4.2 and 6, and the
 cut of the new bit in the design specification, revision 1.1, section 5.1.
 
-This plan describes release 1.1 as it was built, at commit 37f37d9.
-Revision 2.0 folds the four patches into the sources, which then equal the
-patched copy file for file (run r26). The patches and the sign-off
-excerpts of run r25 stand in runs/revision_1_1 as the record of the ECO,
-eco/ is empty, and the ECO targets of flow/eco.mk stay for a later change
-on 2.0, which brings its own patches and its own configuration dcu_eco.
+Sections 1 to 5 describe release 1.1 as it was built, at commit 37f37d9,
+with the scripts of that commit. Revision 2.0 folds the four patches into
+the sources, which then equal the patched copy file for file (run r26). The
+patches and the sign-off excerpts of run r25 stand in runs/revision_1_1 as
+the record of that ECO. Section 6 gives the metal-only change of revision
+2.2 on the layout of release 2.1, whose patches stand in eco/ and whose
+scripts now carry the names of flow/eco.mk.
 
 1. Form of the change
 =====================
@@ -225,8 +226,8 @@ configuration, as in section 5, and only the routing of the touched nets is
 redone.
 
 Its frozen table starts from the final DEF of the release and holds the
-items below. A spare flip-flop joins the clock tree, so the spares are
-listed under except, with that reason.
+items below. The clock tree and the netlist are not held, since a taken
+flip-flop joins the tree and taken gates change their connections.
 
 .. table:: Frozen table of a metal-only change
 
@@ -237,9 +238,86 @@ listed under except, with that reason.
                 ports, pins, pin_order, outline
    layers       the metal and via layers that the change does not use, with
                 their wires, vias and fill
-   except       ``spare_*``: spare cells taken into use change their
-                connections and, for flip-flops, the clock tree
+   except       none: the taken spares keep their masters and places
    ============ ===============================================================
 
 The figures cells_added, cells_removed, cells_resized and cells_moved must
 then be 0, and nets_rerouted is reported.
+
+6.4 Revision 2.2 as built
+-------------------------
+
+Revision 2.2 is the first change made this way. ``make signoff`` rebuilds
+and signs off the 2.1 layout as configuration dcu, compares it with the
+committed digest of the released layout (signoff/released), and only then
+builds and signs off the change as configuration dcu_eco. The digest holds
+every instance with its master, place and orientation, fill included, and
+the flattened geometry of each GDS layer, written by flow/layout_digest.py
+from the layout of run r53. A rebuilt layout with one filler moved by one
+site stops ``make signoff`` before dcu_eco (run r54).
+
+The patch is derived by flow/eco_patch.py in the steps below.
+
+1. Endpoints. The changed endpoints are found as in section 3, by random
+   patterns on the two synthesized netlists. Where the patched RTL takes
+   the other tie of a revision bit, the two tie outputs swap nets, so the
+   bit's loads keep their net. An endpoint that the swap alone gives its
+   new function (axi_rdata[0]) keeps its cone. That cone is too wide to be
+   compared for every leaf value, so this rests on the random patterns,
+   and sign-off's equivalence check is the proof.
+2. Cones. Each cone is built from existing nets where they carry its
+   function (section 3). The kit's Liberty functions are sums of products,
+   so each copied gate is taken in the factored form that its name gives
+   (AO332 is three ANDs into an OR), checked against its Liberty function
+   for every input value. Every group of two or more terms of an AND or OR
+   is then looked for among the layout's nets, in either polarity, and
+   taken where both cones are equal for every value of their leaves. This
+   finds the released function inside the new one: the pixel's enable
+   becomes the released enable net ANDed with one new term.
+3. Mapping. The expressions are covered by the spare masters. AND2 and OR2
+   have no spare of their own and take an AO21, OA21 or AO22 with an input
+   left on the tie or two inputs joined. Each root is checked against its
+   cone for every value of its leaves, and each gate goes to the nearest
+   free spare of a master that forms it.
+4. Flops. The clock leaf is chosen first, among the ungated leaf nets of
+   the reference register's tree, where the reference is the nearest
+   register that the new netlist clocks alike and feeds from the same
+   clocks (skip_flagged for CONTROL[2], skip_sample for its sample). A leaf
+   is judged by its mean arrival at SS and FF against the reference's, and
+   by the new clock wire and the distance from the spare flop to its logic
+   (0.3 ps and 0.1 ps a um). The flop enters the chain directly after the
+   register of that leaf nearest to it, takes that register's scan enable
+   net, and the link that fed the register's successor.
+5. Budget. Before any buffer is taken, the spare BUFx2s nearest to the new
+   crossing register's data input (four) and to each new scan link (two
+   each) are kept for hold. No buffer serves logic.
+
+flow/eco_apply.tcl applies the patch to the routed 2.1 database. It clears
+dont_touch on each taken spare, and on each tie net for the edit, and
+restores it on the tie nets, so the spares left keep it. A net wired on M1
+to M4 alone is routed again as a whole. A net wired above M4 keeps its
+wiring and may only gain pins, and a branch is routed from each new pin to
+the nearest of its old pins. The router moves regular wires of other nets,
+fixed ones too, so flow/eco_route.tcl reads the patched DEF in a session of
+its own, makes every other net special with its shapes copied one to one,
+and routes on M2 to M4 only. A branched net's own wiring is out of its
+session, so each such net gets a session of its own after the others.
+flow/eco_splice.py puts the routed entries into the patched DEF, adding a
+branch to its net's released wiring, and refuses any wiring above M4 or
+V3. The result is the ECO's 6_1_fill, finished, extracted and streamed as
+the released layout was.
+
+Hold of every endpoint that the change feeds is read at FF in both modes
+on the flow's extraction (flow/eco_hold.tcl). An endpoint under 10 ps (the
+7 ps that the released layout keeps and about 3 ps between the flow and
+sign-off) gets buffers of its budget, about 15 ps each, and the stage runs
+again, three passes at most. Timing, hold and slew of the new paths are
+then judged on sign-off's parasitics (``make eco-paths``).
+
+The frozen table of signoff/dcu_eco.toml starts from the 2.1 final DEF of
+the same run, which the digest holds to the released one, and keeps
+base_layers, placement, ports, pins, pin order, outline and layers M5 to M9
+and V4 to V8. The taken spares keep their masters and places, so no kept
+item changes for them, and they need no exception: the command refuses an
+exception that matches no change (run r54). The figures cells_added,
+cells_removed, cells_resized and cells_moved are held to 0.

@@ -32,39 +32,44 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r53, the release run of version
-2.1: a clean ``make signoff`` and ``make handoff`` of commit 4a4e55c, which
-gave SIGNOFF PASS with every check of the project's own and every hand-off
-check passing.
+The figures in these notes come from run r55, the release run of version
+2.2: a clean ``make signoff`` and ``make handoff`` of commit a855bef, which
+gave SIGNOFF PASS for the 2.1 layout and for the 2.2 layout, with every
+check of the project's own and every hand-off check passing. The views are
+those of the 2.2 layout.
 
-Release 2.1 is a new layout of release 2.0, the 1.25 GHz grade of
-revision 1.1, and takes its place in the chip floorplan: the outline, the
-macro placement, the pins and the supply straps are those of 1.1, and
-``make handoff`` compares the pin table and every pin's position with the
-1.1 layout. The table gives what changed for chip integration.
+Release 2.2 is a metal-only change of release 2.1 and takes its place in
+the chip floorplan: every cell keeps its master and place, only the wiring
+on M1 to M4 changed, and ``make handoff`` compares the pin table and every
+pin's position with the 1.1 layout. The table gives what changed for chip
+integration. The changes from 2.0 to 2.1 are in the release notes.
 
-.. table:: Changes from release 2.0 to 2.1
+.. table:: Changes from release 2.1 to 2.2
 
    ==================== ==========================================================
-   View or item         Release 2.1 against 2.0
+   View or item         Release 2.2 against 2.1
    ==================== ==========================================================
-   dcu.gds, dcu.v       laid out anew with a new clock tree, 431 hold cells in
-                        place of 1,558, 37 groups of spare cells (444 cells under
-                        the prefix spare\_, 37 flip-flops with a tied clock and on
-                        no chain) and the revision code on tie-cell pairs
+   register map         CONTROL[2] SKIP_SATURATED (RW, reset 0) passes a pixel
+                        whose flags bit 1 is set; ID reads 0x44435503
+                        (section 8)
+   dcu.gds              M1 to M4 and V1 to V3 rewired on 42 nets; every other
+                        layer, the cells and the fill unchanged
+   dcu.v                15 spare cells of 407 taken into use under their spare
+                        names (11 gates, 2 flip-flops, 2 buffers); the revision
+                        tie pair of bit 0 swapped
    dcu.spef             extracted anew
    dcu_SS/TT/FF.lib     written anew, 268 pins; core_clk insertion of the models
-                        203.3, 155.0 and 125.8 ps at SS, TT and FF (section 3)
-   power                71.7 mW over the pixel stream, in place of 74.2 mW
-   drop share           2.10 % VDD and 1.85 % VSS, within the 1.1 share: the
-                        chip's grid gets 0.90 % and 1.15 % (section 7)
+                        203.3, 155.0 and 125.9 ps at SS, TT and FF, axi_clk
+                        228.3, 166.2 and 130.0 ps (section 4)
+   scan chains          5,807 flip-flops: chain 5 holds 376 and is now direct,
+                        chain 15 holds 185 and is now inverted; the other
+                        chains unchanged (section 6)
    dcu_func/shift.sdc   unchanged
-   scan chains          lengths unchanged, 374 to 375 on core_clk and 184 on
-                        axi_clk; the order of the flops changed (section 6)
+   power, drop          71.7 mW; 2.10 % VDD and 1.85 % VSS, as in 2.1
    dcu.lef, pin table   pins and straps equal to 1.1, compared by ``make handoff``
-   outline, macros      unchanged
-   function, latency    unchanged: 17 cycles, 1,187 Mpx/s on the workload
-   register map         unchanged, ID 0x44435502 as in 1.1 and 2.0
+   outline, macros,     unchanged
+   placement
+   function, latency    unchanged but for CONTROL[2]: 17 cycles, 1,187 Mpx/s
    bank map, resets,    unchanged
    port budgets
    ==================== ==========================================================
@@ -116,32 +121,32 @@ each other at the block's edge, at every corner. The block's constraints
 add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
-The two trees are matched at the 151 core_clk and 99 axi_clk registers
-that cross between the domains. The insertion delays of run r53 are given
+The two trees are matched at the 152 core_clk and 101 axi_clk registers
+that cross between the domains. The insertion delays of run r55 are given
 below. The range over all registers of each tree and the mean at the
 crossing registers come from the project's clock check. The mean at the
 port registers is the clock arrival of the sign-off report, from which the
 port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r53, ps
+.. table:: Clock insertion delay, run r55, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     190.5 to 238.3 223.7         233.6
-   axi_clk  SS     232.2 to 233.6 230.7         233.0
-   core_clk FF     118.1 to 152.1 138.3         140.0
-   axi_clk  FF     131.7 to 133.1 131.4         132.4
+   core_clk SS     190.5 to 238.3 223.7         234.2
+   axi_clk  SS     231.9 to 234.4 230.9         233.2
+   core_clk FF     118.1 to 152.1 138.3         140.2
+   axi_clk  FF     130.9 to 133.6 131.6         132.6
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 0.7 ps apart at SS and 7.6 ps
+The crossing registers of the two trees are 1.0 ps apart at SS and 7.7 ps
 at FF, inside the block's own allowance of 20 ps. The pixel input
 registers are clocked one tree level ahead of the rest, up to 32.2 ps
 before the mean at SS, and the macros 27.6 to 42.8 ps ahead of their
 address registers. The timing views are written with the propagated trees,
-so their port arcs include these delays. In run r53 the worst setup slack
-was +24.2 ps at SS and the worst hold slack +2.9 ps at FF, both in mode
-func. Paths to and from the macros rest on the typical view with a 10 %
+so their port arcs include these delays. In run r55 the worst setup slack
+was +24.2 ps at SS and the worst hold slack +3.4 ps at FF, both in mode
+func; on axi_clk they were +171.3 ps and +6.4 ps. Paths to and from the macros rest on the typical view with a 10 %
 derate, so their slack is an estimate.
 
 4. Timing models
@@ -162,9 +167,9 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (runs r14, r23, r25, r32 and
-r53; in run r53 every setup arc agreed within 1.2 ps and every hold arc
-within 0.4 ps). Each input pin drives one repeater within 20 um, and each output
+the block's own timing report, within 1.5 ps (runs r14, r23, r25, r32, r53
+and r55; in run r55 every setup arc agreed within 1.2 ps and every
+hold arc within 0.4 ps). Each input pin drives one repeater within 20 um, and each output
 pin is driven by one cell within 20 um, so the model's pin timing sees the
 same wire as the block (runs r22 and r31). pix_in_ready and pix_out_valid
 leave through an AND cell and a buffer that the layout keeps, whose arcs do
@@ -197,19 +202,21 @@ both are held at 1, and clk_core and clk_axi both run at 100 MHz with their
 rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
-Sixteen chains hold all 5,805 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r53, from the chain
+Sixteen chains hold all 5,807 flip-flops, and chain i runs from scan_in[i]
+to scan_out[i]. The lengths below are those of run r55, from the chain
 report of the layout, which the hand-off carries as dcu_scan_chains.tsv.
 Every scan flop (SDFH) passes its QN on, so a chain of odd length is
-inverted. The scan shift simulation of the final netlist (775 shifts
+inverted. The scan shift simulation of the final netlist (776 shifts
 through every chain) passed with these polarities. An inverted chain
 returns at scan_out the complement of the bit shifted in. The chains follow
 the clock tree's order, which the layout flow sets after the tree is built,
 so test patterns must be made from the chain report of the released layout.
-The 37 spare flip-flops (prefix spare\_) have their clock, data, scan input
-and scan enable tied low and are on no chain.
+The 35 spare flip-flops left (prefix spare\_) have their clock, data,
+scan input and scan enable tied low and are on no chain. The two that
+revision 2.2 took, spare_1_4_flop (CONTROL[2]) and spare_0_4_flop (its
+sample), are clocked and stand on chains 15 and 5.
 
-.. table:: Scan chains, run r53
+.. table:: Scan chains, run r55
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
@@ -219,7 +226,7 @@ and scan enable tied low and are on no chain.
    2       scan_in[2] to scan_out[2]    core_clk 375   inverted
    3       scan_in[3] to scan_out[3]    core_clk 374   direct
    4       scan_in[4] to scan_out[4]    core_clk 375   inverted
-   5       scan_in[5] to scan_out[5]    core_clk 375   inverted
+   5       scan_in[5] to scan_out[5]    core_clk 376   direct
    6       scan_in[6] to scan_out[6]    core_clk 375   inverted
    7       scan_in[7] to scan_out[7]    core_clk 374   direct
    8       scan_in[8] to scan_out[8]    core_clk 375   inverted
@@ -229,11 +236,11 @@ and scan enable tied low and are on no chain.
    12      scan_in[12] to scan_out[12]  core_clk 375   inverted
    13      scan_in[13] to scan_out[13]  core_clk 375   inverted
    14      scan_in[14] to scan_out[14]  core_clk 375   inverted
-   15      scan_in[15] to scan_out[15]  axi_clk  184   direct
+   15      scan_in[15] to scan_out[15]  axi_clk  185   inverted
    ======= ============================ ======== ===== ==================
 
-In mode shift the setup slack was +5,684.4 ps at SS and the hold slack
-+2.9 ps at FF (run r53). The order of the flip-flops on each chain is in
+In mode shift the setup slack was +5,679.8 ps at SS and the hold slack
++3.4 ps at FF (run r55). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
@@ -242,11 +249,11 @@ the same chain report.
 The power below was taken over the pixel stream of the testbench's workload
 run at 800 ps (mode func, typical corner, 0.7 V), in which a pixel enters on
 nearly every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r53. Each macro is taken at 2.73 pJ a read,
+block's M9 pins, both in run r55. Each macro is taken at 2.73 pJ a read,
 read on every cycle, which is 3.41 mW at 1.25 GHz: its Liberty view charges
 3.36 mW on the clock pin, 0.047 mW is added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r53
+.. table:: Power over the pixel stream, run r55
 
    ================================ ========= ===========================
    Part                             Power     Basis
@@ -260,11 +267,11 @@ The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
 Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS, and release 2.0
-0.70 % on VDD. Release 2.1 leaves 0.90 % on VDD and 1.15 % on VSS, more than
-release 1.1 on both rails, so a chip grid laid out for release 1.1 serves
-it.
+0.70 % on VDD. Releases 2.1 and 2.2 leave 0.90 % on VDD and 1.15 % on VSS,
+more than release 1.1 on both rails, so a chip grid laid out for release
+1.1 serves them.
 
-.. table:: Static drop and share of the 3 % limit, run r53 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r55 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
@@ -286,9 +293,13 @@ the macros. The correction stays off (CONTROL.ENABLE = 0) until the tables
 and registers are loaded. Every table word is written low half first, and a
 word whose high half answers SLVERR must be written again from its low half.
 Firmware can tell the revisions apart by the revision code in the low byte
-of ID (0x01 for 1.0, 0x02 for 1.1, 2.0 and 2.1). Releases 2.0 and 2.1
-change nothing that software sees, so their ID is that of 1.1, and firmware
-cannot tell them apart by it. From 2.1 each bit of the revision code is
-driven by one of a pair of tie cells, so that a later revision can change
-it in metal alone. SKIP_FLAGGED resets to 0, so firmware written for
-1.0 sees the behaviour of 1.0.
+of ID (0x01 for 1.0, 0x02 for 1.1, 2.0 and 2.1, 0x03 for 2.2). Releases 2.0
+and 2.1 change nothing that software sees, so their ID is that of 1.1, and
+firmware cannot tell them apart by it. From 2.1 each bit of the revision
+code is driven by one of a pair of tie cells, so that a later revision can
+change it in metal alone, as 2.2 did for bit 0. Release 2.2 adds CONTROL[2]
+SKIP_SATURATED, which passes a pixel whose flags bit 1 is set while ENABLE
+is 1, as SKIP_FLAGGED does for bit 0 (interface and register manual,
+revision 2.2, section 4.2). SKIP_FLAGGED and SKIP_SATURATED reset to 0, so
+firmware written for 1.0 sees the behaviour of 1.0, and firmware written
+for 1.1 to 2.1 that writes CONTROL[2] as 0 sees theirs.

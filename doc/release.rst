@@ -2,10 +2,197 @@
 Saumur-DCU releases
 ==============================
 
-1. Release 2.1
+1. Release 2.2
 ==============
 
 1.1 Release
+-----------
+
+Version 2.2 of ``dcu`` adds CONTROL[2] SKIP_SATURATED and the revision code
+0x03 (ID 0x44435503) to release 2.1, in metal alone: every cell, fill cell
+and tie of the 2.1 layout keeps its master and its place, the logic of the
+change is taken from the spare cells and the revision tie pairs, and only
+wiring on M1 to M4 and their vias changed (ECO plan, section 6). The
+released sources stay those of 2.1, and revision 2.2 is the set of patches
+in eco/. The figures come from run r55, a clean
+``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
+a855bef in a fresh clone. Release 2.2 is that commit (tag v2.2), and the
+commits after it add only documents, the run records and the recorded
+figures. Release 2.1 is commit 4a4e55c.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   PASS  layout/digest  layout equal to dcu_2_1_layout.json (run r53, commit 4a4e55c)
+   SIGNOFF PASS dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff-eco: the command and every own check passed
+   handoff-selftest: 15 checks failed on their faulty views, as they must
+   PASS  pin_table_equal  the pin table, supply straps included, equals that of release 1.1
+   PASS  pin_positions  each of 268 signal pins at its position, layer and size in pin_positions.tcl
+
+``make signoff`` took 50 min 1 s on eight threads, with a CI run sharing
+the machine for its first 15 minutes, and ``make handoff`` 6 min 49 s.
+
+1.2 The change
+--------------
+
+The patch found five changed endpoints: the new CONTROL[2] register and its
+core-side sample, the pixel's enable at edge 1, and the read data bits 2
+and 0. Bit 0 takes its new value from the revision tie swap alone. The nine
+gates that synthesis gave the new logic were mapped onto eleven spare
+gates, after the released enable and read functions were found inside the
+new ones, and the two registers onto spare flip-flops. The hold loop took
+two spare buffers for the new crossing. The table gives every taken spare.
+
+.. table:: Spare cells taken, run r55
+
+   =================== ====== ======= ================================== ==========
+   Spare               Master Group   Use                                Distance
+   =================== ====== ======= ================================== ==========
+   spare_1_4_flop      SDFHx1 1_4     CONTROL[2] (skip_saturated)        5.0 um
+   spare_0_4_flop      SDFHx1 0_4     its core-side sample               10.9 um
+   spare_1_4_nand2_1   NAND2  1_4     inverter of CONTROL[2]             5.0 um
+   spare_1_4_ao22      AO22   1_4     read data bit 2                    8.9 um
+   spare_1_4_oa21      OA21   1_4     read data bit 2                    8.9 um
+   spare_1_4_ao21      AO21   1_4     read data bit 2                    9.5 um
+   spare_0_4_oa21      OA21   0_4     read data bit 2                    15.6 um
+   spare_0_3_oa21      OA21   0_3     pixel enable at edge 1             17.4 um
+   spare_0_4_ao21      AO21   0_4     CONTROL[2] write merge             11.6 um
+   spare_0_4_ao22      AO22   0_4     CONTROL[2] write merge             12.5 um
+   spare_1_3_oa21      OA21   1_3     CONTROL[2] write merge             27.0 um
+   spare_1_3_ao22      AO22   1_3     CONTROL[2] write merge             25.8 um
+   spare_1_3_ao21      AO21   1_3     CONTROL[2] write merge             27.0 um
+   spare_0_4_buf       BUFx2  0_4     hold of the sample's data input    0.6 um
+   spare_1_4_buf       BUFx2  1_4     hold of the sample's data input    12.5 um
+   =================== ====== ======= ================================== ==========
+
+The distance is from the mean place of the logic that the gate serves. 392
+spares are left: 73 NAND2, 74 NOR2, 37 INV, 35 BUFx2, 34 AO21, 33 OA21,
+37 XOR2, 34 AO22 and 35 SDFHx1.
+
+Each taken flip-flop was clocked from the ungated leaf whose arrival at SS
+and FF was nearest to that of the register it stands beside, and put into
+that register's chain right after it. The leaves' mean arrivals with the
+flow's extraction are given below, before and after the change.
+
+.. table:: Clock leaves of the taken flip-flops, ps
+
+   ======================= ================================ =============== ===============
+   Leaf                    Flip-flop, chain                 SS before/after FF before/after
+   ======================= ================================ =============== ===============
+   clknet_leaf_1_clk_axi   CONTROL[2], chain 15 after       233.1 / 233.7   132.3 / 132.9
+                           LOG_BASE[11] (185 flops)
+   clknet_leaf_77_clk_core sample, chain 5 after            230.4 / 233.5   137.4 / 138.9
+                           skip_sample (376 flops)
+   ======================= ================================ =============== ===============
+
+Scan enable comes from the tree nets that serve those registers (net1274
+and net1271), never from the port net. The core_clk leaf and those two
+nets are wired above M4, so they kept their wiring and each got a branch
+of 0.5 to 6.8 um. The other 39 touched nets, the axi_clk leaf among them,
+are wired on M1 to M4 alone and were routed again on M2 to M4, two of them
+left with one pin and no wire. Sign-off counts 41 nets rerouted: the 37
+routed, the 3 branched, and the old net of read data bit 2, which lost its
+wire. M5 to M9 and V4 to V8 are unchanged, and the GDS layers that
+changed are those of M1 to M4 and V1 to V3.
+
+1.3 Timing and results
+----------------------
+
+Worst slack by mode and corner, in ps, is given below, with the 2.1 layout
+of the same run beside it.
+
+.. table:: Slack, run r55, 2.2 (2.1 in brackets)
+
+   ====== ====== ======================= ====================
+   Mode   Corner Setup                   Hold
+   ====== ====== ======================= ====================
+   func   SS     +24.2 (+24.2)           +21.4 (+22.1)
+   func   TT     +117.8 (+117.9)         +10.9 (+12.3)
+   func   FF     +170.1 (+171.3)         +3.4 (+2.9)
+   shift  SS     +5,679.8 (+5,684.4)     +21.4 (+22.1)
+   shift  TT     +5,768.1 (+5,768.0)     +10.9 (+12.3)
+   shift  FF     +5,814.5 (+5,813.3)     +3.4 (+2.9)
+   ====== ====== ======================= ====================
+
+axi_clk's worst setup slack at SS is +171.3 ps (+171.5) and its worst hold
+slack at FF +6.4 ps (+7.3), from sign-off's reports. The new paths, read on
+sign-off's parasitics with ``make eco-paths``, are given below.
+
+.. table:: New paths at sign-off, run r55, ps
+
+   =================================== ===================== ==========
+   Path                                Check                 Slack
+   =================================== ===================== ==========
+   CONTROL[2] to its sample (crossing) hold, FF, func        +20.4
+   skip_sample to the sample (SI)      hold, FF, func, shift +18.9
+   LOG_BASE[11] to CONTROL[2] (SI)     hold, FF              +17.8
+   CONTROL[2] to LOW_ADDRESS[3] (SI)   hold, FF              +17.3
+   sample to WRITE_DATA[47] (SI)       hold, FF              +30.2
+   pixel enable at edge 1              hold, FF              +22.4
+   read data bit 2                     hold, FF              +37.4
+   registers on the touched nets (73)  hold, FF              +6.4
+   all 81 endpoints                    setup, SS             +210.9
+   =================================== ===================== ==========
+
+.. table:: Other results, run r55
+
+   ================================ ==============================================
+   Figure                           2.2 (2.1)
+   ================================ ==============================================
+   frozen table                     0 changes on every kept item; cells added,
+                                    removed, resized and moved 0; 41 nets
+                                    rerouted
+   clock insertion, core_clk SS     190.5 to 238.3 ps, skew 47.8 ps
+   clock insertion, axi_clk SS      231.9 to 234.4 ps, skew 2.5 ps (1.4)
+   crossing registers apart         1.0 ps at SS, 7.7 ps at FF (0.7, 7.6)
+   power, workload at 800 ps        71.68 mW: clock 4.68, sequential 12.54,
+                                    combinational 15.42, macros 39.05
+                                    (leakage 1.49 inside them)
+   static drop VDD, VSS             2.10 %, 1.85 % (2.10 %, 1.85 %)
+   throughput, latency              1,187 Mpx/s, 17 cycles, constant
+   SLVT share                       11.1 %
+   cells, placed                    37,917, equal to 2.1
+   scan                             16 chains, 5,807 flops (5,805)
+   revision tie pairs               ID 0x03: bit 0 on its TIEHI, partner
+                                    0.16 um away; every bit within 0.49 um
+   bench                            12 runs, 16 items; gate simulation 24
+   mutants                          29 of 30, control 20 of 20
+   coverage                         100 % of lines and branches
+   equivalence                      ECO netlist against the patched RTL's
+                                    synthesis: pass; RTL check: pass
+   ================================ ==============================================
+
+1.4 Views
+---------
+
+Every view was built from the 2.2 layout and read back by its check.
+The timing views' port arcs agreed with the block's own report within
+1.2 ps for setup at SS and 0.4 ps for hold at FF. The GDS layers that
+changed from release 2.1 are 19/0, 20/0, 21/0, 25/0, 30/0, 35/0 and 40/0
+(M1, M2, V1, V2, M3, V3 and M4), listed in dcu_masks_changed.txt beside
+the views.
+The pin table of the layout, supply straps included, and every signal
+pin's position, layer and size equal those of release 1.1. The integration
+notes give what changed for chip integration.
+
+1.5 Open items
+--------------
+
+The open items are those of the README: the spare reach of some masters
+after the change, the DRC windows that no draw took, the endpoint search
+on random patterns, pix_in_valid, pix_in_ready and pix_out_valid against
+the port rule of one gate level, the latency at its limit of 17 cycles, the
+east-strip transfer without a common point, the latest register within
+1.7 ps of the 240 ps aim, the buffers of the global-route repair, the hold
+slack at FF of +3.4 ps, the survivor mutant of the log-amplitude product,
+the typical macro view, and no antenna or fill rules on this kit.
+
+2. Release 2.1
+==============
+
+2.1 Release
 -----------
 
 Version 2.1 of ``dcu`` is a new layout of the 1.25 GHz grade with the
@@ -32,7 +219,7 @@ is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
 ``make signoff`` took 16 min 20 s on eight threads and ``make handoff``
 4 min 39 s.
 
-1.2 Timing and results
+2.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with release 2.0
@@ -114,7 +301,7 @@ leakage inside the groups.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-1.3 Views
+2.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check.
@@ -122,7 +309,7 @@ The timing views' port arcs agreed with the block's own report within 1.2 ps for
 signal pin's position, layer and size equal those of release 1.1. The
 integration notes give what changed for chip integration.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -133,10 +320,10 @@ global-route repair, the hold slack at FF of +2.9 ps, the survivor mutant
 of the log-amplitude product, the typical macro view, and no antenna or
 fill rules on this kit.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
@@ -165,7 +352,7 @@ below.
 ``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
 5 min 9 s.
 
-2.2 Timing and results
+3.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below.
@@ -213,7 +400,7 @@ derates and uncertainty, before and after the RTL change.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-2.3 Views
+3.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check. The
@@ -223,7 +410,7 @@ layout, supply straps included, and every signal pin's position, layer and
 size equal those of release 1.1. The integration notes give what changed
 for chip integration.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -234,13 +421,13 @@ VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 The sections below are the notes of release 1.1 (commit 37f37d9), as
 released.
 
-3.1 Release
+4.1 Release
 -----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
@@ -266,7 +453,7 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-3.2 ECO record
+4.2 ECO record
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
@@ -327,7 +514,7 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
@@ -360,7 +547,7 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following items are open in this release.
@@ -386,7 +573,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 
@@ -410,7 +597,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-4.1 Views
+5.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -442,7 +629,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The following items are open in this release.

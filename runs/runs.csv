@@ -58,3 +58,7 @@ r50,14,GDS (trial: SLVT flops back to LVT on pin slack alone),-,-,-,0,-,-,flow s
 r51,14,GDS (trial: the swap in batches under a 15 ps floor; settings leaves of 16),-,-,-,0,-,-,flow setup +12.1 ps; settings registers 11 ps late,r35_tree_2_1.rst
 r52,14,GDS (trial: the settings leaves behind a BUFx2),+24.2,0,+2.9,0,-,-,sign-off timing power ir clocks pass; 71.68 mW; VDD 2.10 %; hold classes 431,r35_tree_2_1.rst
 r53,14,GDS and sign-off (release 2.1; clean clone of 4a4e55c),+24.2,0,+2.9,0,0,5929,sign-off SS and FF; SIGNOFF PASS; hand-off and self-test pass; pin table equal to 1.1; 71.68 mW; 431 hold buffers,r53_release.rst
+r54a,14,GDS (ECO trial: 2.2 on the 2.1 layout; no hold buffer),+24.2,0,-6.0,0,-,5929,sign-off timing; new crossing -6.0 ps at FF; frozen.except matched no change,r54_eco_2_2.rst
+r54b,14,GDS (ECO trial: two hold buffers; no exception),+24.2,0,+3.4,0,0,5929,sign-off timing frozen DRC LVS pass; new crossing +27.7 ps at FF; 41 nets rerouted,r54_eco_2_2.rst
+r54c,14,GDS (ECO trial: review fixes; buffers in order),+24.2,0,+3.4,0,-,5929,sign-off timing frozen pass; new crossing +20.4 ps at FF,r54_eco_2_2.rst
+r55,14,GDS and sign-off (release 2.2; clean clone of a855bef; 2.1 rebuilt and held to its digest),+24.2,0,+3.4,0,0,5929,SIGNOFF PASS dcu and dcu_eco; cells added removed resized moved 0; 41 nets rerouted; 71.68 mW; 15 spares taken,r55_release_2_2.rst

@@ -16,20 +16,20 @@ dcu,setup_slack_ns,0.024153
 dcu,synth_cells,35640
 dcu,timed_endpoints,25030
 dcu,wire_length_um,247977
-dcu_eco,bench_latency_cycles,15
-dcu_eco,bench_stream_end_ns,8720
-dcu_eco,bench_stream_start_ns,4893
-dcu_eco,bench_throughput_mpxs,1045
-dcu_eco,cell_area_um2,5528.01
+dcu_eco,bench_latency_cycles,17
+dcu_eco,bench_stream_end_ns,7674
+dcu_eco,bench_stream_start_ns,4306
+dcu_eco,bench_throughput_mpxs,1187
+dcu_eco,cell_area_um2,5928.55
 dcu_eco,core_area_um2,22149.9
 dcu_eco,die_area_um2,23481
-dcu_eco,excepted_endpoints,606
+dcu_eco,excepted_endpoints,614
 dcu_eco,exceptions,8
-dcu_eco,hold_slack_ns,0.007357
-dcu_eco,max_delays_ns,12.727
-dcu_eco,period_ns,0.909
-dcu_eco,power_mw,63.1568
-dcu_eco,setup_slack_ns,0.020412
-dcu_eco,synth_cells,32373
-dcu_eco,timed_endpoints,21138
-dcu_eco,wire_length_um,259886
+dcu_eco,hold_slack_ns,0.003357
+dcu_eco,max_delays_ns,12.4
+dcu_eco,period_ns,0.8
+dcu_eco,power_mw,71.6837
+dcu_eco,setup_slack_ns,0.024158
+dcu_eco,synth_cells,35684
+dcu_eco,timed_endpoints,25039
+dcu_eco,wire_length_um,248501
