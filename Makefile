@@ -6,7 +6,7 @@ ROOT  := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 BUILD ?= build
 CONFIG = signoff/dcu.toml
 
-.PHONY: all test function model eco-function
+.PHONY: all test function model
 
 all: test
 
@@ -22,7 +22,7 @@ all: test
 # ----------------------------------------------------------------------------
 # Continuous integration: function, model, flow through placement
 # ----------------------------------------------------------------------------
-test: function model ci eco-function
+test: function model ci
 
 # Bench, coverage and mutants on the RTL
 function:
@@ -32,6 +32,3 @@ function:
 model:
 	python3 model/test_model.py
 
-# Bench, coverage and mutants of the patched copy, and its model's tests
-eco-function: eco-source eco-model
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dcu_eco.function

@@ -60,7 +60,7 @@ The input beat carries these fields.
    44:32   tile      0 to 4,799, row-major over 80 x 60 tiles of 16 x 16
    45      freq      modulation frequency, 0 or 1
    47:46   sensor    0 to 3
-   59:48   flags     forwarded unchanged, bit 48 read by SKIP_FLAGGED
+   59:48   flags     forwarded unchanged, bits 49:48 read by CONTROL[2:1]
    63:60   .         reserved, ignored
    ======= ========= =====================================================
 
@@ -82,8 +82,8 @@ The output beat carries these fields.
    47:36   flags     input flags, unchanged
    ======= ========= =====================================================
 
-With correction disabled, or skipped for a flagged pixel (section 4.2), the
-phase leaves unchanged and clip is 0.
+With correction disabled, or skipped for a pixel by its flags (section 4.2),
+the phase leaves unchanged and clip is 0.
 
 3. Pixel stream
 ===============
@@ -150,12 +150,13 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 
 .. table:: Register map
 
-   ======= ============= ==== ============ ==========================================
+   ======= ============= ==== ============ ==============================================
    Offset  Name          Type Reset        Fields
-   ======= ============= ==== ============ ==========================================
-   0x000   ID            RO   0x44435502   block identifier and revision
+   ======= ============= ==== ============ ==============================================
+   0x000   ID            RO   0x44435503   block identifier and revision
    0x004   CONTROL       RW   0x00000000   [0] ENABLE: 1 applies the correction,
-                                           [1] SKIP_FLAGGED: 1 passes flagged pixels
+                                           [1] SKIP_FLAGGED: 1 passes flagged pixels,
+                                           [2] SKIP_SATURATED: 1 passes saturated pixels
    0x008   STATUS        RO   see text     [0] TABLE_BUSY, [1] CORE_RESET,
                                            [20:16] KNOT_WIDTH
    0x010   TEMP_WEIGHT0  RW   0x00000000   [8:0] plane 1 weight of sensor 0, 0 to 256
@@ -164,32 +165,51 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
    0x01C   TEMP_WEIGHT3  RW   0x00000000   [8:0] the same, sensor 3
    0x020   LOG_BASE      RW   0x00000000   [11:0] log2 amplitude at window 0, Q4.8
    0x024   LOG_SCALE     RW   0x00000040   [11:0] windows per octave, Q4.8
-   ======= ============= ==== ============ ==========================================
+   ======= ============= ==== ============ ==============================================
 
 TABLE_BUSY is 1 from the acceptance of a high-half table write until its
 response. CORE_RESET is 1 while the core domain is held in reset.
 KNOT_WIDTH is the knot width K of the build (14 in this release).
-The low byte of ID is the revision, 0x02 for revision 1.1 of this manual
-(0x01 for 1.0).
+The low byte of ID is the revision, 0x03 for revision 2.2 of this manual
+(0x02 for releases 1.1 to 2.1, 0x01 for 1.0).
 
 With SKIP_FLAGGED at 1, a pixel whose flags bit 0 (pix_in_data[48]) is 1
-leaves with its input phase and clip 0, exactly as with ENABLE at 0. Every
-other pixel is corrected as ENABLE selects. SKIP_FLAGGED has no effect while
-ENABLE is 0.
+is passed, and with SKIP_SATURATED at 1 so is a pixel whose flags bit 1
+(pix_in_data[49]) is 1. A pixel that meets either condition is passed, and
+every other pixel is corrected as ENABLE selects. A passed pixel leaves with
+its input phase and clip 0, exactly as with ENABLE at 0, and with its flags
+unchanged. Neither skip bit has an effect while ENABLE is 0. SKIP_SATURATED
+reads the input flag only, not the block's own saturation, so a pixel with
+flags bit 1 at 0 is corrected and can clip.
+
+The pixels passed with ENABLE at 1 are listed below by the two skip bits
+and the two low flag bits.
+
+.. table:: Pixels passed with ENABLE at 1
+
+   ============ ============== ==========================================
+   SKIP_FLAGGED SKIP_SATURATED Pixels passed, by flags bits 1:0
+   ============ ============== ==========================================
+   0            0              none
+   1            0              0b01 and 0b11
+   0            1              0b10 and 0b11
+   1            1              0b01, 0b10 and 0b11
+   ============ ============== ==========================================
 
 A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
 Register writes honour axi_wstrb byte by byte, and a write with no strobe
-set changes nothing and answers OKAY. Any other offset in 0x0000 to 0x0FFF
-is unmapped.
+set changes nothing and answers OKAY. The three bits of CONTROL lie in
+byte 0, so axi_wstrb[0] alone decides whether a write changes them. Any
+other offset in 0x0000 to 0x0FFF is unmapped.
 
-A pixel is corrected with the values of ENABLE, SKIP_FLAGGED, its sensor's
-TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at the edge at which it is
-accepted, and
-these travel with it. A register write is never in force for a pixel
-accepted at or before the edge at which the write's data is accepted, and is
-always in force for a pixel accepted after the edge at which its response is
-first presented. Between the two there is exactly one cut: every pixel
-before it sees the old value and every pixel after it the new one.
+A pixel is corrected with the values of ENABLE, SKIP_FLAGGED,
+SKIP_SATURATED, its sensor's TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at
+the edge at which it is accepted, and these travel with it. A register write
+is never in force for a pixel accepted at or before the edge at which the
+write's data is accepted, and is always in force for a pixel accepted after
+the edge at which its response is first presented. Between the two there is
+exactly one cut: every pixel before it sees the old value and every pixel
+after it the new one.
 
 4.3 Responses
 -------------

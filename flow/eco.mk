@@ -4,8 +4,10 @@
 # The released sources stay as they are. A change is a set of patches in
 # eco/, applied to a copy in build/dcu_eco/source, which is synthesized on
 # its own and then built into the routed database by a scripted stage. Its
-# sign-off configuration is signoff/dcu_eco.toml, with a [frozen] table that
-# starts from the released layout.
+# sign-off configuration is signoff/dcu_eco.toml, written for the change
+# with a [frozen] table that starts from the released layout. With eco/
+# empty, none of these targets is part of make test, make signoff or make
+# handoff.
 
 ECO_BUILD      := $(BUILD_DIR)/dcu_eco
 ECO_SOURCE     := $(ECO_BUILD)/source
@@ -169,22 +171,6 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/layout.hash
 eco-layout: $(ECO_FINAL).gds
 
 # ------------------------------------------------------------------------------
-# Sign-off of both layouts
-# ------------------------------------------------------------------------------
-# The released layout is rebuilt and signed off first, and held to the
-# digest of the released masks. The ECO then starts from it, and is signed
-# off only where the rebuilt layout equals the released one.
-.PHONY: signoff
-
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory -C $(ROOT) signoff-dcu || status=1; \
-	if $(MAKE) --no-print-directory -C $(ROOT) layout-digest; then \
-	  $(MAKE) --no-print-directory -C $(ROOT) signoff-eco || status=1; \
-	else echo "signoff: the rebuilt 2.1 layout differs from the released one, dcu_eco not signed off"; status=1; fi; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
 # Sign-off of the ECO layout
 # ------------------------------------------------------------------------------
 # The command with configuration dcu_eco, then the project's own checks on
@@ -280,27 +266,21 @@ eco-paths:
 	done; exit $$failed
 
 # ------------------------------------------------------------------------------
-# Hand-off of revision 2.2
+# Masks changed by the change
 # ------------------------------------------------------------------------------
-# The views of the ECO layout, each read back by its check, the checks'
-# self-test, the pin comparison with 1.1 and the chain list, and the masks
-# that changed from release 2.1, by GDS layer, against its digest. Every
-# changed layer must lie below V4 (GDS layer 45).
-.PHONY: handoff eco-masks
-
-handoff:
-	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco handoff-layout
-	$(MAKE) --no-print-directory -C $(ROOT) eco-masks
-	cp $(ECO_BUILD)/masks.txt $(HANDOFF_DIR)/dcu_masks_changed.txt
+# The masks of the ECO layout that differ from the released layout, by GDS
+# layer, against its digest. Every changed layer must lie below V4 (GDS
+# layer 45).
+.PHONY: eco-masks
 
 eco-masks: $(ECO_FINAL).gds
 	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py compare $(ECO_FINAL).def $(ECO_FINAL).gds $(LAYOUT_DIGEST) \
 	  > $(ECO_BUILD)/masks.log 2>&1; status=$$?; cat $(ECO_BUILD)/masks.log; [ $$status -le 1 ] || exit 1; \
-	grep -q '^PASS  layout/instances' $(ECO_BUILD)/masks.log || { echo "FAIL  masks  cells differ from release 2.1"; exit 1; }; \
+	grep -q '^PASS  layout/instances' $(ECO_BUILD)/masks.log || { echo "FAIL  masks  cells differ from the released layout"; exit 1; }; \
 	sed -n 's|^ *layer \([0-9]*\)/\([0-9]*\):.*|\1/\2|p' $(ECO_BUILD)/masks.log > $(ECO_BUILD)/masks.txt; \
 	[ -s $(ECO_BUILD)/masks.txt ] || { echo "FAIL  masks  no layer changed"; exit 1; }; \
 	upper=$$(awk -F/ '$$1 >= 45' $(ECO_BUILD)/masks.txt | tr '\n' ' '); \
 	if [ -n "$$upper" ]; then echo "FAIL  masks  layers at V4 or above changed: $$upper"; exit 1; fi; \
-	echo "PASS  masks  GDS layers changed from release 2.1: $$(tr '\n' ' ' < $(ECO_BUILD)/masks.txt)"
+	echo "PASS  masks  GDS layers changed from the released layout: $$(tr '\n' ' ' < $(ECO_BUILD)/masks.txt)"
 
 endif

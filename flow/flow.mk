@@ -337,6 +337,8 @@ tie-pairs: $(if $(TIE_DEF),,$(FINAL).gds)
 clock-tree: $(FINAL).gds
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
 
+signoff: signoff-dcu
+
 signoff-dcu: $(FINAL).gds
 	cd $(ROOT); failed=""; open=""; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
@@ -352,11 +354,11 @@ signoff-dcu: $(FINAL).gds
 # ------------------------------------------------------------------------------
 # Released layout digest
 # ------------------------------------------------------------------------------
-# The rebuilt 2.1 layout is held to the digest of the released masks (run
-# r53) before the metal-only change is signed off against it. A new release
-# writes the digest from its own final layout:
+# A metal-only change starts from a rebuilt release layout, which is held to
+# the digest of the released masks first. The release writes the digest
+# from its own final layout:
 # make layout-digest-write DIGEST_DEF=FILE DIGEST_GDS=FILE DIGEST_RUN=RUN DIGEST_COMMIT=HASH
-LAYOUT_DIGEST ?= $(ROOT)/signoff/released/dcu_2_1_layout.json
+LAYOUT_DIGEST ?= $(ROOT)/signoff/released/dcu_3_0_layout.json
 DIGEST_DEF    ?=
 DIGEST_GDS    ?=
 DIGEST_RUN    ?=

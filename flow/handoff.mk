@@ -63,8 +63,11 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
 .PHONY: handoff-layout handoff-views handoff-selftest readme-picture pin-table pin-compare
 
 # The views and the checks' self-test, with the scan chain report of the
-# layout beside them, and the pins compared with release 1.1. make handoff
-# (flow/eco.mk) runs it on the layout of the release.
+# layout beside them, and the pins compared with release 1.1.
+.PHONY: handoff
+
+handoff: handoff-layout
+
 handoff-layout: handoff-views handoff-selftest pin-compare
 	cp $(FLOW_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
 

@@ -30,11 +30,11 @@ TEMP_WEIGHT = (0x010, 0x014, 0x018, 0x01C)
 LOG_BASE    = 0x020
 LOG_SCALE   = 0x024
 
-ID_VALUE        = 0x44435502
+ID_VALUE        = 0x44435503
 TEMP_WEIGHT_MAX = 256
 
 FIELD_MASK = {
-    CONTROL:        0x003,
+    CONTROL:        0x007,
     TEMP_WEIGHT[0]: 0x1FF,
     TEMP_WEIGHT[1]: 0x1FF,
     TEMP_WEIGHT[2]: 0x1FF,
@@ -225,6 +225,19 @@ def unpack_output(beat):
 
 
 # ----------------------------------------------------------------------------
+# Pass rule
+# ----------------------------------------------------------------------------
+
+def passed(control, flags):
+    enable = control & 1
+    skip_flagged = (control >> 1) & 1
+    skip_saturated = (control >> 2) & 1
+    if not enable:
+        return True
+    return bool((skip_flagged and flags & 1) or (skip_saturated and flags & 2))
+
+
+# ----------------------------------------------------------------------------
 # Block
 # ----------------------------------------------------------------------------
 
@@ -368,9 +381,7 @@ class DcuModel:
         pixel = unpack_input(beat)
         phase = pixel["phase"]
         clip = 0
-        enable = self.registers[CONTROL] & 1
-        skip = (self.registers[CONTROL] >> 1) & 1
-        if enable and not (skip and pixel["flags"] & 1):
+        if not passed(self.registers[CONTROL], pixel["flags"]):
             trace = self.trace(beat)
             phase = trace["out"]
             clip = trace["clip"]

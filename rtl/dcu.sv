@@ -81,6 +81,7 @@ module dcu #(
 
   logic            setting_enable;
   logic            setting_skip;
+  logic            setting_saturated;
   logic [3:0][8:0] setting_weight;
   logic [11:0]     setting_base;
   logic [11:0]     setting_scale;
@@ -115,6 +116,7 @@ module dcu #(
     .axi_rready    (axi_rready),
     .enable        (setting_enable),
     .skip_flagged  (setting_skip),
+    .skip_saturated (setting_saturated),
     .temp_weight   (setting_weight),
     .log_base      (setting_base),
     .log_scale     (setting_scale),
@@ -173,6 +175,7 @@ module dcu #(
     .pix_in_data        (pix_in_data),
     .enable             (setting_enable),
     .skip_flagged       (setting_skip),
+    .skip_saturated     (setting_saturated),
     .temp_weight        (setting_weight),
     .log_base           (setting_base),
     .log_scale          (setting_scale),

@@ -34,6 +34,7 @@ module dcu_axi_slave #(
 
   output logic             enable,
   output logic             skip_flagged,
+  output logic             skip_saturated,
   output logic [3:0][8:0]  temp_weight,
   output logic [11:0]      log_base,
   output logic [11:0]      log_scale,
@@ -190,6 +191,7 @@ module dcu_axi_slave #(
   // Register values merged with the strobes
   logic        enable_merged;
   logic        skip_merged;
+  logic        saturated_merged;
   logic [11:0] base_merged;
   logic [11:0] scale_merged;
   logic [1:0]  weight_index;
@@ -197,6 +199,7 @@ module dcu_axi_slave #(
 
   assign enable_merged = (enable & ~strobe_mask[0]) | (axi_wdata[0] & strobe_mask[0]);
   assign skip_merged   = (skip_flagged & ~strobe_mask[0]) | (axi_wdata[1] & strobe_mask[0]);
+  assign saturated_merged = (skip_saturated & ~strobe_mask[0]) | (axi_wdata[2] & strobe_mask[0]);
   assign base_merged   = (log_base & ~strobe_mask) | (axi_wdata[11:0] & strobe_mask);
   assign scale_merged  = (log_scale & ~strobe_mask) | (axi_wdata[11:0] & strobe_mask);
   assign weight_index  = write_offset[1:0];
@@ -211,6 +214,7 @@ module dcu_axi_slave #(
       table_request <= 1'b0;
       enable        <= 1'b0;
       skip_flagged  <= 1'b0;
+      skip_saturated <= 1'b0;
       temp_weight   <= '0;
       log_base      <= '0;
       log_scale     <= 12'h040;
@@ -244,8 +248,9 @@ module dcu_axi_slave #(
       end
 
       if (write_take & control_write) begin
-        enable       <= enable_merged;
-        skip_flagged <= skip_merged;
+        enable         <= enable_merged;
+        skip_flagged   <= skip_merged;
+        skip_saturated <= saturated_merged;
       end
 
       if (write_take & weight_write) begin
@@ -308,7 +313,7 @@ module dcu_axi_slave #(
     register_value = '0;
     case (read_offset)
       ID_OFFSET:          register_value = {BLOCK_ID[31:8], revision};
-      CONTROL_OFFSET:     register_value = {30'd0, skip_flagged, enable};
+      CONTROL_OFFSET:     register_value = {29'd0, skip_saturated, skip_flagged, enable};
       STATUS_OFFSET:      register_value = {11'd0, 5'(KNOT_WIDTH), 14'd0, core_reset, table_request};
       WEIGHT0_OFFSET:     register_value = {23'd0, temp_weight[0]};
       WEIGHT1_OFFSET:     register_value = {23'd0, temp_weight[1]};

@@ -13,6 +13,7 @@ module dcu_frontend (
 
   input  logic            enable,
   input  logic            skip_flagged,
+  input  logic            skip_saturated,
   input  logic [3:0][8:0] temp_weight,
   input  logic [11:0]     log_base,
   input  logic [11:0]     log_scale,
@@ -95,13 +96,15 @@ module dcu_frontend (
     setting_scale  <= log_scale;
   end
 
-  // SKIP_FLAGGED is sampled on every edge, ungated, and used at edge 1 only.
-  // Stage 1 always follows the acceptance by one cycle, so the pixel sees
-  // the value of edge 0, as it does for ENABLE.
+  // SKIP_FLAGGED and SKIP_SATURATED are sampled on every edge, ungated, and
+  // used at edge 1 only. Stage 1 always follows the acceptance by one cycle,
+  // so the pixel sees the value of edge 0, as it does for ENABLE.
   logic skip_sample;
+  logic saturated_sample;
 
   always_ff @(posedge clk) begin
-    skip_sample <= skip_flagged;
+    skip_sample      <= skip_flagged;
+    saturated_sample <= skip_saturated;
   end
 
   logic [15:0] beat_phase;
@@ -165,7 +168,8 @@ module dcu_frontend (
     pixel_1.beat.freq      <= beat_freq;
     pixel_1.beat.amplitude <= beat_amplitude;
     pixel_1.beat.phase     <= beat_phase;
-    pixel_1.beat.enable    <= setting_enable & ~(skip_sample & beat_flags[0]);
+    pixel_1.beat.enable    <= setting_enable & ~(skip_sample & beat_flags[0])
+                                             & ~(saturated_sample & beat_flags[1]);
     pixel_1.temp_weight    <= setting_weight[beat_sensor];
   end
 

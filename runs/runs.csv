@@ -62,3 +62,4 @@ r54a,14,GDS (ECO trial: 2.2 on the 2.1 layout; no hold buffer),+24.2,0,-6.0,0,-,
 r54b,14,GDS (ECO trial: two hold buffers; no exception),+24.2,0,+3.4,0,0,5929,sign-off timing frozen DRC LVS pass; new crossing +27.7 ps at FF; 41 nets rerouted,r54_eco_2_2.rst
 r54c,14,GDS (ECO trial: review fixes; buffers in order),+24.2,0,+3.4,0,-,5929,sign-off timing frozen pass; new crossing +20.4 ps at FF,r54_eco_2_2.rst
 r55,14,GDS and sign-off (release 2.2; clean clone of a855bef; 2.1 rebuilt and held to its digest),+24.2,0,+3.4,0,0,5929,SIGNOFF PASS dcu and dcu_eco; cells added removed resized moved 0; 41 nets rerouted; 71.68 mW; 15 spares taken,r55_release_2_2.rst
+r56,14,function (revision 2.2 folded into the sources),-,-,-,-,-,-,bench 16/16 1187 Mpx/s latency 17; coverage 100 %; mutants 29/30 control 20/20; lock pass,r56_fold_2_2.rst
