@@ -18,8 +18,11 @@ map, the ports, the outline and the pin placement of revision 1.1, the
 clock tree, fewer hold buffers, lower power, spare cells and tie cells for
 the revision code, and the same function, register map and pins. Revision
 2.2 adds CONTROL[2] SKIP_SATURATED, which passes a pixel whose flags bit 1
-is set, and the revision code 0x03. It is made in metal alone on the routed
-layout of release 2.1 (section 7.5).
+is set, and the revision code 0x03. It was made in metal alone on the
+routed layout of release 2.1 (section 7.5). Revision 3.0 is a cost-down
+derivative of 2.2 with the same function, register map, bank map, latency
+and revision code, folded into the sources and laid out again on a die at
+least 10 % smaller (section 7).
 
 The block is one flat level, ``dcu``, in ASAP7 with eleven fakeram_256x64
 macros. Ports, registers, the address map and the behaviour seen from outside
@@ -421,39 +424,40 @@ The sign-off modes hold them by case analysis.
 7.1 Outline
 -----------
 
-The outline is sized for 56 % utilization of standard cells and macros over
-a core of 3:2, wider east-west, from the synthesis at K = 14, and is fixed at
-RTL freeze (commit af72274). The first estimate of the design was 52,000
-cells. The first synthesis gave 30,018 cells at K = 12 and 32,465 at K = 14,
-so the planned size is corrected to about 32,500 cells. No logic was added
-to reach the old figure.
+Releases 1.0 to 2.2 used a core of 3:2 sized for 56 % utilization of
+standard cells and macros at RTL freeze (commit af72274), 182.304 x
+121.500 um in a die of 186.624 x 125.820 um (23,481 um2). Their routed
+layouts filled that core to 62.1 % without overflow, and the cells filled
+the rows that the macros and their halos leave to 52 % (section 7.2).
+Revision 3.0 sizes its outline from those rows instead, since die cost is
+priced on density. The die is a rectangle of 1.45 to 1.55 : 1, wider
+east-west, on the 0.432 um macro grid and the 0.27 um rows, and its area is
+at most 21,100 um2, the goal of the locked limits.
 
-.. table:: Outline
+.. table:: Outline of revision 3.0
 
    ================================ ==============================
    Quantity                         Value
    ================================ ==============================
-   standard cells, synthesis        32,465 cells, 4,699 um2
-   macros, 11 x 16.72 x 42.0 um     7,725 um2
-   core at 56 %, 3:2                22,184 um2
-   core, width on 0.432 um grid     182.304 um
-   core, height on 0.27 um rows     121.500 um
-   core aspect                      1.500 : 1
-   utilization                      56.09 %
-   die, core inset 2.16 um          186.624 x 125.820 um, 23,481 um2
+   die                              175.824 x 119.880 um, 21,078 um2
+   die aspect                       1.467 : 1
+   core, inset 2.16 um              171.504 x 115.560 um, 19,819 um2
+   macros with their halos          9,928 um2
+   rows left to standard cells      9,891 um2
+   cells of release 2.2, routed     6,027 um2, 60.9 % of those rows
+   synthesis with scan flops        12,944 um2 with the macros, 65.3 %
+   routed, expected                 about 69 % of the core
+   placement density                0.72
    ================================ ==============================
 
-The width is rounded to the macro grid and the height to the row pitch, so
-the utilization lands at 56.09 %. The die stays below the limit of
-23,600 um2.
-
-Revision 2.0 keeps this outline, the macro placement and the pins, so that
-it takes the place of revision 1.1 in the chip floorplan. Its synthesis
-gives 36,038 cells and 12,822 um2 with the macros, 57.9 % of the core, and
-the routed layout uses 62.8 % (run r28). The floorplan check holds the die
-and core to the values above and the synthesized netlist below the
-placement density of 64 %, since the placer cannot spread cells that
-cover more than that share of the core.
+The die is 10.2 % below that of 2.x. Its height is set by the middle band
+that the bank MACs need (section 7.2), and the width then follows from the
+area, so the die is taller than 3:2. The floorplan check holds the die and
+core to the values above, the aspect and grid to their rules and the
+utilization of the floorplan below the placement density. The density of
+0.72 stands above the floorplan's 65.3 %, with room for the tree, the
+repairs and the spares, which took the 2.2 layout from 60.4 % to 62.1 %
+of its core.
 
 7.2 Placement
 -------------
@@ -475,14 +479,11 @@ The floorplan follows the data flow from west to east.
 The group macros stay in the west, with their pins facing the front end.
 G0 stands alone in the north-west corner, mirrored so that its pins face
 east. G1 and G2 form a facing pair in the south-west corner across a channel
-of 12 um, G1 mirrored and G2 not. No column holds more than two group
-macros. The west band between G0 and the pair is 33.5 um high and holds the
-66 pixel input pins, the front end and the group multiplexers. The north
-pins stand over the AXI slave and the table writer, in the stretch between
-G0 and K0.0 that no macro covers. The pins were placed so for release 1.0.
-Every later release places each pin at its 1.1 position, from a list
-written from the 1.1 layout, and the hand-off compares the pin table and
-every pin's position with that layout.
+of 8 um, G1 mirrored and G2 not. No column holds more than two group
+macros. The west band between G0 and the pair holds the 66 pixel input
+pins, the front end, the weights and the rotator. The north pins stand
+over the AXI slave and the table writer, in the stretch between G0 and
+K0.0 that no macro covers.
 
 Plane 0 lies along the north edge and plane 1 along the south edge, east of
 the group pair. Each pair of knot macros faces across a channel of 20 um,
@@ -494,18 +495,18 @@ the core edge by 0.432 um, and every macro east of them by as much. The macro
 origins are given below in um from the die's lower left corner, as the
 placement script computes them from the outline.
 
-.. table:: Macro placement
+.. table:: Macro placement of revision 3.0
 
    ========= ==================== =============== ===========
    Macro     Instance             Origin x, y     Orientation
    ========= ==================== =============== ===========
-   G0        g_macro[0]           2.592, 81.648   MY
+   G0        g_macro[0]           2.592, 75.696   MY
    G1        g_macro[1]           2.592, 2.160    MY
-   G2        g_macro[2]           31.104, 2.160   R0
-   K0.0      g_plane[0].g_bank[0] 51.840, 81.648  MY
-   K0.1      g_plane[0].g_bank[1] 88.560, 81.648  R0
-   K0.2      g_plane[0].g_bank[2] 109.296, 81.648 MY
-   K0.3      g_plane[0].g_bank[3] 146.016, 81.648 R0
+   G2        g_macro[2]           27.216, 2.160   R0
+   K0.0      g_plane[0].g_bank[0] 47.952, 75.696  MY
+   K0.1      g_plane[0].g_bank[1] 84.672, 75.696  R0
+   K0.2      g_plane[0].g_bank[2] 105.408, 75.696 MY
+   K0.3      g_plane[0].g_bank[3] 142.128, 75.696 R0
    K1.b      g_plane[1].g_bank[b] K0.b x, 2.160   as K0.b
    ========= ==================== =============== ===========
 
@@ -514,43 +515,81 @@ the hold buffers and the first amplitude stage (edge 7) of its two banks.
 The rest of the two dcu_bank_mac instances is placed in the half of the
 middle band beside the channel, as a placement region, and the knot read
 registers join their pair's region so that they stay at the macro pins. The
-east strip of 19.7 um holds the plane sums, the blend and the output queue.
+east strip of 12.9 um holds the plane sums, the blend and the output queue.
 
-The budgets of the bands follow from the areas of the revision 2.0 netlist
-(run r28). A bank MAC is 419 um2 and a bank's knot registers 24 um2, so two
-whole banks (886 um2) exceed the 672 um2 of a channel's rows. The two MACs of
-a pair are therefore confined to the channel and the half of the middle band
-beside it, 1,567 um2 of rows, of which they take 57 %. The channel holds the
-scan flops of its two banks at edges 6 and 7 (308 flops) and the edge-8
-logic. The four bank regions cover all but a 4 um column of the middle
-band, so the weights and the rotator are placed in the west band beside the
-front end, whose fractions they take from edge 1. The blend's sum and
-product registers from edge 12 on are confined to the part of the east
-strip beside the middle band, 661 um2 of rows, so that the bank sums cross
-the middle band on the transfer of edge 12 alone. The output queue takes the
-rest of the strip. Synthesis assigns the merged logic of the other units to
-no unit, and the placer puts it beside the units that it joins.
+7.2.1 Row budget
+~~~~~~~~~~~~~~~~
 
-.. table:: Band and channel budgets of revision 2.0
+The row budget of revision 3.0 starts from the released layout of 2.2
+(run r55), whose routed cells are measured by unit and by region with
+``make row-budget`` (scripts/row_budget.tcl). A cell that synthesis named
+without a path takes the unit of most of its neighbours. Of the 6,027 um2
+of cells, taps included, the bank MACs take 3,417 um2, the blend 578, the
+output queue 483, the weight generator 464, the front end 378, the knot
+store 231 and the AXI slave 156. In one macro row, six macros (G1, G2 and
+four knot macros) with their halos and channels take 162.7 um of the core's
+width in 2.x, so a narrower core shortens the two knot channels, the group
+channel or the east strip, and a lower core the middle band.
 
-   ===================== ================ ========= ==================================
-   Area                  Size             Rows      Cells from synthesis (run r28)
-   ===================== ================ ========= ==================================
-   bank pair region      channel + half   1,567 um2 two bank MACs and knot registers, 886 um2
-   middle band           110.9 x 33.5 um  3,715 um2 bank MACs, beside the four regions
-   west band             47.7 x 33.5 um   1,600 um2 front end, group lookup, weights, 295 um2
-   north-west, AXI       28.5 x 44.0 um   1,250 um2 AXI slave and table writer, 103 um2
-   east strip            19.7 x 121.5 um  2,390 um2 blend and queue, 718 um2 of registers
-   blend region          19.7 x 33.4 um   661 um2   blend sums and products, 297 flops
-   group channel         7.8 x 42.0 um    330 um2   group read multiplexers
-   ===================== ================ ========= ==================================
+.. table:: Rows and cells by region, 2.2 layout (run r55) and 3.0 floorplan
 
-Global placement of run r28 reached 61.5 % of the core with an overflow of
-0.099, and met setup at the slow corner by 14.3 ps before any repair.
-The pin plan fits its edges with margin. The north stretch of 28.5 um takes
-the 152 AXI, clock, reset and scan pins at a pitch of about 0.19 um, 3.9 M5
-tracks. The west band takes the 66 pixel input pins at about 0.5 um on M4,
-and the east edge the 50 output pins.
+   ============================== ========== ============ =========== ==========
+   Region                         2.2 rows   2.2 cells    3.0 rows    planned
+   ============================== ========== ============ =========== ==========
+   knot channel, each             713 um2    422 um2      701 um2     60 %
+   half band beside a pair, each  895 um2    515 um2      736 um2     70 %
+   bank pair region, each         1,608 um2  937 um2 58 % 1,437 um2   65 %
+   west band                      1,600 um2  653 um2 41 % 1,205 um2   54 %
+   north-west (AXI corner)        1,260 um2  622 um2 49 % 1,081 um2   58 %
+   south-west (group channel)     345 um2    106 um2 31 % 166 um2     64 %
+   east strip beside the band     660 um2    120 um2 18 % 350 um2     34 %
+   east strip, north and south    1,735 um2  726 um2 42 % 1,117 um2   65 %
+   all rows                       11,669 um2 6,027 um2    9,891 um2   61 %
+   ============================== ========== ============ =========== ==========
+
+The planned density is the 2.2 cells of a region over its 3.0 rows. The
+outline keeps the 2.x arrangement, with three changes that the budget
+sets. The middle band is kept as high as the rows of a die of 21,100 um2
+allow at an aspect near its lower bound, 27.5 um against 33.5 um, so that
+the bank pair regions stay at about 65 %, below the placement density.
+The group channel narrows from 12 to 8 um, since its rows were 31 % full,
+and that width goes to the east strip. The east strip narrows from 19.8 to
+12.9 um and holds the blend and the output queue at about 58 % over its
+height. The blend's registers from edge 12 on get a region of their own in
+the middle of the strip, sized to fill to 55 %, instead of the whole
+height of the band as in 2.x, whose 660 um2 held 120 um2 of cells. The
+west band and the AXI corner keep the front end, the weights, the AXI slave
+and the table writer, and the parts of the blend's delay lines that follow
+them, at 54 to 58 %.
+
+The knot channels keep their width, because they carry the most wire. The
+global route of the 2.2 layout used 42 to 51 % of the vertical tracks of M3,
+M5 and M7 over each channel and 32 to 34 % of the horizontal ones, against
+40 % of the horizontal tracks over the half bands and 22 to 24 % over the
+west regions (guide lengths over the tracks of each direction). Each channel
+ends the 278 signal pins of its two macros (128 read bits, 128 write data
+bits, 16 address bits, the enables and two clocks), which leave the macros
+on M4 and turn there. The first amplitude stage, the bank sums and the
+clock leaves go out through the ends of the channel into the band. The
+lower band carries the same east-west traffic on 18 % fewer tracks, so
+its horizontal use is expected near 49 %.
+
+Trials through global routing are judged by placed timing by pipeline
+stage, the congestion of these regions, their placed densities, the drop
+and the layout picture (runs r57 to r59). The outline is frozen from the
+first trial that has no overflow, placed timing within 5 % of the period
+and the drop within 3 %.
+
+The pin plan fits its edges as follows. The north stretch of 24.6 um takes
+the 152 AXI, clock, reset and scan pins, at 0.096 um at least, or 14.6 um.
+The west band takes the 66 pixel input pins and the east edge the 50 output
+pins. Every edge keeps the order, layer and size of its pins in release 1.1.
+Each pin moves with the stretch of the floorplan that it stood in (the
+north stretch between G0 and K0.0, the middle band, or the north macro row
+beside the east strip). Between the first and the last pin of an edge the
+1.1 gaps are kept, and where the edge is now shorter every gap wider than
+two tracks gives up the same share of its width, so that neighbours stay
+at least two M4 or M5 tracks apart.
 
 7.3 Grid and clocks
 -------------------

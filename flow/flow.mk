@@ -56,7 +56,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff signoff-dcu placed-timing tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
+        signoff signoff-dcu placed-timing row-budget tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
         tie-pairs
 
 ci: synth place check-floorplan early equivalence
@@ -255,6 +255,16 @@ placed-timing:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_$(TIMING_STAGE) \
 	  STAGE=$(TIMING_STAGE)
 	grep -E '^placed_timing:' $(FLOW_LOGS)/placed_timing_$(TIMING_STAGE).log
+
+# Cell area, rows and wire demand by floorplan region on a saved stage, with
+# the global route's guides where they exist:
+# make row-budget BUDGET_STAGE=5_1_grt
+BUDGET_STAGE ?= 6_final
+
+row-budget:
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/row_budget.tcl RUN_LOG_NAME_STEM=row_budget_$(BUDGET_STAGE) \
+	  STAGE=$(BUDGET_STAGE) GUIDE=$(wildcard $(FLOW_RESULTS)/route.guide) > /dev/null
+	@sed -n '/^row_budget:/,$$p' $(FLOW_LOGS)/row_budget_$(BUDGET_STAGE).log | grep -E '^(row_budget|  )'
 
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_HOME) DEF=$(PLACED).def IMAGE=$(DESIGN_BUILD)/placement.png \
