@@ -445,7 +445,7 @@ at most 21,100 um2, the goal of the locked limits.
    macros with their halos          9,928 um2
    rows left to standard cells      9,891 um2
    cells of release 2.2, routed     6,027 um2, 60.9 % of those rows
-   synthesis with scan flops        12,944 um2 with the macros, 65.3 %
+   floorplan, scan flops swapped in 13,372 um2 with the macros, 67.5 %
    routed, expected                 about 69 % of the core
    placement density                0.72
    ================================ ==============================
@@ -455,9 +455,10 @@ that the bank MACs need (section 7.2), and the width then follows from the
 area, so the die is taller than 3:2. The floorplan check holds the die and
 core to the values above, the aspect and grid to their rules and the
 utilization of the floorplan below the placement density. The density of
-0.72 stands above the floorplan's 65.3 %, with room for the tree, the
-repairs and the spares, which took the 2.2 layout from 60.4 % to 62.1 %
-of its core.
+0.72 stands 4.5 points above the floorplan's 67.5 %, the figure that the
+check judges, with room for the tree, the repairs and the spares, which
+took the 2.2 layout from 60.4 % to 62.1 % of its core, and this layout to
+69.4 % (run r72).
 
 7.2 Placement
 -------------
@@ -576,9 +577,36 @@ its horizontal use is expected near 49 %.
 
 Trials through global routing are judged by placed timing by pipeline
 stage, the congestion of these regions, their placed densities, the drop
-and the layout picture (runs r57 to r59). The outline is frozen from the
-first trial that has no overflow, placed timing within 5 % of the period
-and the drop within 3 %.
+and the layout picture. The outline is frozen from the first trial that
+has no overflow, placed timing within 5 % of the period and the drop
+within 3 %. Trials r57 to r60 kept the outline and missed placed timing
+by 64 to 127 ps, for causes of the placement flow rather than of the
+outline (section 7.2.2). Trial r61 was the first to meet all three
+(+23.8 ps, no overflow, and the drop of r57's grid read 1.9 and 1.8 % once
+scaled), and the outline above was frozen from it. The floorplan check
+holds it, and each region's placed density is held below the placement
+density by the band budget check of ``make ci``.
+
+7.2.2 Placement flow
+~~~~~~~~~~~~~~~~~~~~
+
+Three rules of the placement flow follow from the trials of the new
+outline (runs r57 to r72).
+
+- The blend's region covers the middle of the east strip only, sized so
+  that its registers fill it to 55 %. A region holds no other cells, and
+  over the whole band it left the output queue too few rows beside its
+  pins (r57). At 65 % the global route overflowed inside it (r58).
+- Global placement runs to an overflow of 5 %, and before every
+  legalization of the flow each cell that stands in a region joins that
+  region's group. Legalization keeps other cells out of a region, and it
+  had moved the unnamed glue cells of the knot channels (the address
+  multiplexers at the macro pins, the inverters behind the read registers)
+  up to 53 um, which cost the table writer's address paths 116 ps (r59 to
+  r61).
+- The regions are lifted while the clock tree is built and set again
+  before the repair behind it, since the tree builder keeps its own
+  buffers out of every region (r66).
 
 The pin plan fits its edges as follows. The north stretch of 24.6 um takes
 the 152 AXI, clock, reset and scan pins, at 0.096 um at least, or 14.6 um.
@@ -600,44 +628,53 @@ whose M9 straps are the block's supply pins. The macros join it through M5
 straps over their M4 supply pins.
 
 The M7 to M9 straps come in pairs, VSS then VDD, whose pitch is set from
-the core so that the outer pairs stand 2 um inside both core edges. The
-pitch is at most 21.6 um and a multiple of 0.32 um, which is 19.2 um across
-and 18.88 um up the 182.3 x 121.5 um core. On the earlier outline a fixed
-pitch of 21.6 um left the last pair 19 um short of the east edge, and the
-cells of the east strip reached the mesh only along M6 (run r13).
+the core so that the outer pairs stand 2 um inside both core edges, as a
+multiple of 0.32 um, which holds whole M7, M8 and M9 tracks, and no coarser
+than a cap. On the earlier outline a fixed pitch of 21.6 um left the last
+pair 19 um short of the east edge, and the cells of the east strip reached
+the mesh only along M6 (run r13).
+
+The cap is derived from the drop budget. The 2.x mesh cell was 19.2 x
+18.88 um, and the same power over a core 10.5 % smaller raises the current
+density by 11.8 %. The mesh cell is therefore shrunk in proportion, to
+about 324 um2, which a cap of 18.4 um gives as 18.24 um across and 17.92 um
+up the 171.5 x 115.6 um core, ten VDD and ten VSS straps on M9 each way
+(the 2.x cap of 21.6 um would give 20.48 x 17.92 um). At global route the
+new mesh read 9 % less drop on VDD than the 2.2 layout, where the 2.x cap
+read 2 % more (run r57), and sign-off read 1.42 % on VDD and 1.40 % on VSS
+(run r64), within the 1.1 share of 2.23 and 2.39 %.
 
 The clock trees are built as follows, from the floorplan of section 7.2.
-Both clocks enter on the north edge, clk_core at x = 35.9 um and clk_axi at
-x = 39.3 um, over the AXI corner. The tree builder of the layout flow
+Both clocks enter on the north edge, clk_core at x = 32.2 um and clk_axi at
+x = 35.4 um, over the AXI corner. The tree builder of the layout flow
 builds the levels and sizes each of them from the libraries' buffers by its
 load, with the leaves aimed at 60 ps of slew at SS, within the Liberty
 limit of 320 ps and the sign-off limit of 60 ps at TT. The flow's own
 scripts place the clock gates, the common points, the input lead, the
 macro feeds and the axi_clk chain around it, as the paragraphs below give.
 
-.. table:: core_clk tree of revision 2.1 (release layout, run r53)
+.. table:: core_clk tree of revision 3.0 (run r72)
 
    ============== ======================================================== =================
    Level          Cells and where they stand                               Cells
    ============== ======================================================== =================
    1              BUFx12f beside the clk_core pin                          1
-   2              BUFx16f at the north edge of the middle band, x = 85     1
-   3 and 4        BUFx2 to BUFx16f towards the west band, the AXI corner,  63 buffers, 12
+   2              BUFx16f at the north edge of the middle band, x = 97     1
+   3 and 4        BUFx2 to BUFx16f towards the west band, the AXI corner,  100 buffers, 11
                   the middle band, the knot channels and the east strip,   gates
-                  with the BUFx2 macro feeds and the first clock gates
-   5 and 6        clock gates (ICGx4DC to ICGx8DC) and leaves of BUFx2 to  328 buffers, 77
+                  with the first clock gates
+   5 and 6        clock gates (ICGx4DC to ICGx8DC) and leaves of BUFx2 to  295 buffers, 87
                   BUFx6f for most, BUFx10 to BUFx24 on the widest gates    gates
-   7              the last leaves and gates of the deepest branches        21 buffers, 10
-                                                                           gates
-   registers      core_clk registers, 190.5 to 238.3 ps at SS              5,621
+   7              one gate below a gate's leaf                             1 gate
+   registers      core_clk registers, 218.3 to 235.6 ps at SS              5,622
    ============== ======================================================== =================
 
 Release 2.0 built every level from BUFx12 (run r32), whose leaves alone
-took 4.9 mW of its 6.5 mW of clock power. Its first level had moved from
-the middle band to the pin between runs r28 and r32, which added a level
-and 19 ps (run r33). The 2.1 tree has no more levels than the 2.0 tree,
-but smaller cells at the bottom, and its latest register is clocked at
-238.3 ps at SS against 264.8 ps, with 47.8 ps of skew.
+took 4.9 mW of its 6.5 mW of clock power, and reached 264.8 ps. Release 2.1
+sized each level by its load and reached 238.3 ps with 47.8 ps of skew. The
+3.0 tree is built with the placement regions lifted (section 7.2.2), so that
+its buffers stand beside their gates and registers in the knot channels,
+and it reaches 235.6 ps with 17.3 ps of skew on the smaller die.
 
 The placer puts a clock gate between its enable logic and its registers. A
 gate whose registers lie within 45 um of each other and whose centre it
@@ -661,26 +698,23 @@ trim of section 8.1. The chain's shifts from edge 3 to 4 and from 11 to 12
 cross from one set to another, and a single point over the whole chain
 took the tree to 332 ps (trial r43).
 
-The pixel input registers (the input beat and the first valid bit) are
+The pixel input registers (the input beat and the first valid bit) may be
 clocked one tree level early: the clock gate of the input beat, and the
 ungated valid register, take the net above their own buffer, unless one of
 their registers would then lead the tree's mean by more than 35 ps at SS
 or FF, 5 ps inside the 40 ps that sign-off allows port registers. The
-input gate also clocks the 61 settings registers, which are crossing
-registers, and they keep their time on leaves of their own behind a
-BUFx2. The pixel input delays count from the mean arrival, so the lead is
-hold margin at the input register, and the port path, which has 440 ps
-inside the block, pays the same time. In the release layout the input
-registers lead by 14.7 to 31.7 ps at SS and 8.5 to 18.4 ps at FF (placement
-estimates after the tree) against
-their places below their own buffers, and the earliest port register lies
-32.2 ps before the mean at SS and 19.0 ps at FF, within sign-off's 40 ps
-(run r53). Read from the FF hold paths of run r32, the 252 buffers on the
-pixel inputs would fall to 177, 99 and 37 at leads of 10, 20 and 30 ps at
-FF, so the lead alone was budgeted to leave about 100 to 130 there, and the
-trim the rest. The tree meets the Liberty slew limits at every corner
+pixel input delays count from the mean arrival, so the lead is hold margin
+at the input register, and the port path, which has 440 ps inside the
+block, pays the same time. In release 2.1 the input registers led by 14.7
+to 31.7 ps at SS. The input gate also clocks the 61 settings registers,
+which are crossing registers and must keep their time. In 2.1 they did so
+on leaves of their own behind a BUFx2, but on the 3.0 floorplan every such
+feed put them 22 to 41 ps later and the latest register past 240 ps (runs
+r66 to r68), so a gate that clocks crossing registers now keeps its net.
+The input registers then take their hold from padding, about 170 cells
+(section 8.1). The tree meets the Liberty slew limits at every corner
 (sign-off's electrical check) and sign-off's 60 ps at the register clock
-pins at TT (41.8 ps, run r53).
+pins at TT.
 
 The clock pins of the macros are taken off before the tree is built. Each
 macro then gets its own buffer, fed from the net of the register tree whose
@@ -688,21 +722,24 @@ arrival puts the macro about 40 ps ahead of the mean of the registers that
 drive its address and control pins, whose hold is the one at stake (the
 write data registers stand further from the root). Nets behind a clock gate are never used, because a gated
 macro clock would miss the table writes, which use empty slots. Where no
-net comes within 6 ps of that aim, the macro is fed from the net one level
-above, through BUFx2 delay buffers beside that net's driver. The leads are
-measured again on the routed layout and lie between 20 and 60 ps.
+net comes within 6 ps of that aim, the macro is fed from the net one or two
+levels above, through BUFx2 delay buffers beside that net's driver. The
+leads are measured again on the routed layout, and a macro outside 25 to
+55 ps moves to a tap net within 30 um. On the even 3.0 tree no such net
+came 40 ps ahead of K0.2 and K1.2, so a late macro climbs its own branch
+one or two levels, behind a BUFx2 where that leads too far (runs r69 to
+r72). The leads lie between 39.7 and 54.2 ps at SS.
 
 The scan chains are stitched by location after global placement and
 stitched again once the tree is built, in the depth-first order of each
 tree, so that neighbours on a chain share a leaf and their links need no
 hold buffers (run r12). There are 15 chains on core_clk and one on axi_clk.
 The core_clk chains differ in length by at most one flip-flop (374 and 375
-in revision 2.0, 310 and 311 in release 1.0), and the axi_clk chain holds
-184. The revision 1.1 ECO put each new flip-flop into the chain of the
-register beside it, chain 14 (312) and chain 15 (184). Revision 2.2 puts
-its two flip-flops behind a register on the same clock leaf, on chain 5
-(376 flip-flops) and chain 15 (185), so that each of those chains is one
-longer and its scan output changes polarity (section 7.5). The axi_clk tree is
+in revisions 2.0 and 3.0, 310 and 311 in release 1.0), and the axi_clk
+chain holds 185 in 3.0. The revision 1.1 ECO put each new flip-flop into
+the chain of the register beside it, and revision 2.2 put its two behind a
+register on the same clock leaf (section 7.5). Revision 3.0 stitches all
+5,807 flip-flops again, so its chains are balanced. The axi_clk tree is
 a chain of BUFx2 from its pin, a BUFx24 and seven BUFx12f leaves. Every
 crossing path that needs hold buffers runs from axi_clk to core_clk, so
 the chain aims to clock the axi_clk crossing registers about 10 ps after
@@ -717,8 +754,10 @@ budgets keep the mean arrival near the one that the plan assumes. At 800 ps
 the limits are 80 ps of skew and 266.7 ps of insertion at each corner. The
 tree of release 1.1 reached 275.4 ps at the slow corner, over the 2.0
 limit, and that of release 2.0 reached 264.8 ps (run r32). Revision 2.1
-aims at 240 ps for its latest register, which the check reports beside its
-limits, with the macro leads at FF.
+aimed at 240 ps for its latest register, and revision 3.0 holds it to
+that: the check judges the latest core_clk register at SS against 240 ps,
+and the macro leads at SS against 20 to 60 ps, and reports the leads at
+FF.
 
 7.4 Spare cells and revision ties
 ---------------------------------
@@ -729,18 +768,22 @@ section 6). The spares are placed after the repair behind the clock tree
 in groups of ten gates (two NAND2, two NOR2, INV, BUF, AO21, OA21, XOR2 and
 AO22) and one scan flip-flop on one TIELO each, sized from the revision 1.1
 change, which added 11 gates and 2 flip-flops. Every logic cell must have a
-group within 20 um, so the core is cut into 7 x 5 tiles of 26.0 x 24.3 um,
-at most 20 um x sqrt(2) a side, and a group stands at the logic cell
-nearest the middle of its tile's logic. A placement region that no tile's
-group reaches, and any cell still farther than 19 um, gets a group of its
-own. The release layout holds 37 groups, 444 cells with their ties, 1.1 %
-of the logic cells, and its farthest logic cell lies 18.1 um from a group.
-The spare flip-flops have their clock tied, so they are no sinks of the
-tree and on no scan chain. The two that revision 2.2 takes are clocked
-and stand on chains 5 and 15, and 35 are left.
+group within 20 um, so the core is cut into 7 x 5 tiles of 24.5 x 23.1 um
+on the 3.0 outline, at most 20 um x sqrt(2) a side, and a group stands at
+the logic cell nearest the middle of its tile's logic. A placement region
+that no tile's group reaches, and any cell still farther than 19 um, gets
+a group of its own. The 3.0 layout holds 34 groups, 408 cells with their
+ties, 374 spare gates and flip-flops or 1.0 % of the 37,553 logic cells
+(run r72). Since 3.0 the floorplan check also holds every logic cell
+within 20 um of a spare of each master, which 2.2 left open after its
+change took 15 spares. The farthest logic cell lies 18.1 um from a group
+and at most 19.2 um from a spare of any one master (OA21x2). The spare
+flip-flops have their clock tied, so they are no sinks of the tree and on
+no scan chain.
 
-Each bit of the revision byte of ID (0x02 in release 2.1) is driven by one
-cell of a TIEHI and TIELO pair, whose other cell stands open beside it. The
+Each bit of the revision byte of ID (0x03 in revisions 2.2 and 3.0) is
+driven by one cell of a TIEHI and TIELO pair, whose other cell stands open
+beside it. The
 pairs stand behind the module dcu_revision_ties, which synthesis and the
 floorplan's tie repair keep, and a script sets each pair down beside the
 read multiplexer cell of its bit and fixes it there.
@@ -748,8 +791,11 @@ read multiplexer cell of its bit and fixes it there.
 7.5 Metal-only change of revision 2.2
 -------------------------------------
 
-Revision 2.2 is built on the routed and signed-off layout of release 2.1 by
-a change of wiring alone. Every cell, fill cell and tie of 2.1 keeps its
+Revision 2.2 was built on the routed and signed-off layout of release 2.1
+by a change of wiring alone, and is folded into the sources of 3.0 (its
+logic is now synthesized and placed as any other). The rest of this
+section gives the change as it was made, which the next metal-only change
+on the 3.0 layout follows. Every cell, fill cell and tie of 2.1 keeps its
 master and its place, so no cell is added, removed, resized or moved. The
 logic of the change is taken from the spare groups and the revision tie
 pairs of section 7.4, as the table shows.
@@ -858,9 +904,33 @@ than the flow's extraction (+2.9 ps at FF against +6.0 ps, run r53).
 
 The hold repair after the tree may use the kit's delay cells (HB1xp67 to
 HB4xp67), which the flow otherwise bars with the other weak cells, so that
-one cell does the work of two or three BUFx4 at FF. The repair after global
-routing reads the flow's list of barred cells again and uses buffers
-alone. Of the 431 hold cells of the release layout, 396 are delay cells.
+one cell does the work of two or three BUFx4 at FF. In 2.1 the repair
+after global routing read the flow's list of barred cells again and used
+buffers alone, and of the 431 hold cells of release 2.1, 396 were delay
+cells.
+
+Revision 3.0 keeps the methods and changes the margins, so that sign-off
+does not read hold thinner than in 2.2 (+3.4 ps at FF). The repairs pad
+to 8 ps on their estimates, 3 ps more than in 2.x, and the repair after
+global routing may use the delay cells too. The routed change pads every
+endpoint that its own extraction reads below 10 ps with delay cells, and
+then its trim keeps 10 ps (the margin and 2 ps) at every endpoint. The
+count is judged against 1,250 in ``make signoff`` (the hold-buffers check).
+
+.. table:: Hold buffers of revision 3.0 by class (run r72)
+
+   ============== ========= ============ ==========================================
+   Class          2.1 (r53) 3.0 (r72)    Cause of the change
+   ============== ========= ============ ==========================================
+   input port     126       173          no input lead, the gate clocks crossing
+                                         registers (section 7.3)
+   functional     94        107
+   crossing       153       141
+   macro input    28        30
+   scan links     19        38           margin of 8 ps
+   scan ports     11        12
+   total          431       501          limit 1,250
+   ============== ========= ============ ==========================================
 
 The lead of the input registers takes hold margin from the paths that leave
 them, the input beat into edge 1 above all, and those are counted in the

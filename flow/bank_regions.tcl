@@ -192,25 +192,40 @@ if {$strip_right - $strip_left < 10.0} {
   utl::error FLW 122 [format "the east strip is %.1f um wide, too narrow for the blend" [expr {$strip_right - $strip_left}]]
 }
 
-set region [odb::dbRegion_create $block "blend"]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [to_dbu $strip_left] [to_dbu $band_bottom] [to_dbu $strip_right] [to_dbu $band_top]
-set group [odb::dbGroup_create $region "blend"]
+# The region covers only as much of the band as its registers fill to the
+# blend density, centred on the band, so that the output queue keeps the
+# rest of the strip beside its pins. A region holds no other cells, and the
+# whole band's width of the east strip would leave the queue too few rows.
+set blend_density   0.55
 set blend_registers {partial_sum_12 plane_sum plane_weight high_sum high_carry low_carry phase_error}
-set count 0
+set members {}
+set area 0.0
 foreach cell [$block getInsts] {
   if {[$cell getGroup] ne "NULL"} continue
   set name [plain [$cell getName]]
   foreach register $blend_registers {
     if {[string first "u_blend.$register" $name] == 0} {
-      $group addInst $cell
-      incr count
+      lappend members $cell
+      set master [$cell getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
       break
     }
   }
 }
-if {$count == 0} {
+if {![llength $members]} {
   utl::error FLW 123 "no register carries the path of the blend's sums, so the blend has no region"
 }
-puts [format "bank_regions: region blend (x %.1f to %.1f, y %.1f to %.1f um) holds %d blend registers" \
-        $strip_left $strip_right $band_bottom $band_top $count]
+set band_height [expr {$band_top - $band_bottom}]
+set height [expr {min($band_height, $area / $blend_density / ($strip_right - $strip_left))}]
+set low  [expr {$band_middle - $height / 2}]
+set high [expr {$band_middle + $height / 2}]
+
+set region [odb::dbRegion_create $block "blend"]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu $strip_left] [to_dbu $low] [to_dbu $strip_right] [to_dbu $high]
+set group [odb::dbGroup_create $region "blend"]
+foreach cell $members {
+  $group addInst $cell
+}
+puts [format "bank_regions: region blend (x %.1f to %.1f, y %.1f to %.1f um) holds %d blend registers of %.1f um2" \
+        $strip_left $strip_right $low $high [llength $members] $area]

@@ -33,16 +33,20 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR
 export SKIP_REPORT_METRICS = 1
 
 # ------------------------------------------------------------------------------
-# Floorplan: 56 % of cells and macros over the core, from the first synthesis
+# Floorplan: the cost-down outline of revision 3.0
 # ------------------------------------------------------------------------------
-# 4,699 um2 of cells at K = 14 and 7,725 um2 of macros over a 3:2 core,
-# from scripts/compute_outline.tcl at RTL freeze.
-export CORE_AREA        = 2.160 2.160 184.464 123.660
-export DIE_AREA         = 0 0 186.624 125.820
+# 21,078 um2 at 1.467 : 1, on the 0.432 um macro grid and the 0.27 um rows,
+# from the row budget of the design specification (section 7.1).
+export CORE_AREA        = 2.160 2.160 173.664 117.720
+export DIE_AREA         = 0 0 175.824 119.880
 
 # Offset from the core's west edge and pitch of the grid's M5 strap pairs,
 # in um. Macros are kept so that no pair covers their pin column.
 export DCU_M5_STRAPS          = 0.300 5.4
+
+# Largest pitch of the M7 to M9 mesh, in um, from the drop budget: the 2.x
+# mesh cell of 19.2 x 18.9 um shrunk by the rise in current density
+export DCU_MESH_PITCH         = 18.4
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
@@ -62,9 +66,18 @@ export POST_PDN_TCL           = $(DCU_ROOT)/flow/check_grid.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY                 = 0.64
+# Above the floorplan's 67.5 % of the core, with room for the 2 points that
+# the tree, the repairs and the spares add by the routed layout
+export PLACE_DENSITY                 = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DCU_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
+
+# Global placement ends at an overflow of 5 %, not the stock 10 %. At 10 %
+# the cells that it leaves over the knot macros and at the foot of the
+# channels were moved up to 53 um by legalization, which cost the table
+# writer's address paths 116 ps of setup (trial r59).
+export GLOBAL_PLACEMENT_ARGS         = -overflow 0.05
+export PRE_DETAIL_PLACE_TCL          = $(DCU_ROOT)/flow/region_members.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and the repair after it
@@ -80,15 +93,16 @@ export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 # sink clustering and clock-net repair this builder always does.
 #
 # The hold margin covers the loss from the global-route estimate to the
-# extracted layout at FF. Endpoints that the repair left within 10 ps of its
-# margin lost at most 2.8 ps, and sign-off then read +7.4 ps of hold (run r12).
+# extracted layout at FF, and the routed ECO keeps 2 ps more on the flow's
+# extraction. At 5 ps, sign-off read hold about 3 ps below that extraction
+# (+2.9 and +3.4 ps at FF, runs r53 and r55), so the margin is 3 ps larger.
 # The sign-off margin itself (8 ps, 28 ps on crossings, 5 % derates) is in the
 # constraints.
 export PRE_CTS_TCL            = $(DCU_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -max_skew 45 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DCU_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 8
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -96,6 +110,7 @@ export HOLD_SLACK_MARGIN      = 5
 # Global routing stops on any overflow, and detailed routing ends after 30
 # passes, where a clean run needs about ten, so that a run that does not
 # converge fails instead of grinding on.
+export PRE_GLOBAL_ROUTE_TCL        = $(DCU_ROOT)/flow/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30

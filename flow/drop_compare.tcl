@@ -11,6 +11,7 @@ set activity [expr {[info exists ::env(DROP_ACTIVITY)] ? $::env(DROP_ACTIVITY) :
 set sources  [expr {[info exists ::env(DROP_SOURCES)]  ? $::env(DROP_SOURCES)  : "bumps"}]
 set res      [expr {[info exists ::env(DROP_RES)]      ? $::env(DROP_RES)      : "flow"}]
 set macro_mw [expr {[info exists ::env(DROP_MACRO_MW)] ? $::env(DROP_MACRO_MW) : 0.0}]
+set stage    [expr {[info exists ::env(DROP_STAGE)]    ? $::env(DROP_STAGE)    : "6_final"}]
 file mkdir $out
 
 # ------------------------------------------------------------------------------
@@ -32,15 +33,24 @@ foreach {name tag} {slow SS typical TT fast FF} {
 set volts [dict get {slow 0.63 typical 0.70} $corner]
 
 # ------------------------------------------------------------------------------
-# Final layout and parasitics
+# Layout and parasitics
 # ------------------------------------------------------------------------------
+# A stage before routing has no parasitics of its own, so its wires are
+# estimated from the placement. Its power and drop then compare trials with
+# each other, not with a routed layout.
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                fakeram_256x64.lef} {
   read_lef $platform/lef/$lef
 }
-read_def  $results/6_final.def
-read_sdc  $results/6_final.sdc
-read_spef $results/6_final.spef
+read_def  $results/$stage.def
+read_sdc  $results/[expr {[file exists $results/$stage.sdc] ? $stage : "6_final"}].sdc
+if {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "drop: wires of $stage estimated from the placement"
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

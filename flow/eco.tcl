@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(DCU_ROOT)/flow/region_members.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -227,6 +228,7 @@ foreach net [$block getNets] {
   lappend taps [list $net $time $x $y]
 }
 
+set tap_reach 30.0
 set moves {}
 set delays {}
 foreach inst [$block getInsts] {
@@ -255,19 +257,55 @@ foreach inst [$block getInsts] {
     lassign $tap net time x y
     if {$net eq $input} continue
     set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
-    if {$distance > 30.0} continue
+    if {$distance > $tap_reach} continue
     lappend ranked [list [expr {abs($time - $aim) + 0.1 * $distance}] $net $time]
   }
   if {![llength $ranked]} continue
   lassign [lindex [lsort -real -index 0 $ranked] 0] score net time
   set predicted [expr {$lead - ($time - $feed)}]
+
+  # A late macro that no nearby net brings into the window climbs its own
+  # branch: the net that feeds the driver of its present net, one or two
+  # levels up. On the 3.0 floorplan, whose tree has about 20 ps of skew, no
+  # net within 30 um, nor within 60 um, brought two knot macros back into
+  # the window (trials r70 and r71).
+  set climbed $input
+  for {set level 0} {$level < 2 && $lead < [lindex $lead_window 0] && $predicted < [lindex $lead_window 0]} {incr level} {
+    set driver [$climbed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set climbed [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$climbed getFirstOutput]
+    if {$upper_driver eq "NULL"} break
+    set upper_time [clock_arrival "[[$upper_driver getInst] getName]/[[$upper_driver getMTerm] getName]" core_clk slow]
+    if {$upper_time eq ""} break
+    set net $climbed
+    set time $upper_time
+    set predicted [expr {$lead - ($time - $feed)}]
+  }
+  # A late macro takes the nearest tap to its aim even where that leads too
+  # far, with a delay buffer in front of its own, or where it only comes
+  # closer to the window.
+  if {$lead < [lindex $lead_window 0] && $predicted > [lindex $lead_window 1]} {
+    lappend moves [list $inst $buffer $input $net $predicted]
+    lappend delays $buffer
+    puts [format "eco: %s lead %.1f ps; its buffer moves to %s, for about %.1f ps, behind a delay buffer" \
+            [$inst getName] $lead [$net getName] $predicted]
+    continue
+  }
+  if {$lead < [lindex $lead_window 0] && $predicted > $lead + 5.0} {
+    lappend moves [list $inst $buffer $input $net $predicted]
+    puts [format "eco: %s lead %.1f ps; its buffer moves to %s, for about %.1f ps, the nearest to the window" \
+            [$inst getName] $lead [$net getName] $predicted]
+    continue
+  }
   if {$predicted < [lindex $lead_window 0] || $predicted > [lindex $lead_window 1]} {
     if {$lead > [lindex $lead_window 1]} {
-      puts [format "eco: %s lead %.1f ps; no tap net within 30 um serves, so a buffer goes in front of its own" \
-              [$inst getName] $lead]
+      puts [format "eco: %s lead %.1f ps; no tap net within %.0f um serves, so a buffer goes in front of its own" \
+              [$inst getName] $lead $tap_reach]
       lappend delays $buffer
     } else {
-      puts [format "eco: %s lead %.1f ps; no tap net within 30 um brings it into the window" [$inst getName] $lead]
+      puts [format "eco: %s lead %.1f ps; no tap net within %.0f um brings it into the window" \
+              [$inst getName] $lead $tap_reach]
     }
     continue
   }
@@ -321,6 +359,39 @@ for {set count 0} {$count > $best} {incr count -1} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold padding on extracted parasitics
+# ------------------------------------------------------------------------------
+# Sign-off reads hold about 3 ps below this extraction (runs r53, r55 and
+# r64), so an endpoint that the repairs left below the trim's margin on it
+# gets padding here, with the kit's delay cells, before the trim reads the
+# paths. Every net whose pins change, and every net of a cell that
+# legalization then moves, is routed again.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 2.0}]
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+set pins_before [net_pins]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set padded [expr {[llength [$block getInsts]] - $cells_before}]
+puts [format "eco: %d cells added for hold, keeping %.1f ps at every endpoint" $padded $hold_margin]
+
+# ------------------------------------------------------------------------------
 # Hold padding trimmed on extracted parasitics
 # ------------------------------------------------------------------------------
 # The repair pads hold on placement and global-route estimates, and the
@@ -329,7 +400,6 @@ for {set count 0} {$count > $best} {incr count -1} {
 # where every endpoint that it reaches keeps the flow's hold margin, with a
 # guard for the wire that joins its two nets. Endpoints are charged for each
 # buffer taken off their paths.
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 2.0}]
 
 proc pin_delay {inst} {
   set name [$inst getName]
@@ -493,7 +563,28 @@ foreach buffer $delays {
   set_dont_touch [get_cells [list [$added getName] [$buffer getName]]]
   lappend touched [$old getName] [$net getName]
 }
+
+set places_before [cell_places]
 detailed_placement
+
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [$inst getLocation]} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+puts "eco: $moved cells placed or moved by legalization, [llength [lsort -unique $touched]] nets to route again"
 
 # Nets are looked up again by name, since a trimmed chain destroys some.
 foreach name [lsort -unique $touched] {

@@ -35,8 +35,8 @@ SYNTH_LIBS    := $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_HOME)/lib/NLDM/asa
 LAYOUT = $(LAYOUT_FLOW) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   DCU_ROOT=$(ROOT) DCU_SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_HOME)
 
-PLACE_HOOKS   := $(addprefix $(ROOT)/flow/,floorplan_setup.tcl scan_swap.tcl macro_place.tcl bank_regions.tcl \
-                 pdn.tcl check_grid.tcl scan_stitch.tcl spare_rule.tcl pins.tcl pin_positions.tcl save_stage.tcl check_placed.tcl)
+PLACE_HOOKS   := $(ROOT)/tests/cases/pin_positions_1_1.tcl $(addprefix $(ROOT)/flow/,floorplan_setup.tcl scan_swap.tcl macro_place.tcl bank_regions.tcl \
+                 pdn.tcl check_grid.tcl scan_stitch.tcl spare_rule.tcl pins.tcl save_stage.tcl check_placed.tcl)
 
 # $(call settings,OUT,SECTIONS): the sections of config.mk that a stage reads,
 # by their ruled titles, so that a stage runs again only when its own
@@ -57,7 +57,7 @@ endef
 
 .PHONY: FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
         signoff signoff-dcu placed-timing row-budget tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
-        tie-pairs
+        tie-pairs hold-buffers pin-order
 
 ci: synth place check-floorplan early equivalence
 
@@ -117,9 +117,9 @@ place: $(PLACED).def
 # ------------------------------------------------------------------------------
 # Each later stage starts from the saved result of the one before it, and
 # runs again when that result or its own scripts and settings change.
-CTS_HOOKS     := $(addprefix $(ROOT)/flow/,pre_cts.tcl clock_points.tcl post_cts.tcl scan_reorder.tcl spare_rule.tcl \
+CTS_HOOKS     := $(addprefix $(ROOT)/flow/,region_members.tcl pre_cts.tcl clock_points.tcl post_cts.tcl scan_reorder.tcl spare_rule.tcl \
                  revision_ties.tcl spare_cells.tcl)
-ROUTE_HOOKS   :=
+ROUTE_HOOKS   := $(addprefix $(ROOT)/flow/,region_members.tcl pre_grt.tcl)
 FINAL_HOOKS   := $(addprefix $(ROOT)/flow/,final_report.tcl)
 
 # $(call save_defs,STAGES): a DEF of each saved stage
@@ -174,7 +174,7 @@ route: $(FLOW_RESULTS)/5_route.def
 # It starts from the filled route (5_3_fillcell), so that it can run again
 # alone, and its result stands in for 5_route, which finishing reads.
 $(STAMPS)/eco.hash: FORCE $(FLOW_RESULTS)/5_route.def
-	$(call hash_inputs,$@,$(STAMPS)/route.hash $(ROOT)/flow/eco.tcl)
+	$(call hash_inputs,$@,$(STAMPS)/route.hash $(ROOT)/flow/eco.tcl $(ROOT)/flow/region_members.tcl)
 
 $(FLOW_RESULTS)/5_4_eco.def: $(STAMPS)/eco.hash $(FLOW_RESULTS)/5_route.def
 	rm -f $(FLOW_RESULTS)/5_4_eco.* $(FLOW_RESULTS)/6_*
@@ -228,6 +228,10 @@ check-floorplan: $(PLACED).def
 	  STAGE=2_1_floorplan; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_utilization.log
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  STAGE=3_3_place_gp; $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_floorplan.log
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/row_budget.tcl RUN_LOG_NAME_STEM=check_band_budget \
+	  STAGE=3_3_place_gp BUDGET_LIMIT=density > /dev/null; \
+	  $(ROOT)/scripts/own_check.sh floorplan $$? $(FLOW_LOGS)/check_band_budget.log
+	$(MAKE) --no-print-directory -C $(ROOT) pin-order PIN_ORDER_DEF=$(PLACED).def
 	$(MAKE) --no-print-directory -C $(ROOT) port-levels PORT_STAGE=3_3_place_gp
 
 # Hold buffers by the class of path that they repair, on a saved stage:
@@ -237,6 +241,16 @@ HOLD_STAGE ?= 6_final
 hold-classes:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$(HOLD_STAGE) \
 	  STAGE=$(HOLD_STAGE)
+
+# The count of hold buffers in the final layout against the 1,250 of
+# revision 3.0, an own check of make signoff
+HOLD_LIMIT ?= 1250
+
+hold-buffers: $(FINAL).gds
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_buffers \
+	  STAGE=6_final HOLD_LIMIT=$(HOLD_LIMIT) > /dev/null; \
+	  status=$$?; grep -E '^hold_classes: [a-z_]+ +[0-9]' $(FLOW_LOGS)/hold_buffers.log; \
+	  $(ROOT)/scripts/own_check.sh hold $$status $(FLOW_LOGS)/hold_buffers.log
 
 # Clock tree levels, cells and arrivals by area on a saved stage:
 # make tree-report TREE_STAGE=4_cts
@@ -282,26 +296,28 @@ layout-step:
 	$(LAYOUT) $(STEP)
 
 # ------------------------------------------------------------------------------
-# Static drop of the final layout under stated assumptions
+# Static drop of a layout under stated assumptions
 # ------------------------------------------------------------------------------
 # The final report's figure comes from the slow corner at default activity.
 # The settings below change one assumption at a time, for example
 #   make drop-compare DROP_CORNER=typical DROP_ACTIVITY=build/signoff/NAME/activity/activity.tcl
-# DROP_SHELL="openroad -exit -no_init" runs it on the solver that sign-off uses.
+# DROP_SHELL="openroad -exit -no_init" runs it on the solver that sign-off uses,
+# and DROP_STAGE=5_1_grt on a trial before routing.
 DROP_CORNER   ?= slow
 DROP_ACTIVITY ?= default
 DROP_SOURCES  ?= bumps
 DROP_RES      ?= flow
 DROP_MACRO_MW ?= 0
+DROP_STAGE    ?= 6_final
 DROP_SHELL    ?= $(LAYOUT_SHELL)
-DROP_NAME     ?= $(notdir $(firstword $(DROP_SHELL)))_$(DROP_CORNER)_$(if $(filter default,$(DROP_ACTIVITY)),default,workload)_$(DROP_SOURCES)_$(DROP_RES)_$(DROP_MACRO_MW)
+DROP_NAME     ?= $(DROP_STAGE)_$(notdir $(firstword $(DROP_SHELL)))_$(DROP_CORNER)_$(if $(filter default,$(DROP_ACTIVITY)),default,workload)_$(DROP_SOURCES)_$(DROP_RES)_$(DROP_MACRO_MW)
 DROP_OUT      := $(DESIGN_BUILD)/drop/$(DROP_NAME)
 
 .PHONY: drop-compare
 drop-compare:
 	mkdir -p $(DROP_OUT)
 	DCU_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_HOME) DROP_RESULTS=$(FLOW_RESULTS) DROP_OUT=$(DROP_OUT) \
-	  DROP_CORNER=$(DROP_CORNER) DROP_SOURCES=$(DROP_SOURCES) DROP_RES=$(DROP_RES) DROP_MACRO_MW=$(DROP_MACRO_MW) \
+	  DROP_STAGE=$(DROP_STAGE) DROP_CORNER=$(DROP_CORNER) DROP_SOURCES=$(DROP_SOURCES) DROP_RES=$(DROP_RES) DROP_MACRO_MW=$(DROP_MACRO_MW) \
 	  DROP_ACTIVITY=$(if $(filter default,$(DROP_ACTIVITY)),default,$(abspath $(DROP_ACTIVITY))) \
 	  $(DROP_SHELL) $(ROOT)/flow/drop_compare.tcl > $(DROP_OUT)/drop.log 2>&1; \
 	  status=$$?; grep -E '^(drop:|Error)' $(DROP_OUT)/drop.log; exit $$status
@@ -314,7 +330,7 @@ drop-compare:
 # SIGNOFF_TESTS names the simulations of the testbench that join them.
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= bench-xcheck bench-bank-map bench-hold scan-shift xcheck-netlist
-OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree port-levels tie-pairs $(SIGNOFF_TESTS)
+OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree hold-buffers pin-order port-levels tie-pairs $(SIGNOFF_TESTS)
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
@@ -334,6 +350,15 @@ PORT_STAGE ?= 6_final
 port-levels:
 	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_port_levels.tcl RUN_LOG_NAME_STEM=check_port_levels_$(PORT_STAGE) \
 	  STAGE=$(PORT_STAGE); $(ROOT)/scripts/own_check.sh ports $$? $(FLOW_LOGS)/check_port_levels_$(PORT_STAGE).log
+
+# The pins of every edge in the order, layer and size of release 1.1, on
+# the final DEF or on another one: make pin-order PIN_ORDER_DEF=FILE
+PIN_ORDER_DEF ?=
+
+pin-order: $(if $(PIN_ORDER_DEF),,$(FINAL).gds)
+	python3 $(ROOT)/flow/pin_positions.py order $(or $(PIN_ORDER_DEF),$(FINAL).def) \
+	  $(ROOT)/tests/cases/pin_positions_1_1.tcl > $(DESIGN_BUILD)/pin_order.log 2>&1; status=$$?; \
+	  cat $(DESIGN_BUILD)/pin_order.log; $(ROOT)/scripts/own_check.sh pins $$status $(DESIGN_BUILD)/pin_order.log
 
 # The revision code's tie pairs in the final DEF, or in another one:
 # make tie-pairs TIE_DEF=FILE

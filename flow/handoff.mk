@@ -63,38 +63,31 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
 .PHONY: handoff-layout handoff-views handoff-selftest readme-picture pin-table pin-compare
 
 # The views and the checks' self-test, with the scan chain report of the
-# layout beside them, and the pins compared with release 1.1.
+# layout and the pin table beside them, and the pin order compared with
+# release 1.1.
 .PHONY: handoff
 
 handoff: handoff-layout
 
 handoff-layout: handoff-views handoff-selftest pin-compare
 	cp $(FLOW_REPORTS)/scan_chains.tsv $(HANDOFF_DIR)/dcu_scan_chains.tsv
+	cp $(PIN_COMPARE)/pin_table.rst $(HANDOFF_DIR)/dcu_pin_table.rst
 
 # ------------------------------------------------------------------------------
 # Pins against release 1.1
 # ------------------------------------------------------------------------------
-# The block keeps the outline, the pins and the supply straps of release
-# 1.1. The pin table of the final layout must equal the one written from the
-# 1.1 layout (tests/cases/pin_table_1_1.rst, run r25) but for the line that
-# names the run, and every signal pin must stand at its 1.1 position, layer
-# and size, which the table's first and last pins alone do not show.
-PIN_REFERENCE := $(ROOT)/tests/cases/pin_table_1_1.rst
+# Release 3.0 has a new outline, so the pins have new positions, but every
+# edge keeps the pins of release 1.1 in their 1.1 order, each with its layer
+# and size (tests/cases/pin_positions_1_1.tcl, written from the 1.1 layout
+# of run r25). The pin table of the final layout stands beside the views.
+PIN_REFERENCE := $(ROOT)/tests/cases/pin_positions_1_1.tcl
 PIN_COMPARE   := $(HANDOFF_WORK)/pins
 
 pin-compare: $(FINAL).def $(FINAL).v
 	rm -rf $(PIN_COMPARE)
 	mkdir -p $(PIN_COMPARE)
 	$(PYTHON_EXE) $(ROOT)/flow/pin_table.py $(FINAL).def $(FINAL).v $(PIN_COMPARE)/pin_table.rst --run compared
-	grep -v 'of run ' $(PIN_REFERENCE) > $(PIN_COMPARE)/reference.body
-	grep -v 'of run ' $(PIN_COMPARE)/pin_table.rst > $(PIN_COMPARE)/final.body
-	failed=0; \
-	if cmp -s $(PIN_COMPARE)/reference.body $(PIN_COMPARE)/final.body; then \
-	  echo "PASS  pin_table_equal  the pin table, supply straps included, equals that of release 1.1"; \
-	else echo "FAIL  pin_table_equal  the pin table differs from that of release 1.1:"; \
-	  diff $(PIN_COMPARE)/reference.body $(PIN_COMPARE)/final.body | head -n 6; failed=1; fi; \
-	python3 $(ROOT)/flow/pin_positions.py compare $(FINAL).def $(ROOT)/flow/pin_positions.tcl || failed=1; \
-	exit $$failed
+	python3 $(ROOT)/flow/pin_positions.py order $(FINAL).def $(PIN_REFERENCE)
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 

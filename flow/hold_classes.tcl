@@ -194,8 +194,8 @@ foreach class $classes {
 }
 puts "hold_classes: slack is that of the worst early path through each buffer, at any corner"
 
-# The repair after the tree may use the kit's delay cells, and the one after
-# global routing uses buffers alone, so the cells are counted by kind too.
+# The repairs may use the kit's delay cells, so the cells are counted by
+# kind too.
 set kinds {}
 foreach inst $buffers {
   dict incr kinds [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
@@ -207,4 +207,13 @@ if {[llength $unknown]} {
     puts "hold_classes: unknown [join $row { }]"
   }
   utl::error FLW 173 "[llength $unknown] of $total hold buffers lie on no path of a known class"
+}
+
+# With HOLD_LIMIT, the count is judged against it (revision 3.0: 1,250).
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+  set limit $::env(HOLD_LIMIT)
+  puts [format "%s  hold_buffers           %d hold buffers (limit %d)" [expr {$total <= $limit ? "PASS" : "FAIL"}] $total $limit]
+  if {$total > $limit} {
+    exit 1
+  }
 }

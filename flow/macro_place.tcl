@@ -21,8 +21,8 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # ------------------------------------------------------------------------------
 set halo          2.0
 set channel       20.0
-set group_channel 12.0
-set east_minimum  15.0
+set group_channel 8.0
+set east_minimum  12.0
 
 # Macros go on the grid of the cell sites and M5 tracks in x, and of the M4
 # tracks in y, so that their M4 pins sit on tracks.

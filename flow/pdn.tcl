@@ -30,10 +30,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # of the far core edge, and the cells beyond it reach the mesh only along M6
 # through the vias of one M7 strap. The pitch is therefore set from the core,
 # so that the outer pairs stand 2 um inside both edges. It is no coarser than
-# 21.6 um and a multiple of 0.32 um, which holds whole M7, M8 and M9 tracks.
+# DCU_MESH_PITCH and a multiple of 0.32 um, which holds whole M7, M8 and M9
+# tracks.
 proc mesh_pitch {length} {
   set span [expr {$length - 2 * 2.0 - 3.2}]
-  set sets [expr {int(ceil($span / 21.6)) + 1}]
+  set sets [expr {int(ceil($span / $::env(DCU_MESH_PITCH))) + 1}]
   return [format %.2f [expr {floor($span / ($sets - 1) / 0.32) * 0.32}]]
 }
 

@@ -93,6 +93,67 @@ def compare(args):
           f"{os.path.basename(args.positions)}")
 
 
+def edges(pins, die):
+    """Pins of each edge, sorted along it, from (layer, x1, y1, x2, y2)."""
+    width, height = die
+    found = {"north": [], "west": [], "east": [], "south": []}
+    for name, (layer, x1, y1, x2, y2) in pins.items():
+        if abs(y2 - height) < 0.0005:
+            found["north"].append(((x1 + x2) / 2, name))
+        elif abs(x1) < 0.0005:
+            found["west"].append(((y1 + y2) / 2, name))
+        elif abs(x2 - width) < 0.0005:
+            found["east"].append(((y1 + y2) / 2, name))
+        elif abs(y1) < 0.0005:
+            found["south"].append(((x1 + x2) / 2, name))
+        else:
+            fail(f"pin {name} touches no edge of the die")
+    return {edge: sorted(entries) for edge, entries in found.items()}
+
+
+def order(args):
+    expected = read_commands(args.positions)
+    found = signal_pins(args.def_file)
+    _, units, box, _, _ = pin_table.read_def(args.def_file)
+    die = ((box[2] - box[0]) / units, (box[3] - box[1]) / units)
+    reference_die = (max(box[3] for box in expected.values()), max(box[4] for box in expected.values()))
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    if missing or extra:
+        fail(f"{len(missing)} missing and {len(extra)} added of {len(expected)} signal pins: "
+             f"{', '.join((missing + extra)[:3])}")
+    faults = []
+    for name in sorted(expected):
+        want, have = expected[name], found[name]
+        if want[0] != have[0] or abs((want[3] - want[1]) - (have[3] - have[1])) > 0.0005 \
+                or abs((want[4] - want[2]) - (have[4] - have[2])) > 0.0005:
+            faults.append(f"{name} is {have[0]} {have[3] - have[1]:.3f} x {have[4] - have[2]:.3f}, "
+                          f"was {want[0]} {want[3] - want[1]:.3f} x {want[4] - want[2]:.3f}")
+    reference_edges = edges(expected, reference_die)
+    found_edges = edges(found, die)
+    counts = []
+    for edge in ("north", "west", "east", "south"):
+        want = [name for _, name in reference_edges[edge]]
+        have = [name for _, name in found_edges[edge]]
+        if want != have:
+            first = next((index for index, (a, b) in enumerate(zip(want, have)) if a != b), min(len(want), len(have)))
+            faults.append(f"{edge} edge: {len(have)} pins against {len(want)}, order differs from position {first} "
+                          f"({have[first] if first < len(have) else 'none'} for "
+                          f"{want[first] if first < len(want) else 'none'})")
+        positions = [position for position, _ in found_edges[edge]]
+        close = [f"{found_edges[edge][i][1]} {positions[i + 1] - positions[i]:.3f} um"
+                 for i in range(len(positions) - 1) if positions[i + 1] - positions[i] < args.spacing - 0.0005]
+        if close:
+            faults.append(f"{edge} edge: {len(close)} pins closer than {args.spacing} um to the next, such as {close[0]}")
+        if have:
+            counts.append(f"{edge} {len(have)}")
+    if faults:
+        print(f"FAIL  pin_order  {len(faults)} faults: {'; '.join(faults[:3])}")
+        sys.exit(1)
+    print(f"PASS  pin_order  every edge in the order of {os.path.basename(args.positions)} "
+          f"({', '.join(counts)}), each pin's layer and size equal, neighbours at least {args.spacing} um apart")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -103,9 +164,15 @@ def main():
     checker = commands.add_parser("compare")
     checker.add_argument("def_file")
     checker.add_argument("positions")
+    sequence = commands.add_parser("order")
+    sequence.add_argument("def_file")
+    sequence.add_argument("positions")
+    sequence.add_argument("--spacing", type=float, default=0.096)
     args = parser.parse_args()
     if args.command == "write":
         write(args)
+    elif args.command == "order":
+        order(args)
     else:
         compare(args)
 

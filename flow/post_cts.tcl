@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The placement regions, lifted while the tree was built, come back with
+# the tree's cells that stand in them.
+restore_regions
+
 set macro_lead    40.0
 set clock_buffer  BUFx4_ASAP7_75t_L
 set delay_buffer  BUFx2_ASAP7_75t_L
@@ -194,6 +198,7 @@ foreach scene {slow fast} {
 set lead_moved 0
 set lead_moves {}
 set kept_crossing {}
+set crossing_made {}
 foreach cell [dict values $lead_cells] {
   set pin [clock_pin_of $cell]
   set leaf [[$pin getNet] getFirstOutput]
@@ -206,6 +211,14 @@ foreach cell [dict values $lead_cells] {
       }
     }
   }
+  # A gate that also clocks crossing registers stays where it is. The feed
+  # that was to keep their time put them 22 to 40 ps later on the 3.0
+  # floorplan, and the latest register then missed 240 ps (trials r66 to
+  # r68).
+  if {[llength $below]} {
+    puts "post_cts: [$cell getName] stays on its own net, since it also clocks [llength $below] crossing registers"
+    continue
+  }
   set below_before [arrivals $below slow]
   set upper [[[$leaf getInst] findITerm A] getNet]
   set old   [$pin getNet]
@@ -215,32 +228,72 @@ foreach cell [dict values $lead_cells] {
   lappend lead_moves [list $cell $pin $old]
   if {![llength $below]} continue
 
-  set xs [lmap register $below {lindex [$register getLocation] 0}]
-  set ys [lmap register $below {lindex [$register getLocation] 1}]
-  set x [expr {round([mean $xs])}]
-  set y [expr {round([mean $ys])}]
+  # The feed stands beside the gate, since its leaves spread over the
+  # registers. At the registers' mean it stood 17 um from the gate on the
+  # 3.0 floorplan, with leaves on the far side of the gate (trial r66).
+  lassign [$cell getLocation] x y
   set name "[$cell getName]_crossing"
 
-  # The leaves take at most 16 registers each, in order across the area, so
+  # A BUFx4 beside the gate takes the place of the level that the gate
+  # gained, and BUFx2 follow while the registers are still early. The
+  # builder's leaves below the gate that clock crossing registers alone
+  # move behind it as they are. The other crossing registers take leaves
+  # of their own, at most 16 registers each, in order across the area, so
   # that the clock slew stays well inside sign-off's 60 ps at TT (one BUFx4
-  # over the 61 settings registers gave 81 ps, trial r49). A BUFx2 in front
-  # of them takes the place of the level that the gate gained, and more
-  # follow while the registers are still early.
+  # over the 61 settings registers gave 81 ps, trial r49). New leaves for
+  # every crossing register put them 40 ps later on the 3.0 floorplan
+  # (trial r67).
   set feed_net [odb::dbNet_create $block "${name}_net"]
   $feed_net setSigType CLOCK
-  set leaf_cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "${name}_feed"]
-  [$leaf_cell findITerm A] connect [[$cell findITerm GCLK] getNet]
+  set leaf_cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_feed"]
+  set made_insts [list $leaf_cell]
+  set made_nets  [list $feed_net]
+  set old_nets   {}
+  set gated_net  [[$cell findITerm GCLK] getNet]
+  [$leaf_cell findITerm A] connect $gated_net
   [$leaf_cell findITerm Y] connect $feed_net
   $leaf_cell setLocation $x $y
   $leaf_cell setPlacementStatus PLACED
-  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $below]
+
+  set loose {}
+  set own_leaves {}
+  foreach register $below {
+    set driver [[[clock_pin_of $register] getNet] getFirstOutput]
+    set leaf_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$leaf_inst eq $cell || $leaf_inst eq "NULL" || ![regexp {^BUF} [[$leaf_inst getMaster] getName]] ||
+        [[$leaf_inst findITerm A] getNet] ne $gated_net} {
+      lappend loose $register
+      continue
+    }
+    set only_crossing 1
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm getInst] ne $leaf_inst && [$iterm isInputSignal] && [$iterm getInst] ni $below} {
+        set only_crossing 0
+      }
+    }
+    if {$only_crossing} {
+      dict set own_leaves [$leaf_inst getName] $leaf_inst
+    } else {
+      lappend loose $register
+    }
+  }
+  dict for {leaf_name leaf_inst} $own_leaves {
+    set pin [$leaf_inst findITerm A]
+    lappend old_nets $pin $gated_net
+    $pin disconnect
+    $pin connect $feed_net
+  }
+
+  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $loose]
   set groups [expr {([llength $ordered] + 15) / 16}]
-  set size   [expr {([llength $ordered] + $groups - 1) / $groups}]
+  set size   [expr {$groups ? ([llength $ordered] + $groups - 1) / $groups : 0}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_leaf_$group"]
     set leaf_net [odb::dbNet_create $block "${name}_leaf_net_$group"]
     $leaf_net setSigType CLOCK
+    lappend made_insts $leaf
+    lappend made_nets $leaf_net
     [$leaf findITerm A] connect $feed_net
     [$leaf findITerm Y] connect $leaf_net
     $leaf setLocation [expr {round([mean [lmap register $members {lindex [$register getLocation] 0}]])}] \
@@ -248,10 +301,12 @@ foreach cell [dict values $lead_cells] {
     $leaf setPlacementStatus PLACED
     foreach register $members {
       set register_pin [clock_pin_of $register]
+      lappend old_nets $register_pin [$register_pin getNet]
       $register_pin disconnect
       $register_pin connect $leaf_net
     }
   }
+  puts "post_cts: [dict size $own_leaves] leaves of the tree and [llength $loose] more crossing registers behind ${name}_feed"
   set feed $leaf_cell
   for {set count 1} {$count <= 3} {incr count} {
     estimate_parasitics -placement
@@ -259,6 +314,8 @@ foreach cell [dict values $lead_cells] {
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "${name}_delay_$count"]
     set delay_net [odb::dbNet_create $block "${name}_delay_net_$count"]
     $delay_net setSigType CLOCK
+    lappend made_insts $delay
+    lappend made_nets $delay_net
     [$delay findITerm A] connect [[$feed findITerm A] getNet]
     [$delay findITerm Y] connect $delay_net
     [$feed findITerm A] disconnect
@@ -268,7 +325,8 @@ foreach cell [dict values $lead_cells] {
     set feed $delay
   }
   estimate_parasitics -placement
-  lappend kept_crossing [format "%d crossing registers below %s from %.1f to %.1f ps at SS" \
+  dict set crossing_made [$cell getName] [list $old_nets $made_insts $made_nets]
+  dict set kept_crossing [$cell getName] [format "%d crossing registers below %s from %.1f to %.1f ps at SS" \
                            [llength $below] [$cell getName] [mean $below_before] [mean [arrivals $below slow]]]
 }
 estimate_parasitics -placement
@@ -294,6 +352,25 @@ foreach move $lead_moves {
   $pin connect $old
   incr lead_moved -1
   puts "post_cts: [$cell getName] stays on its own net, since one level up would lead the mean by over $lead_bound ps"
+
+  # Its crossing registers go back onto the leaves that they came from, and
+  # the leaves made for them are removed, since the gate no longer gains a
+  # level.
+  if {[dict exists $crossing_made [$cell getName]]} {
+    lassign [dict get $crossing_made [$cell getName]] old_nets made_insts made_nets
+    foreach {pin net} $old_nets {
+      $pin disconnect
+      $pin connect $net
+    }
+    foreach inst $made_insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $made_nets {
+      odb::dbNet_destroy $net
+    }
+    dict unset kept_crossing [$cell getName]
+    puts "post_cts: the crossing registers below [$cell getName] back on their leaves"
+  }
   estimate_parasitics -placement
 }
 foreach scene {slow fast} {
@@ -307,7 +384,7 @@ foreach scene {slow fast} {
     utl::error FLW 175 [format "an input register leads the mean by %.1f ps at %s, over %.1f" $ahead $scene $lead_bound]
   }
 }
-foreach line $kept_crossing {
+foreach line [dict values $kept_crossing] {
   puts "post_cts: $line"
 }
 
@@ -511,6 +588,9 @@ foreach inst [$block getInsts] {
   # level above its tap, through delay buffers until it reaches the aim.
   # The delay buffers stand beside the driver of that net, so that the long
   # wire to the macro loads a delay buffer and not the tree.
+  # On a tree whose skew is small, the net one level above can still be
+  # late, so the feed climbs a second level where it must (trial r69: two
+  # macros 19.4 and 22.5 ps ahead, against the 20 ps of the check).
   set feed $buffer
   if {$reached - $target > 6.0} {
     set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
@@ -518,6 +598,14 @@ foreach inst [$block getInsts] {
     $input connect $upper
     estimate_parasitics -placement
     set early [clock_arrival [pin_name $pin] core_clk]
+    set driver [[$upper getFirstOutput] getInst]
+    if {$early ne "" && $early - $target > 6.0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      set early [clock_arrival [pin_name $pin] core_clk]
+    }
     set count 0
     while {$early ne "" && $early < $target - 6.0 && $count < 4} {
       incr count

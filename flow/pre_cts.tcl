@@ -2,6 +2,9 @@
 # pre_cts.tcl : clock wire estimate and macros off the tree
 # ==============================================================================
 
+# Every legalization of this stage first lets the cells in a region join it.
+source $::env(DCU_ROOT)/flow/region_members.tcl
+
 # Clock nets are routed on M5 and above, far below the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
@@ -27,3 +30,8 @@ puts "pre_cts: [dict size $::macro_clock_nets] macro clock pins taken off the cl
 # Common points above related clock gates
 # ------------------------------------------------------------------------------
 source $::env(DCU_ROOT)/flow/clock_points.tcl
+
+# ------------------------------------------------------------------------------
+# Placement regions, off while the tree is built
+# ------------------------------------------------------------------------------
+lift_regions

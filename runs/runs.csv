@@ -63,3 +63,19 @@ r54b,14,GDS (ECO trial: two hold buffers; no exception),+24.2,0,+3.4,0,0,5929,si
 r54c,14,GDS (ECO trial: review fixes; buffers in order),+24.2,0,+3.4,0,-,5929,sign-off timing frozen pass; new crossing +20.4 ps at FF,r54_eco_2_2.rst
 r55,14,GDS and sign-off (release 2.2; clean clone of a855bef; 2.1 rebuilt and held to its digest),+24.2,0,+3.4,0,0,5929,SIGNOFF PASS dcu and dcu_eco; cells added removed resized moved 0; 41 nets rerouted; 71.68 mW; 15 spares taken,r55_release_2_2.rst
 r56,14,function (revision 2.2 folded into the sources),-,-,-,-,-,-,bench 16/16 1187 Mpx/s latency 17; coverage 100 %; mutants 29/30 control 20/20; lock pass,r56_fold_2_2.rst
+r57,14,global route (3.0 outline and row budget as specified),-65.5,-309.5,-12.0,0,-,6107,placed timing SS after placement repair; output queue outside the east strip,r57_trials_3_0.rst
+r58,14,global route (blend region sized to 65 %),-126.6,-390.5,-12.4,1,-,-,placed timing SS; table writer to knot addresses; one M5 overflow in the blend region,r57_trials_3_0.rst
+r58m,14,global route (r58 with the mesh capped at 21.6 um),-,-,-,-,-,-,drop compare at global route: VDD 10.61 % VSS 10.55 % at default activity,r57_trials_3_0.rst
+r59,14,global route (blend region at 55 %),-92.6,-281.4,-12.7,0,-,-,placed timing SS; +24.0 ps before legalization,r57_trials_3_0.rst
+r60,14,global route (placement to 5 % overflow),-63.7,-196.7,-,0,-,-,placed timing SS; +34.1 ps before legalization,r57_trials_3_0.rst
+r61,14,global route (cells in a region join its group),+23.8,0,-14.2,0,-,6104,placed timing SS; settings registers 302.5 ps (estimate),r57_trials_3_0.rst
+r62,14,global route (crossing leaves removed with a lead move),+23.8,0,-,0,-,-,875 hold buffers at global route with a margin of 8 ps,r57_trials_3_0.rst
+r63,14,GDS (delay cells in the global-route repair),+23.8,0,-,0,0,-,latest register 255.9 ps; 584 hold buffers,r57_trials_3_0.rst
+r64,14,GDS and sign-off (crossing registers back on their leaves),+25.1,0,+3.4,0,0,5937,sign-off: all but record (2.x figures); 71.64 mW; drop 1.42 and 1.40 %; latest register 239.8 ps,r57_trials_3_0.rst
+r65,14,GDS (hold padding in the routed ECO),+25.1,0,+3.4,0,0,-,sign-off slack only; 1754 hold buffers with the padding after the trim,r57_trials_3_0.rst
+r66,14,GDS (regions lifted while the tree is built),+23.8,0,-,0,0,-,settings registers 269.4 ps,r57_trials_3_0.rst
+r67,14,GDS (crossing feed beside its gate),+23.8,0,-,0,0,-,latest register 265.1 ps,r57_trials_3_0.rst
+r68,14,GDS (the builder's crossing leaves behind the feed),+23.8,0,-,0,0,-,latest register 262.1 ps; 256.2 ps with a BUFx4 feed,r57_trials_3_0.rst
+r69,14,GDS (a gate over crossing registers keeps its net),+23.8,0,-,0,0,-,core_clk 215.3 to 234.2 ps; K0.2 and K1.2 lead 11.5 ps,r57_trials_3_0.rst
+r70,14,GDS (macro feeds two levels up; taps to 60 um),+23.8,0,-,0,0,-,K0.2 11.4 ps ahead,r57_trials_3_0.rst
+r71,14,GDS (late macros take far taps),+23.8,0,-,0,0,-,K1.2 14.7 ps ahead,r57_trials_3_0.rst

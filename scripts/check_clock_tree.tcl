@@ -30,6 +30,10 @@ set insertion_limit [expr {$core_period / 3.0}]
 set crossing_limit  20.0
 set macro_lead      {20.0 60.0}
 
+# The latest core_clk register at SS is held to 240 ps, the aim of
+# revision 2.1 and a target of revision 3.0.
+set latest_limit    240.0
+
 proc check {name ok detail} {
   global failures
   puts [format "%s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
@@ -129,8 +133,8 @@ foreach scene $scenes {
     check "insertion/$clock/$scene" [expr {$high <= $insertion_limit}] \
       [format "%.1f to %.1f ps, mean %.1f (limit %.1f)" $low $high [mean $list] $insertion_limit]
     if {$clock eq "core_clk" && $scene eq "slow"} {
-      puts [format "NOTE  %-28s %.1f ps, against the aim of 240.0 ps of revision 2.1 (not judged)" \
-              "latest/$clock/$scene" $high]
+      check "latest/$clock/$scene" [expr {$high <= $latest_limit}] \
+        [format "%.1f ps (limit %.1f)" $high $latest_limit]
     }
   }
 
@@ -192,6 +196,7 @@ proc input_registers {macro} {
 # at the fast corner is reported beside the judged one at the slow corner.
 foreach scene $scenes {
   set leads {}
+  set macros_outside {}
   set macros 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -203,11 +208,18 @@ foreach scene $scenes {
       check "macro_clock" 0 "[$inst getName] or its registers are not on core_clk"
       continue
     }
-    lappend leads [expr {[mean $times] - $macro}]
+    set lead [expr {[mean $times] - $macro}]
+    lappend leads $lead
+    if {$lead < [lindex $macro_lead 0] || $lead > [lindex $macro_lead 1]} {
+      lappend macros_outside [format "%s %.1f" [regsub {\.u_sram\.u_macro$} [string map {\\ {}} [$inst getName]] {}] $lead]
+    }
   }
   set low  [tcl::mathfunc::min {*}$leads]
   set high [tcl::mathfunc::max {*}$leads]
   set text [format "%d macros clocked %.1f to %.1f ps ahead of their address registers" [llength $leads] $low $high]
+  if {[llength $macros_outside]} {
+    append text ", outside the limits: [join $macros_outside {, }]"
+  }
   if {$scene eq [lindex $scenes 0]} {
     check "macro_lead/$scene" [expr {[llength $leads] == $macros && $low >= [lindex $macro_lead 0] && $high <= [lindex $macro_lead 1]}] \
       [format "%s (limits %.0f to %.0f)" $text {*}$macro_lead]

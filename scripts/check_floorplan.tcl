@@ -36,24 +36,23 @@ proc plain {name} {
 # ------------------------------------------------------------------------------
 # Outline and utilization, on the floorplan
 # ------------------------------------------------------------------------------
-# The outline was fixed at the RTL freeze of release 1.0 and every later
-# release keeps it, so that the block keeps its place in the chip
-# floorplan. Utilization is reported, and the placer needs room above it:
-# the cells of the floorplan, with the scan flops swapped in, must stay
-# below the global placement density.
+# The outline of revision 3.0 is fixed at its floorplan freeze (design
+# specification, section 7.1). Utilization is reported, and the placer needs
+# room above it: the cells of the floorplan, with the scan flops swapped in,
+# must stay below the global placement density.
 if {$stage eq "2_1_floorplan"} {
-  set released_die  {0 0 186.624 125.820}
-  set released_core {2.160 2.160 184.464 123.660}
+  set frozen_die  {0 0 175.824 119.880}
+  set frozen_core {2.160 2.160 173.664 117.720}
   set die_ok 1
   set core_ok 1
-  foreach given $::env(DIE_AREA) released $released_die {
-    if {abs($given - $released) > 0.0005} { set die_ok 0 }
+  foreach given $::env(DIE_AREA) frozen $frozen_die {
+    if {abs($given - $frozen) > 0.0005} { set die_ok 0 }
   }
-  foreach given $::env(CORE_AREA) released $released_core {
-    if {abs($given - $released) > 0.0005} { set core_ok 0 }
+  foreach given $::env(CORE_AREA) frozen $frozen_core {
+    if {abs($given - $frozen) > 0.0005} { set core_ok 0 }
   }
   check outline [expr {$die_ok && $core_ok}] \
-    "die {$::env(DIE_AREA)}, core {$::env(CORE_AREA)} (released die {$released_die}, core {$released_core})"
+    "die {$::env(DIE_AREA)}, core {$::env(CORE_AREA)} (frozen die {$frozen_die}, core {$frozen_core})"
 
   set area 0.0
   foreach inst [$block getInsts] {
@@ -65,9 +64,17 @@ if {$stage eq "2_1_floorplan"} {
   set density [expr {100.0 * $::env(PLACE_DENSITY)}]
   check utilization [expr {$utilization < $density}] \
     [format "%.2f %% of the core (placement density %.0f %%)" $utilization $density]
-  set aspect [expr {($right - $left) / ($top - $bottom)}]
-  # About 3:2, taken as within 5 % of 1.5, wider east-west
-  check aspect [expr {abs($aspect - 1.5) <= 0.075}] [format "%.3f : 1 (target 1.5 within 0.075)" $aspect]
+  # The die is a rectangle of 1.45 to 1.55 : 1, wider east-west, on the
+  # macro grid in x and the row pitch in y. The die goal is sign-off's.
+  lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+  set die_width  [expr {$die_right - $die_left}]
+  set die_height [expr {$die_top - $die_bottom}]
+  set aspect [expr {$die_width / $die_height}]
+  set on_grid [expr {abs($die_width / 0.432 - round($die_width / 0.432)) < 1e-6 &&
+                     abs($die_height / 0.27 - round($die_height / 0.27)) < 1e-6}]
+  check aspect [expr {$aspect >= 1.45 && $aspect <= 1.55 && $on_grid}] \
+    [format "die %.3f x %.3f um, %.3f : 1 (1.45 to 1.55), %s" $die_width $die_height $aspect \
+       [expr {$on_grid ? "on the 0.432 um grid and the 0.27 um rows" : "off the 0.432 um grid or the 0.27 um rows"}]]
   exit [expr {$failures ? 1 : 0}]
 }
 
@@ -462,8 +469,9 @@ if {[regexp {^[456]_} $stage]} {
     }
     set worst [expr {max($worst, $nearest)}]
   }
-  # Reach of each spare master left, reported and not judged: the rule is
-  # the group's
+  # Reach of each spare master left: every logic cell must have a spare of
+  # each master within the same 20 um, so that a change of one gate of any
+  # master finds one beside it. A master with no spare left fails.
   set kinds {}
   foreach inst [$block getInsts] {
     if {![is_spare $inst] || [regexp {^TIE} [[$inst getMaster] getName]]} continue
@@ -494,8 +502,13 @@ if {[regexp {^[456]_} $stage]} {
         set farthest $nearest
       }
     }
-    puts [format "NOTE  spare_reach/%-14s %2d left, the farthest logic cell %.1f um away (not judged)" \
-            [regsub {_ASAP7_75t_\w+$} $master {}] [llength $spots] $farthest]
+    check spare_reach/[regsub {_ASAP7_75t_\w+$} $master {}] [expr {$farthest <= $spare_radius}] \
+      [format "%2d left, the farthest logic cell %.1f um away (limit %.0f)" [llength $spots] $farthest $spare_radius]
+  }
+  foreach master {NAND2x1 NOR2x1 INVx1 BUFx2 AO21x1 OA21x2 XOR2x1 AO22x1 SDFHx1} {
+    if {![llength [lsearch -all -inline -glob [dict keys $kinds] "${master}_*"]]} {
+      check spare_reach/$master 0 "no spare of this master left"
+    }
   }
 
   check spare_cells [expr {[llength $centres] > 0 && ![llength $spare_faults] && $worst <= $spare_radius}] \
