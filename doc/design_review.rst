@@ -444,3 +444,68 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+8. Revision 3.0 change
+======================
+
+The plan for revision 3.0, the cost-down die, was reviewed before it was
+filed, and four faults (W1 to W4) were fixed in it. The specification with
+the 3.0 change, its row budget, the fold of revision 2.2 and the trial
+layouts up to run r64, with the sign-off report of r64, were then read
+against the requirements by a reviewer who had no part in them, with cases
+for the channel and band budgets against the knot bits, the pin fit on
+each edge, the drop at the new density, hold at FF on the crossings, the
+spare reach and the fold. Seven more faults (X1 to X7) were found. The
+outline arithmetic, the region densities, the track use of the channels
+and the band, the pin fit and order, the drop, power, setup and crossing
+hold, the spare reach and the fold file for file were found sound.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 3.0 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   W1   high     One macro row holds six macros, 122.6 um of  The die target is set from the rows that     Row budget in the specification (section
+                 fixed width, so at 20,600 um2 a bank pair's  the macros leave (21,100 um2, about 64 %),   7.2.1); trials r57 to r61 with placed timing,
+                 region would be 74 to 78 % full and the      and the specification derives each region's  overflow and densities by region; the band
+                 blend region would shrink from 661 to        density before any trial.                    budget check in make ci; run r73.
+                 373 um2 for 297 flops.
+   W2   medium   The floorplan check fails utilization unless The placement density is derived again at    Floorplan check in make ci and make signoff,
+                 it is below the placement density of 0.64;   0.72, above the floorplan's 67.5 %.          seen to fail on the 2.x outline (run r64);
+                 the 2.2 cells over the new core are 67 %.                                                 run r73.
+   W3   medium   The new lock fails make test and make        The fold is the first landing; 3.0           CI of the fold commit (run r56); the README's
+                 signoff on every 2.x checkout, so 2.2's      supersedes 2.2 for metal-only changes; the   account of the older releases, tried on a
+                 sign-off could not be repeated.              README says how the older releases are       checkout of a855bef (run r73).
+                                                              rebuilt and where their figures stand.
+   W4   medium   The 2.x strap rule gives a coarser mesh on   The mesh pitch is capped at 18.4 um, from    make drop-compare at global route on the 2.2
+                 the smaller core while the current density   the 2.x mesh cell shrunk by the rise in      layout, the 2.x cap and the new cap (runs r57,
+                 rises, so the drop would near 3 %.           current density (section 7.3).               r58m); sign-off drop of run r73.
+   X1   medium   No check held the hold buffers to 1,250: a   The hold-buffers check of make signoff       hold-buffers, seen to fail at a limit of 400
+                 trial padded after the trim and left 1,754   judges the count; padding goes before the    on run r72's 501; run r73.
+                 (run r65).                                   trim; the macro leads are mended by the
+                                                              late macros' climb.
+   X2   medium   The latest register read 239.8 ps on the     The clock-tree check reads sign-off's        Clock-tree check on sign-off's parasitics,
+                 flow's extraction and 242.8 ps on sign-off's  parasitics in make signoff; the tree is      236.6 ps (run r72), seen to fail without
+                 (run r64), over the 240 ps target.           built with the regions lifted and the input  them; run r73.
+                                                              gate kept (218.3 to 235.6 ps, run r72).
+   X3   medium   Section 7.3 kept the 2.x mesh and clock pin  Section 7.3 gives the cap, its derivation,   This document set; run r57 record corrected.
+                 positions; the 2.x cap on the new core was   the pitches and the pin positions; the 2.x
+                 reported as 20.48 x 21.12 um but gives       cap is reported as 20.48 x 17.92 um.
+                 20.48 x 17.92 um.
+   X4   low      Section 7.1 quoted 65.3 % for the floorplan  Section 7.1 quotes 67.5 %, the figure that   Floorplan check, 67.47 % (run r73).
+                 utilization, without the scan swap.          the check judges, 4.5 points below 0.72.
+   X5   low      The group channel was narrowed to 8 um on    None: its mouth is the tightest area of the  Global route without overflow and detailed
+                 row density alone, and its mouth is the die's global route at 93 % of what detailed       routing without violation (run r73); a later
+                 tightest area (93 %).                        routing can fill, and no overflow or DRC     metal-only change there is held to M1 to M4.
+                                                              marker stands there.
+   X6   low      The pin order against 1.1 ran only in make   pin-order runs in make ci on the placed DEF  pin-order, seen to fail with a pin moved in
+                 handoff.                                     and in make signoff on the final DEF.        the reference (run r57 record); run r73.
+   X7   low      The specification named trials r57 to r59,  The specification names the trials, the     This document set; floorplan freeze at
+                 none of which met the freeze rule, and the   placement rules they brought (section 7.2.2) commit b904692.
+                 head built the 2.x outline.                  and the freeze from r61; the outline and its
+                                                              flow land together.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

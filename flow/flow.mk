@@ -369,8 +369,13 @@ tie-pairs: $(if $(TIE_DEF),,$(FINAL).gds)
 	  > $(DESIGN_BUILD)/tie_pairs.log 2>&1; status=$$?; cat $(DESIGN_BUILD)/tie_pairs.log; \
 	  $(ROOT)/scripts/own_check.sh tie_pairs $$status $(DESIGN_BUILD)/tie_pairs.log
 
+# On sign-off's parasitics, which make signoff writes before its own
+# checks run: make clock-tree CLOCK_SPEF_DIR= reads the flow's extraction.
+CLOCK_SPEF_DIR ?= $(BUILD_DIR)/signoff/dcu/parasitics
+
 clock-tree: $(FINAL).gds
-	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)
 
 signoff: signoff-dcu
 

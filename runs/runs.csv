@@ -79,3 +79,4 @@ r68,14,GDS (the builder's crossing leaves behind the feed),+23.8,0,-,0,0,-,lates
 r69,14,GDS (a gate over crossing registers keeps its net),+23.8,0,-,0,0,-,core_clk 215.3 to 234.2 ps; K0.2 and K1.2 lead 11.5 ps,r57_trials_3_0.rst
 r70,14,GDS (macro feeds two levels up; taps to 60 um),+23.8,0,-,0,0,-,K0.2 11.4 ps ahead,r57_trials_3_0.rst
 r71,14,GDS (late macros take far taps),+23.8,0,-,0,0,-,K1.2 14.7 ps ahead,r57_trials_3_0.rst
+r72,14,GDS and sign-off (late macros climb their own branch),+27.6,0,+4.2,0,0,5948,sign-off: all but record (2.x figures); 71.46 mW; drop 1.02 and 0.96 %; latest register 236.6 ps on sign-off parasitics; 501 hold buffers,r57_trials_3_0.rst

@@ -1,14 +1,28 @@
 # ==============================================================================
 # check_clock_tree.tcl : skew, insertion and matching of the routed trees
 # ==============================================================================
-# Runs in the layout flow's environment on the final database and its
-# extracted parasitics, at each corner, in mode func.
+# Runs in the layout flow's environment on the final database, at each
+# corner, in mode func, on sign-off's parasitics of each corner where
+# CLOCK_SPEF_DIR names them (make signoff), else on the flow's extraction.
+# Sign-off's read the latest register 3 ps later than the flow's (run r64).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DCU_ROOT)/flow/spare_rule.tcl
 set database [expr {[info exists ::env(CLOCK_CHECK_ODB)] ? $::env(CLOCK_CHECK_ODB) : "6_final.odb"}]
 load_design $database 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  foreach {scene file} {slow SS.spef fast FF.spef} {
+    if {![file readable $::env(CLOCK_SPEF_DIR)/$file]} {
+      puts "FAIL  parasitics                   $::env(CLOCK_SPEF_DIR)/$file is missing"
+      exit 1
+    }
+    read_spef -corner $scene $::env(CLOCK_SPEF_DIR)/$file
+  }
+  puts "check_clock_tree: sign-off's parasitics from $::env(CLOCK_SPEF_DIR)"
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  puts "check_clock_tree: the flow's extraction, 6_final.spef"
+}
 
 set ::clock_tree_built 1
 source $::env(DCU_ROOT)/constraints/dcu_func.sdc
