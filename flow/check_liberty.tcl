@@ -157,9 +157,12 @@ if {[llength $absent]} {
 # Clock insertion of this corner
 # ------------------------------------------------------------------------------
 # A view written with another corner loaded carries that corner's delays. The
-# midpoint of the model's clock tree delays must lie nearer to this corner's
-# mean register arrival (REFERENCE, measured on the final layout) than to any
-# other corner's.
+# model's largest clock tree delay must lie nearer to this corner's mean
+# register arrival (REFERENCE, measured on the final layout) than to any
+# other corner's. The midpoint of the smallest and largest delays served the
+# 2.x trees, but on the 3.0 tree two macros are fed from its second level,
+# and at TT that midpoint came nearer the FF mean (150.1 against 171.4 and
+# 133.0 ps, run r73).
 set channel [open $::env(REFERENCE)]
 set compared {}
 while {[gets $channel line] >= 0} {
@@ -168,7 +171,7 @@ while {[gets $channel line] >= 0} {
     fail "no clock tree delays on pin $source"
     continue
   }
-  set midpoint [expr {([dict get $insertion $source min_clock_tree_path] + [dict get $insertion $source max_clock_tree_path]) / 2.0}]
+  set midpoint [dict get $insertion $source max_clock_tree_path]
   set nearest ""
   foreach {corner mean own} $arrivals {
     set gap [expr {abs($mean - $midpoint)}]

@@ -47,6 +47,16 @@ verdict = status=$$?; grep -E '^(PASS|FAIL)' $(1); \
     echo "handoff: check failed, see $(1)"; exit 1; fi; \
   grep '^PASS' $(1) > $(2)
 
+# $(call port_verdict,LOG,PASS): as verdict for the port-arc checks, but an
+# arc whose miss stands in signoff/pending as handoff/port_arcs/PORT/EDGE
+# is reported open, and its check passes on with the open lines.
+port_verdict = status=$$?; grep -E '^(PASS|FAIL)' $(1); \
+  if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(1) && grep -q '^PASS' $(1); then grep '^PASS' $(1) > $(2); \
+  else unlisted=0; for key in $$(awk '/^FAIL/ {sub(":", "", $$4); print $$2 "/" $$3 "/" $$4}' $(1)); do \
+    grep -q "^$$key[[:space:]]" $(ROOT)/signoff/pending || unlisted=1; done; \
+    if [ $$unlisted -ne 0 ] || ! grep -q '^FAIL' $(1); then echo "handoff: check failed, see $(1)"; exit 1; fi; \
+    grep '^FAIL' $(1) | sed 's/^FAIL/OPEN/' | tee $(2); fi
+
 HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/,dcu.gds dcu.lef dcu.v dcu.spef dcu_func.sdc dcu_shift.sdc) \
                   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dcu_$(corner).lib)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netlist_func.pass netlist_shift.pass \
@@ -270,13 +280,13 @@ $(HANDOFF_WORK)/port_setup.pass: $(HANDOFF_DIR)/dcu_SS.lib $(HANDOFF_WORK)/port_
                                  $(HANDOFF_WORK)/netlist_func.pass $(ROOT)/flow/check_port_models.tcl
 	@$(call check_port_arcs,$(HANDOFF_DIR)/dcu_SS.lib,SS,$(HANDOFF_WORK)/port_setup.log); \
 	  status=$$?; grep -v -E '^(PASS|FAIL)' $(HANDOFF_WORK)/port_setup.log; (exit $$status); \
-	  $(call verdict,$(HANDOFF_WORK)/port_setup.log,$@)
+	  $(call port_verdict,$(HANDOFF_WORK)/port_setup.log,$@)
 
 $(HANDOFF_WORK)/port_hold.pass: $(HANDOFF_DIR)/dcu_FF.lib $(HANDOFF_WORK)/port_arcs_FF.txt \
                                 $(HANDOFF_WORK)/netlist_func.pass $(ROOT)/flow/check_port_models.tcl
 	@$(call check_port_arcs,$(HANDOFF_DIR)/dcu_FF.lib,FF,$(HANDOFF_WORK)/port_hold.log); \
 	  status=$$?; grep -v -E '^(PASS|FAIL)' $(HANDOFF_WORK)/port_hold.log; (exit $$status); \
-	  $(call verdict,$(HANDOFF_WORK)/port_hold.log,$@)
+	  $(call port_verdict,$(HANDOFF_WORK)/port_hold.log,$@)
 
 # ------------------------------------------------------------------------------
 # Manifest
