@@ -13,9 +13,13 @@ Sections 1 to 5 describe release 1.1 as it was built, at commit 37f37d9,
 with the scripts of that commit. Revision 2.0 folds the four patches into
 the sources, which then equal the patched copy file for file (run r26). The
 patches and the sign-off excerpts of run r25 stand in runs/revision_1_1 as
-the record of that ECO. Section 6 gives the metal-only change of revision
-2.2 on the layout of release 2.1, whose patches stand in eco/ and whose
-scripts now carry the names of flow/eco.mk.
+the record of that ECO. Section 6 gives the metal-only changes: the spares
+and revision ties of the 3.0 layout, on which the next change is made, and
+the change of revision 2.2 on the layout of release 2.1 as it was built.
+Revision 3.0 folds the 2.2 patches into the sources (run r56), and they
+stand in runs/revision_2_2 with that change's sign-off configuration, the
+digest of the 2.1 layout and the sign-off excerpts of run r55. The scripts
+carry the names of flow/eco.mk.
 
 1. Form of the change
 =====================
@@ -150,12 +154,13 @@ with its reason.
 Every limit of the specification holds for the ECO layout in both modes at
 every corner, as for release 1.0.
 
-6. Metal-only changes on release 2.1
-====================================
+6. Metal-only changes
+=====================
 
 From release 2.1 the layout carries spare cells and the revision code's
 tie pairs, so that a small change can be made in the wiring alone, with
-every cell and fill cell left where it stands.
+every cell and fill cell left where it stands. Release 3.0 lays them out
+again on its own floorplan, and a later change is made on the 3.0 layout.
 
 6.1 Spare cells
 ---------------
@@ -182,16 +187,21 @@ open.
 
 Revision 1.1 added 11 gates, 2 flip-flops and a hold buffer in one corner of
 the block, which two neighbouring groups hold. Every logic cell must have a
-group within 20 um, so the core (182.3 x 121.5 um) is cut into tiles of at
-most 20 um x sqrt(2) = 28.3 um a side, which gives 7 x 5 tiles of 26.0 x
-24.3 um whose points lie within 17.8 um of their middle. A group stands at
-the logic cell nearest to the middle of its tile's logic. A placement
-region that no tile's group reaches gets a group among its own cells, and a
-logic cell still farther than 19 um from every group gets one of its own,
-which leaves 1 um for legalization. That is 35 to 40 groups, about 1.1 %
-of the cells and 0.2 % of the core area. A group inside a placement region
-joins its group, and the final floorplan check holds every logic cell
-within 20 um of a group.
+group within 20 um, so the core is cut into tiles of at most 20 um x
+sqrt(2) = 28.3 um a side. On the 3.0 core (171.5 x 115.6 um) that gives
+7 x 5 tiles of 24.5 x 23.1 um whose points lie within 16.8 um of their
+middle. A group stands at the logic cell nearest to the middle of its
+tile's logic. A placement region that no tile's group reaches gets a group
+among its own cells, and a logic cell still farther than 19 um from every
+group gets one of its own, which leaves 1 um for legalization. A group
+inside a placement region joins its group. The 3.0 layout holds 34 groups,
+374 spare gates and flip-flops with their 34 ties, 1.0 % of the logic
+cells (run r73). The final floorplan check holds every logic cell within
+20 um of a group and, since 3.0, within 20 um of a spare of each master
+left: the farthest logic cell lies 18.4 um from a group and at most
+19.6 um from a spare of any master (AO21x1). A change that takes spares
+lists them in its record (section 6.4), and the check then judges the
+spares left, so that a master taken out of reach fails it.
 
 Gates and ties are kept under dont_touch. The flops are not, because the
 tree builder stops at a flip-flop under dont_touch, and their clock is tied
@@ -243,6 +253,17 @@ flip-flop joins the tree and taken gates change their connections.
 
 The figures cells_added, cells_removed, cells_resized and cells_moved must
 then be 0, and nets_rerouted is reported.
+
+A change on release 3.0 starts from its committed digest,
+signoff/released/dcu_3_0_layout.json, written by flow/layout_digest.py
+from the layout of run r73 (``make layout-digest`` compares a rebuild with
+it). Its ``make signoff`` rebuilds and signs off the 3.0 layout, holds it
+to that digest, and only then builds and signs off the change under its own
+configuration, as revision 2.2 did (section 6.4); the configuration of 2.2
+in runs/revision_2_2 is the pattern. The targets of flow/eco.mk take the
+patches from eco/, which is empty in 3.0. With eco/ empty they were run
+once on the 3.0 layout (run r74), which shows what they do with no change
+to make.
 
 6.4 Revision 2.2 as built
 -------------------------

@@ -32,44 +32,38 @@ fault and fails unless the check fails. Run r14 records both.
 The kit has no layout for fakeram_256x64, so its eleven instances are empty
 cells in dcu.gds, and the macro's own GDS must be merged at chip level.
 
-The figures in these notes come from run r55, the release run of version
-2.2: a clean ``make signoff`` and ``make handoff`` of commit a855bef, which
-gave SIGNOFF PASS for the 2.1 layout and for the 2.2 layout, with every
-check of the project's own and every hand-off check passing. The views are
-those of the 2.2 layout.
+The figures in these notes come from run r73, the release run of version
+3.0: a clean ``make signoff`` and ``make handoff`` of commit 2a0aaec,
+which gave SIGNOFF PASS with every check of the project's own and every
+hand-off check passing.
 
-Release 2.2 is a metal-only change of release 2.1 and takes its place in
-the chip floorplan: every cell keeps its master and place, only the wiring
-on M1 to M4 changed, and ``make handoff`` compares the pin table and every
-pin's position with the 1.1 layout. The table gives what changed for chip
-integration. The changes from 2.0 to 2.1 are in the release notes.
+Release 3.0 is a cost-down derivative of 2.2 on a new die, so it takes a
+new place in the chip floorplan. What software sees, the edges and the
+order of the pins on each edge stay. The table gives what changed for
+chip integration against release 2.2.
 
-.. table:: Changes from release 2.1 to 2.2
+.. table:: Changes from release 2.2 to 3.0
 
    ==================== ==========================================================
-   View or item         Release 2.2 against 2.1
+   View or item         Release 3.0 against 2.2
    ==================== ==========================================================
-   register map         CONTROL[2] SKIP_SATURATED (RW, reset 0) passes a pixel
-                        whose flags bit 1 is set; ID reads 0x44435503
-                        (section 8)
-   dcu.gds              M1 to M4 and V1 to V3 rewired on 42 nets; every other
-                        layer, the cells and the fill unchanged
-   dcu.v                15 spare cells of 407 taken into use under their spare
-                        names (11 gates, 2 flip-flops, 2 buffers); the revision
-                        tie pair of bit 0 swapped
-   dcu.spef             extracted anew
-   dcu_SS/TT/FF.lib     written anew, 268 pins; core_clk insertion of the models
-                        203.3, 155.0 and 125.9 ps at SS, TT and FF, axi_clk
-                        228.3, 166.2 and 130.0 ps (section 4)
-   scan chains          5,807 flip-flops: chain 5 holds 376 and is now direct,
-                        chain 15 holds 185 and is now inverted; the other
-                        chains unchanged (section 6)
+   footprint            175.824 x 119.880 um, 21,078 um2, against 186.624 x
+                        125.820 um (10.2 % smaller)
+   pins                 same edges, layers, sizes and order on each edge as
+                        1.1, at new positions (section 2)
+   supply straps        ten VDD and ten VSS M9 straps at a pitch of 18.24 um,
+                        against 19.2 um
+   drop share           the block takes 1.02 % on VDD and 0.96 % on VSS, and
+                        leaves the chip 1.98 % and 2.04 % (section 7)
+   power                71.5 mW on the workload (71.7 mW in 2.2)
+   dcu.gds, dcu.v,      new layout, netlist and parasitics; the 2.2 logic is
+   dcu.spef             synthesized with the rest, and no spare is taken
+   dcu_SS/TT/FF.lib     written anew, 268 pins (section 4)
+   scan chains          5,807 flip-flops stitched anew, 374 or 375 on each
+                        core_clk chain and 185 on the axi_clk chain (section 6)
    dcu_func/shift.sdc   unchanged
-   power, drop          71.7 mW; 2.10 % VDD and 1.85 % VSS, as in 2.1
-   dcu.lef, pin table   pins and straps equal to 1.1, compared by ``make handoff``
-   outline, macros,     unchanged
-   placement
-   function, latency    unchanged but for CONTROL[2]: 17 cycles, 1,187 Mpx/s
+   function, registers  unchanged: CONTROL[2], ID 0x44435503, 17 cycles,
+                        1,187 Mpx/s
    bank map, resets,    unchanged
    port budgets
    ==================== ==========================================================
@@ -81,7 +75,7 @@ start or end at a macro are therefore estimates, and are marked as such.
 2. Outline and pins
 ===================
 
-The block is a rectangle with a 3:2 core, wider east-west. The pixel input
+The block is a rectangle of 1.467 : 1, wider east-west. The pixel input
 is on the west edge and the pixel output on the east edge. The AXI4-Lite,
 clock, reset and scan pins are on the north edge, in the stretch that no
 macro covers. The south edge has no pins. Signals use M1 to M7, and M8 and
@@ -122,32 +116,30 @@ add these 20 ps to the uncertainty of every crossing, so a larger
 difference is not covered by its sign-off.
 
 The two trees are matched at the 152 core_clk and 101 axi_clk registers
-that cross between the domains. The insertion delays of run r55 are given
+that cross between the domains. The insertion delays of run r73 are given
 below. The range over all registers of each tree and the mean at the
-crossing registers come from the project's clock check. The mean at the
-port registers is the clock arrival of the sign-off report, from which the
-port budgets of section 2 are counted.
+crossing registers come from the project's clock check on sign-off's
+parasitics. The mean at the port registers is the clock arrival of the
+sign-off report, from which the port budgets of section 2 are counted.
 
-.. table:: Clock insertion delay, run r55, ps
+.. table:: Clock insertion delay, run r73, ps
 
    ======== ====== ============== ============= =================
    Clock    Corner All registers  Port, mean    Crossing, mean
    ======== ====== ============== ============= =================
-   core_clk SS     190.5 to 238.3 223.7         234.2
-   axi_clk  SS     231.9 to 234.4 230.9         233.2
-   core_clk FF     118.1 to 152.1 138.3         140.2
-   axi_clk  FF     130.9 to 133.6 131.6         132.6
+   core_clk SS     218.6 to 236.6 228.1         232.2
+   axi_clk  SS     228.8 to 230.5 229.8         230.0
+   core_clk FF     131.0 to 146.4 139.9         143.5
+   axi_clk  FF     128.7 to 130.3 129.6         129.7
    ======== ====== ============== ============= =================
 
-The crossing registers of the two trees are 1.0 ps apart at SS and 7.7 ps
-at FF, inside the block's own allowance of 20 ps. The pixel input
-registers are clocked one tree level ahead of the rest, up to 32.2 ps
-before the mean at SS, and the macros 27.6 to 42.8 ps ahead of their
-address registers. The timing views are written with the propagated trees,
-so their port arcs include these delays. In run r55 the worst setup slack
-was +24.2 ps at SS and the worst hold slack +3.4 ps at FF, both in mode
-func; on axi_clk they were +171.3 ps and +6.4 ps. Paths to and from the macros rest on the typical view with a 10 %
-derate, so their slack is an estimate.
+The crossing registers of the two trees are 2.2 ps apart at SS and 13.8 ps
+at FF, inside the block's own allowance of 20 ps. The macros are clocked
+38.7 to 53.0 ps ahead of their address registers at SS. The timing views
+are written with the propagated trees, so their port arcs include these
+delays. In run r73 the worst setup slack was +27.6 ps at SS and the worst
+hold slack +4.2 ps at FF, both in mode func. Paths to and from the macros
+rest on the typical view with a 10 % derate, so their slack is an estimate.
 
 4. Timing models
 ================
@@ -167,9 +159,8 @@ given for balancing the chip's tree and carry no derate.
 The port budgets of section 2 count from a register clock pin inside the
 block, listed in the header of each SDC. For the worst input and output of
 each interface, the models' setup arcs at SS and hold arcs at FF were held to
-the block's own timing report, within 1.5 ps (runs r14, r23, r25, r32, r53
-and r55; in run r55 every setup arc agreed within 1.2 ps and every
-hold arc within 0.4 ps). Each input pin drives one repeater within 20 um, and each output
+the block's own timing report, within 1.5 ps (runs r14, r23, r25, r32, r53,
+r55 and r73). Each input pin drives one repeater within 20 um, and each output
 pin is driven by one cell within 20 um, so the model's pin timing sees the
 same wire as the block (runs r22 and r31). pix_in_ready and pix_out_valid
 leave through an AND cell and a buffer that the layout keeps, whose arcs do
@@ -203,7 +194,7 @@ rising edges aligned as in functional use. In scan_mode the reset
 synchronizers are bypassed and the pins reset the domains directly.
 
 Sixteen chains hold all 5,807 flip-flops, and chain i runs from scan_in[i]
-to scan_out[i]. The lengths below are those of run r55, from the chain
+to scan_out[i]. The lengths below are those of run r73, from the chain
 report of the layout, which the hand-off carries as dcu_scan_chains.tsv.
 Every scan flop (SDFH) passes its QN on, so a chain of odd length is
 inverted. The scan shift simulation of the final netlist (776 shifts
@@ -211,36 +202,34 @@ through every chain) passed with these polarities. An inverted chain
 returns at scan_out the complement of the bit shifted in. The chains follow
 the clock tree's order, which the layout flow sets after the tree is built,
 so test patterns must be made from the chain report of the released layout.
-The 35 spare flip-flops left (prefix spare\_) have their clock, data,
-scan input and scan enable tied low and are on no chain. The two that
-revision 2.2 took, spare_1_4_flop (CONTROL[2]) and spare_0_4_flop (its
-sample), are clocked and stand on chains 15 and 5.
+The 34 spare flip-flops (prefix spare\_) have their clock, data, scan input
+and scan enable tied low and are on no chain.
 
-.. table:: Scan chains, run r55
+.. table:: Scan chains, run r73
 
    ======= ============================ ======== ===== ==================
    Chain   Ports                        Clock    Flops Polarity
    ======= ============================ ======== ===== ==================
-   0       scan_in[0] to scan_out[0]    core_clk 374   direct
-   1       scan_in[1] to scan_out[1]    core_clk 375   inverted
-   2       scan_in[2] to scan_out[2]    core_clk 375   inverted
-   3       scan_in[3] to scan_out[3]    core_clk 374   direct
-   4       scan_in[4] to scan_out[4]    core_clk 375   inverted
-   5       scan_in[5] to scan_out[5]    core_clk 376   direct
-   6       scan_in[6] to scan_out[6]    core_clk 375   inverted
-   7       scan_in[7] to scan_out[7]    core_clk 374   direct
-   8       scan_in[8] to scan_out[8]    core_clk 375   inverted
-   9       scan_in[9] to scan_out[9]    core_clk 375   inverted
-   10      scan_in[10] to scan_out[10]  core_clk 375   inverted
-   11      scan_in[11] to scan_out[11]  core_clk 374   direct
-   12      scan_in[12] to scan_out[12]  core_clk 375   inverted
-   13      scan_in[13] to scan_out[13]  core_clk 375   inverted
-   14      scan_in[14] to scan_out[14]  core_clk 375   inverted
-   15      scan_in[15] to scan_out[15]  axi_clk  185   inverted
+   0       scan_in[0] to scan_out[0]    core_clk 374   direct            
+   1       scan_in[1] to scan_out[1]    core_clk 375   inverted          
+   2       scan_in[2] to scan_out[2]    core_clk 375   inverted          
+   3       scan_in[3] to scan_out[3]    core_clk 375   inverted          
+   4       scan_in[4] to scan_out[4]    core_clk 375   inverted          
+   5       scan_in[5] to scan_out[5]    core_clk 374   direct            
+   6       scan_in[6] to scan_out[6]    core_clk 375   inverted          
+   7       scan_in[7] to scan_out[7]    core_clk 375   inverted          
+   8       scan_in[8] to scan_out[8]    core_clk 375   inverted          
+   9       scan_in[9] to scan_out[9]    core_clk 375   inverted          
+   10      scan_in[10] to scan_out[10]  core_clk 374   direct            
+   11      scan_in[11] to scan_out[11]  core_clk 375   inverted          
+   12      scan_in[12] to scan_out[12]  core_clk 375   inverted          
+   13      scan_in[13] to scan_out[13]  core_clk 375   inverted          
+   14      scan_in[14] to scan_out[14]  core_clk 375   inverted          
+   15      scan_in[15] to scan_out[15]  axi_clk  185   inverted          
    ======= ============================ ======== ===== ==================
 
-In mode shift the setup slack was +5,679.8 ps at SS and the hold slack
-+3.4 ps at FF (run r55). The order of the flip-flops on each chain is in
+In mode shift the setup slack was +5,728.8 ps at SS and the hold slack
++4.2 ps at FF (run r73). The order of the flip-flops on each chain is in
 the same chain report.
 
 7. Power
@@ -249,40 +238,44 @@ the same chain report.
 The power below was taken over the pixel stream of the testbench's workload
 run at 800 ps (mode func, typical corner, 0.7 V), in which a pixel enters on
 nearly every cycle, and the static drop with the supplies held ideal at the
-block's M9 pins, both in run r55. Each macro is taken at 2.73 pJ a read,
+block's M9 pins, both in run r73. Each macro is taken at 2.73 pJ a read,
 read on every cycle, which is 3.41 mW at 1.25 GHz: its Liberty view charges
 3.36 mW on the clock pin, 0.047 mW is added, and its leakage comes on top.
 
-.. table:: Power over the pixel stream, run r55
+.. table:: Power over the pixel stream, run r73
 
    ================================ ========= ===========================
    Part                             Power     Basis
    ================================ ========= ===========================
    macros, 11 x fakeram_256x64      39.1 mW   macro's view, estimate
-   standard cells                   32.6 mW   kit's typical Liberty
-   block                            71.7 mW   estimate
+   standard cells                   32.4 mW   kit's typical Liberty
+   block                            71.5 mW   estimate
    ================================ ========= ===========================
 
 The specification allows a static drop of 3 % on each rail for the whole
 supply path. Drops add between levels, so the chip's own grid may take only
 what the block leaves, measured from the supply to the block's M9 pins.
-Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS, and release 2.0
-0.70 % on VDD. Releases 2.1 and 2.2 leave 0.90 % on VDD and 1.15 % on VSS,
-more than release 1.1 on both rails, so a chip grid laid out for release
-1.1 serves them.
+Release 1.1 left the chip 0.77 % on VDD and 0.61 % on VSS, and releases 2.1
+and 2.2 left 0.90 % and 1.15 %. Release 3.0 leaves 1.98 % on VDD and
+2.04 % on VSS, more than every earlier release on both rails: its mesh of
+18.24 x 17.92 um was derived from the drop budget at the higher current
+density of the smaller die (design specification, section 7.3), so a chip
+grid laid out for release 1.1 serves it. The new straps need the chip's M9
+straps of each net to land on the positions of the pin table.
 
-.. table:: Static drop and share of the 3 % limit, run r55 (estimates)
+.. table:: Static drop and share of the 3 % limit, run r73 (estimates)
 
    ==== ================ =============== ================================
    Rail Block's drop     Share of limit  Left for the chip's grid
    ==== ================ =============== ================================
-   VDD  2.10 %, 14.7 mV  70 %            0.90 %, 6.3 mV
-   VSS  1.85 %, 13.0 mV  62 %            1.15 %, 8.0 mV
+   VDD  1.02 %, 7.1 mV   34 %            1.98 %, 13.9 mV
+   VSS  0.96 %, 6.7 mV   32 %            2.04 %, 14.3 mV
    ==== ================ =============== ================================
 
-The worst point of VDD lies at clkbuf_0_clock_east_transfer_net
-(128.52, 80.19) um and that of VSS at clkbuf_leaf_2_g_mac_2__u_bank_mac__0288_
-(128.682, 79.92) um, both at the mouth of the knot channel beside K0.2.
+The worst point of VDD lies at clkbuf_leaf_0_clk_core (97.58, 72.63) um,
+the tree's second level at the north edge of the middle band, and that of
+VSS at clkbuf_leaf_48_clk_core (69.34, 81.54) um, in the knot channel
+beside K0.0.
 
 8. Firmware
 ===========
@@ -293,9 +286,9 @@ the macros. The correction stays off (CONTROL.ENABLE = 0) until the tables
 and registers are loaded. Every table word is written low half first, and a
 word whose high half answers SLVERR must be written again from its low half.
 Firmware can tell the revisions apart by the revision code in the low byte
-of ID (0x01 for 1.0, 0x02 for 1.1, 2.0 and 2.1, 0x03 for 2.2). Releases 2.0
-and 2.1 change nothing that software sees, so their ID is that of 1.1, and
-firmware cannot tell them apart by it. From 2.1 each bit of the revision
+of ID (0x01 for 1.0, 0x02 for 1.1, 2.0 and 2.1, 0x03 for 2.2 and 3.0).
+Releases 2.0, 2.1 and 3.0 change nothing that software sees, so their ID
+is that of the release before, and firmware cannot tell them apart by it. From 2.1 each bit of the revision
 code is driven by one of a pair of tie cells, so that a later revision can
 change it in metal alone, as 2.2 did for bit 0. Release 2.2 adds CONTROL[2]
 SKIP_SATURATED, which passes a pixel whose flags bit 1 is set while ENABLE

@@ -458,7 +458,7 @@ utilization of the floorplan below the placement density. The density of
 0.72 stands 4.5 points above the floorplan's 67.5 %, the figure that the
 check judges, with room for the tree, the repairs and the spares, which
 took the 2.2 layout from 60.4 % to 62.1 % of its core, and this layout to
-69.4 % (run r72).
+69.4 % (run r73).
 
 7.2 Placement
 -------------
@@ -653,7 +653,7 @@ limit of 320 ps and the sign-off limit of 60 ps at TT. The flow's own
 scripts place the clock gates, the common points, the input lead, the
 macro feeds and the axi_clk chain around it, as the paragraphs below give.
 
-.. table:: core_clk tree of revision 3.0 (run r72)
+.. table:: core_clk tree of revision 3.0 (run r73)
 
    ============== ======================================================== =================
    Level          Cells and where they stand                               Cells
@@ -666,7 +666,7 @@ macro feeds and the axi_clk chain around it, as the paragraphs below give.
    5 and 6        clock gates (ICGx4DC to ICGx8DC) and leaves of BUFx2 to  295 buffers, 87
                   BUFx6f for most, BUFx10 to BUFx24 on the widest gates    gates
    7              one gate below a gate's leaf                             1 gate
-   registers      core_clk registers, 218.3 to 235.6 ps at SS              5,622
+   registers      core_clk registers, 218.6 to 236.6 ps at SS              5,622
    ============== ======================================================== =================
 
 Release 2.0 built every level from BUFx12 (run r32), whose leaves alone
@@ -674,7 +674,8 @@ took 4.9 mW of its 6.5 mW of clock power, and reached 264.8 ps. Release 2.1
 sized each level by its load and reached 238.3 ps with 47.8 ps of skew. The
 3.0 tree is built with the placement regions lifted (section 7.2.2), so that
 its buffers stand beside their gates and registers in the knot channels,
-and it reaches 235.6 ps with 17.3 ps of skew on the smaller die.
+and it reaches 236.6 ps with 17.9 ps of skew on the smaller die (sign-off
+parasitics).
 
 The placer puts a clock gate between its enable logic and its registers. A
 gate whose registers lie within 45 um of each other and whose centre it
@@ -728,7 +729,8 @@ leads are measured again on the routed layout, and a macro outside 25 to
 55 ps moves to a tap net within 30 um. On the even 3.0 tree no such net
 came 40 ps ahead of K0.2 and K1.2, so a late macro climbs its own branch
 one or two levels, behind a BUFx2 where that leads too far (runs r69 to
-r72). The leads lie between 39.7 and 54.2 ps at SS.
+r72). The leads lie between 38.7 and 53.0 ps at SS on sign-off's
+parasitics (run r73).
 
 The scan chains are stitched by location after global placement and
 stitched again once the tree is built, in the depth-first order of each
@@ -774,10 +776,10 @@ the logic cell nearest the middle of its tile's logic. A placement region
 that no tile's group reaches, and any cell still farther than 19 um, gets
 a group of its own. The 3.0 layout holds 34 groups, 408 cells with their
 ties, 374 spare gates and flip-flops or 1.0 % of the 37,553 logic cells
-(run r72). Since 3.0 the floorplan check also holds every logic cell
+(run r73). Since 3.0 the floorplan check also holds every logic cell
 within 20 um of a spare of each master, which 2.2 left open after its
-change took 15 spares. The farthest logic cell lies 18.1 um from a group
-and at most 19.2 um from a spare of any one master (OA21x2). The spare
+change took 15 spares. The farthest logic cell lies 18.4 um from a group
+and at most 19.6 um from a spare of any one master (AO21x1). The spare
 flip-flops have their clock tied, so they are no sinks of the tree and on
 no scan chain.
 
@@ -917,10 +919,10 @@ endpoint that its own extraction reads below 10 ps with delay cells, and
 then its trim keeps 10 ps (the margin and 2 ps) at every endpoint. The
 count is judged against 1,250 in ``make signoff`` (the hold-buffers check).
 
-.. table:: Hold buffers of revision 3.0 by class (run r72)
+.. table:: Hold buffers of revision 3.0 by class (run r73)
 
    ============== ========= ============ ==========================================
-   Class          2.1 (r53) 3.0 (r72)    Cause of the change
+   Class          2.1 (r53) 3.0 (r73)    Cause of the change
    ============== ========= ============ ==========================================
    input port     126       173          no input lead, the gate clocks crossing
                                          registers (section 7.3)

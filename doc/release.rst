@@ -2,10 +2,203 @@
 Saumur-DCU releases
 ==============================
 
-1. Release 2.2
+1. Release 3.0
 ==============
 
 1.1 Release
+-----------
+
+Version 3.0 of ``dcu`` is a cost-down derivative of release 2.2. It keeps
+the function of 2.2 (CONTROL[2] SKIP_SATURATED, ID 0x44435503), the
+1.25 GHz grade and every limit of 2.x, folds the 2.2 patches into the
+sources, and lays the block out again on a die of 21,078 um2, 10.2 %
+below the 23,481 um2 of 2.x, with a new floorplan, grid, clock trees,
+spares and pin positions. The figures come from run r73, a clean
+``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` of commit
+2a0aaec in a fresh clone. Release 3.0 is that commit (tag v3.0), and the
+commits after it add only documents, the run records, the recorded
+figures, the layout digest and the pictures. The floorplan was frozen at
+commit b904692.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   handoff-selftest: 15 checks failed on their faulty views, as they must
+   PASS  pin_order  every edge in the order of pin_positions_1_1.tcl (north 152, west 66, east 50), each pin's layer and size equal, neighbours at least 0.096 um apart
+   OPEN  handoff/port_arcs  axi_wready fall: model 484.6 ps, block 489.1 ps, -4.5 ps beyond 1.5
+
+1.2 The change
+--------------
+
+The fold came first (run r56): the four 2.2 patches were applied unchanged,
+the folded sources equal the patched copy file for file, and the function
+checks passed at 800 ps (bench 16 of 16, 1,187 Mpx/s, latency 17, coverage
+100 %, mutants 29 of 30 with control 20 of 20). The 2.2 patches, its
+sign-off configuration, the 2.1 layout digest and the r55 excerpts now
+stand in runs/revision_2_2.
+
+The outline was derived from the 2.2 layout before any trial (design
+specification, section 7.2.1): 6,027 um2 of routed cells over the
+9,891 um2 of rows that the macros and halos leave in the new core, 61 %,
+with every region planned below the placement density of 0.72. Trials
+r57 to r72 (run record r57) then changed the placement flow, not the
+outline: the blend's region sized to its registers, global placement to
+5 % overflow, the cells in a region joining it before every legalization,
+the regions lifted while the tree is built, the input gate over crossing
+registers kept on its net, hold padding and trim at 10 ps on the routed
+layout, and late macros climbing their own branch.
+
+.. table:: Release 3.0 against 2.2
+
+   ==================================== ========================== ==========================
+   Item                                 2.2 (run r55)              3.0 (run r73)
+   ==================================== ========================== ==========================
+   die                                  186.624 x 125.820 um,      175.824 x 119.880 um,
+                                        23,481 um2                 21,078 um2
+   utilization, floorplan / routed      60.4 / 62.1 %              67.5 / 69.4 %
+   rows filled by standard cells        52 %                       61 %
+   placed timing at SS after repair     -6.5 ps (2.1)              +23.8 ps
+   global-route overflow                0                          0
+   mesh pitch, M7/M9 x M8               19.20 x 18.88 um           18.24 x 17.92 um
+   hold buffers                         431 (2.1)                  501
+   spares                               37 groups, 392 left        34 groups, 374
+   ==================================== ========================== ==========================
+
+1.3 Timing and results
+----------------------
+
+The table gives the worst slack of each mode and corner, and the other
+results of the sign-off run.
+
+.. table:: Results of run r73
+
+   ================================ ==================================
+   Item                             Result
+   ================================ ==================================
+   setup, func SS / TT / FF         +27.6 / +129.8 / +179.4 ps
+   hold, func SS / TT / FF          +26.9 / +16.2 / +4.2 ps
+   setup, shift SS / TT / FF        +5,728.8 / +5,801.8 / +5,834.7 ps
+   hold, shift                      as func
+   core_clk at SS (sign-off         218.6 to 236.6 ps, skew 17.9 ps
+   parasitics)
+   core_clk at FF                   131.0 to 146.4 ps, skew 15.4 ps
+   crossing registers apart         2.2 ps SS, 13.8 ps FF
+   macro leads at SS / FF           38.7 to 53.0 / 24.0 to 33.6 ps
+   power (estimate)                 71.46 mW: clock 4.38, sequential
+                                    12.46, combinational 15.56, macros
+                                    39.06; leakage 1.49 inside
+   static drop (estimate)           VDD 1.02 %, VSS 0.96 %
+   hold buffers by class            input port 173, functional 107,
+                                    crossing 141, macro input 30, scan
+                                    links 38, scan ports 12
+   SLVT share                       11.6 % (4,388 of 37,944)
+   cells                            37,944 (35,684 from synthesis)
+   spares and ties                  34 groups, 374 spares (1.0 %),
+                                    farthest logic cell 18.4 um from a
+                                    group and 19.6 um from a spare of
+                                    any master; 8 tie pairs at 0x03,
+                                    partners 0.16 to 0.76 um away
+   throughput, latency              1,187 Mpx/s, 17 cycles
+   bench, gate simulation           16 of 16, 24 of 24
+   coverage, mutants                100 % lines and branches; 29 of 30,
+                                    control 20 of 20
+   DRC, LVS                         0 markers beyond stock, pass
+   ================================ ==================================
+
+Against 2.2, power fell by 0.22 mW (clock 4.68 to 4.38 mW on the shorter
+tree) and the drop by half, from a finer mesh over a smaller core. The
+worst hold at FF is +4.2 ps against +3.4 ps in 2.2, on a crossing from
+the AXI slave into the front end's settings registers.
+
+1.4 Views
+---------
+
+``make handoff`` (5 min 51 s) wrote the GDS, LEF, netlist, SPEF, both
+SDC files and the SS, TT and FF timing views, each in a session of its own
+corner, and read every one back: the GDS and LEF outline of 175.824 x
+119.880 um, 268 signal pins with equal names and shapes in LEF, DEF and
+GDS, the netlist's 11 macros and 5,841 scan flops (34 spares), every loaded
+net in the SPEF, and each view's insertion nearest its own corner (core_clk
+233.4, 176.3 and 147.0 ps at SS, TT and FF). The models' port arcs agreed
+with the block's report within 1.3 ps for setup at SS and 0.3 ps for hold
+at FF, but for the fall of axi_wready (section 1.6). The self-test caught
+all 15 of its faulty views. The pin table, with every edge in the order of
+release 1.1, and the chain list stand beside the views, and the digest of
+the released layout, signoff/released/dcu_3_0_layout.json, was written from
+it (80,043 instances of 173 masters, 44 layers).
+
+1.5 Earlier releases
+--------------------
+
+Releases are named by commit: 1.0 is ce44ae9, 1.1 is 37f37d9, 2.0 was
+built from 19ad8e9 and released at 8b9e580, 2.1 is 4a4e55c and 2.2 is
+a855bef. The locked testbench is now that of 2.2 folded, and the locked
+limits carry the die goal of 21,100 um2, so on every earlier checkout the
+sign-off command's lock check fails and every other group is not run. On a
+checkout of a855bef, ``signoff run signoff/dcu.toml --only lock`` gives
+
+::
+
+   fail files: 3 of 12 locked files are missing or changed: signoff/dcu.limits.toml, tb/dcu_tb_model.svh, tb/dcu_tb_tests.svh
+
+and the same for dcu_eco (run r73). The targets that do not call the
+command remain: on that checkout ``make final`` builds the 2.1 layout, and
+``make eco-layout`` and ``make handoff`` the 2.2 layout and its views, as
+in run r55; the 2.x outline would also miss the die goal. The figures of
+the earlier releases stand in the sections below and in the run records
+r23 (1.0), r25 (1.1), r32 (2.0), r53 (2.1) and r55 (2.2).
+
+1.6 Open items
+--------------
+
+- The SS timing view reads the fall arc of axi_wready 4.5 ps below the
+  block (484.6 against 489.1 ps), beyond the hand-off's 1.5 ps; it stands
+  in signoff/pending, and ``make handoff`` reports it open. The layout
+  tool's model writer carries the path's own slew through NOR2 _14947_
+  (27.5 ps), where the block's timer, as sign-off does, takes the worst
+  slew of its inputs (44.5 ps), so the AND2 behind it reads 4.5 ps faster.
+  BUFx4 port drivers, the open-source model writer and joint input timing
+  did not mend it (run r73). The arc has 403.5 ps of slack.
+- pix_in_valid reaches the queue's credit register through six gate
+  levels, and pix_in_ready and pix_out_valid leave two levels behind the
+  reset synchronizer's port hold, against the specification's port rule
+  of one gate level. They meet their budgets (design review, F2 of
+  section 5).
+- The latency is 17 cycles, the limit, so no pipeline edge is left in
+  reserve for a later change.
+- The pixel input lead of 2.1 is not used: the input gate also clocks the
+  61 settings registers, and every feed that kept their time made them 22
+  to 41 ps later on this floorplan (runs r66 to r68). The input ports take
+  173 hold buffers instead of 126.
+- The tree builder takes apart the common point of the bank sums'
+  transfer into the east strip, whose hold is left to the padding and trim.
+- The mouth of the 8 um group channel is the tightest area of the global
+  route, at 93 % of what detailed routing can fill, with no overflow and
+  no router violation (design review, X5). A metal-only change there is
+  held to M1 to M4.
+- The metal-only scripts were run on the 3.0 layout with eco/ empty (run
+  r74): the copy, its synthesis, the clock leaves, the patch (374 spares in
+  34 groups found, no endpoint changed) and the patched database were
+  made, and the routing step stopped on the empty change, as it is written
+  to. No routed change has been made on 3.0.
+- One mutant survives the testbench, a carry bit of the log-amplitude
+  product that only bit 0 sees, proved equivalent by ``make proof-mutant``
+  outside CI (run r34).
+- The macro has a typical Liberty view only, so its timing carries a 10 %
+  derate and its power and the drop are estimates.
+- ASAP7 has no antenna rules and the platform no metal fill rules. The
+  sign-off DRC deck runs on 44 of the die's 216 windows in each draw, and
+  the windows not drawn are checked only by the routing check.
+- The equivalence step of CI proves the placed netlist; the sign-off
+  command proves the final netlist at every sign-off run.
+- duplicates (--change since 2.2): 2 pairs, in the generated 1.1 pin list
+  and in the model tests folded from 2.2, kept.
+
+2. Release 2.2
+==============
+
+2.1 Release
 -----------
 
 Version 2.2 of ``dcu`` adds CONTROL[2] SKIP_SATURATED and the revision code
@@ -34,7 +227,7 @@ figures. Release 2.1 is commit 4a4e55c.
 ``make signoff`` took 50 min 1 s on eight threads, with a CI run sharing
 the machine for its first 15 minutes, and ``make handoff`` 6 min 49 s.
 
-1.2 The change
+2.2 The change
 --------------
 
 The patch found five changed endpoints: the new CONTROL[2] register and its
@@ -97,7 +290,7 @@ routed, the 3 branched, and the old net of read data bit 2, which lost its
 wire. M5 to M9 and V4 to V8 are unchanged, and the GDS layers that
 changed are those of M1 to M4 and V1 to V3.
 
-1.3 Timing and results
+2.3 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with the 2.1 layout
@@ -164,7 +357,7 @@ sign-off's parasitics with ``make eco-paths``, are given below.
                                     synthesis: pass; RTL check: pass
    ================================ ==============================================
 
-1.4 Views
+2.4 Views
 ---------
 
 Every view was built from the 2.2 layout and read back by its check.
@@ -177,7 +370,7 @@ The pin table of the layout, supply straps included, and every signal
 pin's position, layer and size equal those of release 1.1. The integration
 notes give what changed for chip integration.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The open items are those of the README: the spare reach of some masters
@@ -189,10 +382,10 @@ east-strip transfer without a common point, the latest register within
 slack at FF of +3.4 ps, the survivor mutant of the log-amplitude product,
 the typical macro view, and no antenna or fill rules on this kit.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Version 2.1 of ``dcu`` is a new layout of the 1.25 GHz grade with the
@@ -219,7 +412,7 @@ is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
 ``make signoff`` took 16 min 20 s on eight threads and ``make handoff``
 4 min 39 s.
 
-2.2 Timing and results
+3.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with release 2.0
@@ -301,7 +494,7 @@ leakage inside the groups.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-2.3 Views
+3.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check.
@@ -309,7 +502,7 @@ The timing views' port arcs agreed with the block's own report within 1.2 ps for
 signal pin's position, layer and size equal those of release 1.1. The
 integration notes give what changed for chip integration.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -320,10 +513,10 @@ global-route repair, the hold slack at FF of +2.9 ps, the survivor mutant
 of the log-amplitude product, the typical macro view, and no antenna or
 fill rules on this kit.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
@@ -352,7 +545,7 @@ below.
 ``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
 5 min 9 s.
 
-3.2 Timing and results
+4.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below.
@@ -400,7 +593,7 @@ derates and uncertainty, before and after the RTL change.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-3.3 Views
+4.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check. The
@@ -410,7 +603,7 @@ layout, supply straps included, and every signal pin's position, layer and
 size equal those of release 1.1. The integration notes give what changed
 for chip integration.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -421,13 +614,13 @@ VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 The sections below are the notes of release 1.1 (commit 37f37d9), as
 released.
 
-4.1 Release
+5.1 Release
 -----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
@@ -453,7 +646,7 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-4.2 ECO record
+5.2 ECO record
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
@@ -514,7 +707,7 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
@@ -547,7 +740,7 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following items are open in this release.
@@ -573,7 +766,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 
@@ -597,7 +790,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-5.1 Views
+6.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -629,7 +822,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 The following items are open in this release.

@@ -80,3 +80,6 @@ r69,14,GDS (a gate over crossing registers keeps its net),+23.8,0,-,0,0,-,core_c
 r70,14,GDS (macro feeds two levels up; taps to 60 um),+23.8,0,-,0,0,-,K0.2 11.4 ps ahead,r57_trials_3_0.rst
 r71,14,GDS (late macros take far taps),+23.8,0,-,0,0,-,K1.2 14.7 ps ahead,r57_trials_3_0.rst
 r72,14,GDS and sign-off (late macros climb their own branch),+27.6,0,+4.2,0,0,5948,sign-off: all but record (2.x figures); 71.46 mW; drop 1.02 and 0.96 %; latest register 236.6 ps on sign-off parasitics; 501 hold buffers,r57_trials_3_0.rst
+r73a,14,GDS and sign-off (release candidate 4cd3a4c; clone outside the project's parent),+27.6,0,+4.2,0,0,5948,SIGNOFF PASS with the lock not compared; hand-off stopped at the axi_wready fall arc (-4.5 ps),r73_release_3_0.rst
+r73,14,GDS and sign-off (release 3.0; clean clone of 2a0aaec),+27.6,0,+4.2,0,0,5948,SIGNOFF PASS dcu 28 passed; every own check passed; 71.46 mW; drop 1.02 and 0.96 %; hand-off with one arc open,r73_release_3_0.rst
+r74,14,ECO scripts on the 3.0 layout (eco/ empty),-,-,-,-,-,-,patch of 0 endpoints; 374 spares in 34 groups found; routing stops on the empty change,r73_release_3_0.rst
