@@ -487,7 +487,7 @@ The table gives each fault with its fix and the test or run that covers it.
                  (run r65).                                   trim; the macro leads are mended by the
                                                               late macros' climb.
    X2   medium   The latest register read 239.8 ps on the     The clock-tree check reads sign-off's        Clock-tree check on sign-off's parasitics,
-                 flow's extraction and 242.8 ps on sign-off's  parasitics in make signoff; the tree is      236.6 ps (run r72), seen to fail without
+                 flow's extraction, 242.8 ps on sign-off's    parasitics in make signoff; the tree is      236.6 ps (run r72), seen to fail without
                  (run r64), over the 240 ps target.           built with the regions lifted and the input  them; run r73.
                                                               gate kept (218.3 to 235.6 ps, run r72).
    X3   medium   Section 7.3 kept the 2.x mesh and clock pin  Section 7.3 gives the cap, its derivation,   This document set; run r57 record corrected.
@@ -497,12 +497,12 @@ The table gives each fault with its fix and the test or run that covers it.
    X4   low      Section 7.1 quoted 65.3 % for the floorplan  Section 7.1 quotes 67.5 %, the figure that   Floorplan check, 67.47 % (run r73).
                  utilization, without the scan swap.          the check judges, 4.5 points below 0.72.
    X5   low      The group channel was narrowed to 8 um on    None: its mouth is the tightest area of the  Global route without overflow and detailed
-                 row density alone, and its mouth is the die's global route at 93 % of what detailed       routing without violation (run r73); a later
-                 tightest area (93 %).                        routing can fill, and no overflow or DRC     metal-only change there is held to M1 to M4.
+                 row density alone, and its mouth is the      global route at 93 % of what detailed        routing without violation (run r73); a later
+                 die's tightest area (93 %).                  routing can fill, and no overflow or DRC     metal-only change there is held to M1 to M4.
                                                               marker stands there.
    X6   low      The pin order against 1.1 ran only in make   pin-order runs in make ci on the placed DEF  pin-order, seen to fail with a pin moved in
                  handoff.                                     and in make signoff on the final DEF.        the reference (run r57 record); run r73.
-   X7   low      The specification named trials r57 to r59,  The specification names the trials, the     This document set; floorplan freeze at
+   X7   low      The specification named trials r57 to r59,   The specification names the trials, the      This document set; floorplan freeze at
                  none of which met the freeze rule, and the   placement rules they brought (section 7.2.2) commit b904692.
                  head built the 2.x outline.                  and the freeze from r61; the outline and its
                                                               flow land together.
