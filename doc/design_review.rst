@@ -452,8 +452,8 @@ The plan for revision 3.0, the cost-down die, was reviewed before it was
 filed, and four faults (W1 to W4) were fixed in it. The specification with
 the 3.0 change, its row budget, the fold of revision 2.2 and the trial
 layouts up to run r64, with the sign-off report of r64, were then read
-against the requirements by a reviewer who had no part in them, with cases
-for the channel and band budgets against the knot bits, the pin fit on
+against the requirements in a fresh review, apart from their making, with
+cases for the channel and band budgets against the knot bits, the pin fit on
 each edge, the drop at the new density, hold at FF on the crossings, the
 spare reach and the fold. Seven more faults (X1 to X7) were found. The
 outline arithmetic, the region densities, the track use of the channels
