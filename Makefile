@@ -5,8 +5,8 @@
 ROOT  := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 BUILD ?= build
 
-# Products: dcu (release 3.0) and its derivative dcu_m128 on the 128x64
-# macro. PRODUCT=dcu_m128 selects the derivative's design file, sign-off
+# Products: dcu and its derivative dcu_m128 on the 128x64 macro.
+# PRODUCT=dcu_m128 selects the derivative's design file, sign-off
 # configuration, layout settings and build folder.
 PRODUCT     ?= dcu
 DESIGN_FILE := $(if $(filter dcu,$(PRODUCT)),design.json,$(PRODUCT).json)
@@ -46,13 +46,13 @@ test: platform
 	$(MAKE) --no-print-directory -j2 -O chain-dcu chain-dcu_m128
 	$(MAKE) --no-print-directory model
 
-# After its placement the dcu chain holds the build to release 3.0: its design
-# inputs and its placed stage (make check-release-30).
+# After its placement the dcu_m128 chain holds the build to release 4.0: its
+# design inputs and its placed stage (make PRODUCT=dcu_m128 check-release).
 # Each chain runs its own steps one at a time: the layout flow's make is not
 # safe to run in parallel within one build folder.
 chain-%:
 	$(MAKE) --no-print-directory -j1 PRODUCT=$* function ci
-	$(if $(filter dcu,$*),$(MAKE) --no-print-directory -j1 PRODUCT=dcu check-release-30)
+	$(if $(RELEASE_$*),$(MAKE) --no-print-directory -j1 PRODUCT=$* check-release)
 
 # Bench, coverage and mutants on the RTL
 function:

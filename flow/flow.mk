@@ -61,7 +61,7 @@ define hash_inputs
 endef
 
 .PHONY: route-overflow FORCE platform synth place cts grt route eco final equivalence early check-floorplan picture layout-step ci \
-        signoff signoff-dcu placed-timing row-budget tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
+        signoff signoff-dcu signoff-released placed-timing row-budget tree-report port-levels vt-mix no-256x128 floorplan-final clock-tree pictures hold-classes \
         tie-pairs hold-buffers pin-order
 
 ci: synth place check-floorplan early equivalence
@@ -330,10 +330,12 @@ drop-compare:
 	  $(DROP_SHELL) $(ROOT)/flow/drop_compare.tcl > $(DROP_OUT)/drop.log 2>&1; \
 	  status=$$?; grep -E '^(drop:|Error)' $(DROP_OUT)/drop.log; exit $$status
 
-# The requirements' assumption, an own check of dcu_m128: every macro read on
-# every cycle at 3.41 mW plus its leakage, whatever its clock gate does, and
-# the rest of the block at sign-off's workload, corner, layer resistance and
-# solver. make signoff writes the workload's activity before its own checks.
+# The requirements' assumption, an own check of each product: every macro
+# read on every cycle at 3.41 mW plus its leakage, whatever its clock gate
+# does, and the rest of the block at sign-off's workload, corner, layer
+# resistance and solver. make signoff writes the workload's activity before
+# its own checks. A failing item is open where signoff/pending lists it, as
+# drop/ITEM for dcu and dcu_m128/drop/ITEM for the derivative.
 ASSUMED_MACRO_MW        ?= 3.41
 ASSUMED_MACROS_dcu      := 11
 ASSUMED_MACROS_dcu_m128 := 21
@@ -342,6 +344,7 @@ ASSUMED_LIMIT           ?= 3
 ASSUMED_ACTIVITY        ?= $(BUILD_DIR)/signoff/$(or $(BUILD_NAME),dcu)/activity/activity.tcl
 ASSUMED_SHELL           ?= openroad -exit -no_init -threads $(TOOL_THREADS)
 ASSUMED_OUT             := $(DESIGN_BUILD)/drop/assumption
+DROP_GROUP               = $(if $(filter dcu,$(or $(PRODUCT),dcu)),drop,$(PRODUCT)/drop)
 
 drop-assumption: $(FINAL).gds
 	@[ -r $(ASSUMED_ACTIVITY) ] || { echo "FAIL  assumption/activity  $(ASSUMED_ACTIVITY) is missing"; exit 1; }
@@ -351,7 +354,7 @@ drop-assumption: $(FINAL).gds
 	  DROP_MACRO=$(MACRO_MASTER) DROP_MACRO_SET_MW=$(ASSUMED_MACRO_MW) DROP_MACRO_COUNT=$(ASSUMED_MACROS) DROP_LIMIT=$(ASSUMED_LIMIT) \
 	  $(ASSUMED_SHELL) $(ROOT)/flow/drop_compare.tcl > $(ASSUMED_OUT)/drop.log 2>&1; \
 	  status=$$?; grep -E '^(drop:|PASS|FAIL|Error)' $(ASSUMED_OUT)/drop.log; \
-	  $(ROOT)/scripts/own_check.sh drop $$status $(ASSUMED_OUT)/drop.log
+	  $(ROOT)/scripts/own_check.sh $(DROP_GROUP) $$status $(ASSUMED_OUT)/drop.log
 
 # ------------------------------------------------------------------------------
 # Sign-off: the command on the final layout, then the project's own checks
@@ -362,10 +365,9 @@ drop-assumption: $(FINAL).gds
 SIGNOFF_ARGS  ?=
 SIGNOFF_TESTS ?= bench-xcheck bench-bank-map bench-hold scan-shift xcheck-netlist
 
-# Own checks by product
-OWN_CHECKS_dcu      := vt-mix no-256x128 floorplan-final clock-tree route-overflow hold-buffers pin-order port-levels tie-pairs $(SIGNOFF_TESTS)
-OWN_CHECKS_dcu_m128 := $(OWN_CHECKS_dcu) drop-assumption
-OWN_CHECKS          := $(OWN_CHECKS_$(or $(PRODUCT),dcu))
+# Own checks, the same for both products
+OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree route-overflow hold-buffers pin-order port-levels tie-pairs \
+                 $(SIGNOFF_TESTS) drop-assumption
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
@@ -424,19 +426,22 @@ route-overflow: $(FINAL).gds
 	$(ROOT)/scripts/check_route_overflow.sh $(FLOW_LOGS)/5_1_grt.log > $(DESIGN_BUILD)/route_overflow.log 2>&1; \
 	  status=$$?; cat $(DESIGN_BUILD)/route_overflow.log; $(ROOT)/scripts/own_check.sh $(ROUTE_GROUP) $$status $(DESIGN_BUILD)/route_overflow.log
 
-# Release 3.0 is signed off first and its rebuilt layout held to the digest
-# of the released one. The derivative shares its scripts, so it is signed
-# off only where the two are equal.
+# dcu is signed off first. The derivative shares its scripts, so it is
+# signed off only where its rebuilt layout equals its release 4.0 digest.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu signoff-dcu || status=1; \
-	if $(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu layout-digest; then \
-	  $(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu_m128 signoff-dcu || status=1; \
-	else \
-	  echo "signoff: stopped before dcu_m128, the rebuilt 3.0 layout differs from $(patsubst $(ROOT)/%,%,$(LAYOUT_DIGEST))"; \
-	  status=1; \
-	fi; \
+	$(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu_m128 signoff-released || status=1; \
 	exit $$status
+
+# One product held to its released layout digest before it is signed off
+signoff-released:
+	@if $(MAKE) --no-print-directory -C $(ROOT) layout-digest; then \
+	  $(MAKE) --no-print-directory -C $(ROOT) signoff-dcu; \
+	else \
+	  echo "signoff: $(PRODUCT) not signed off, its rebuilt layout differs from $(patsubst $(ROOT)/%,%,$(LAYOUT_DIGEST)) or could not be compared"; \
+	  exit 1; \
+	fi
 
 # One product, PRODUCT=dcu unless given
 signoff-dcu: $(FINAL).gds
@@ -476,36 +481,46 @@ layout-digest-write:
 	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py write $(DIGEST_DEF) $(DIGEST_GDS) $(LAYOUT_DIGEST) \
 	  --run $(DIGEST_RUN) --commit $(DIGEST_COMMIT)
 
-# Release 3.0 in CI: the design inputs of the dcu build byte-equal to those
-# of commit 2a0aaec, and its placed stage equal to that of run r73. Scripts
-# and constraints that both products read are judged by the placed stage.
-# make release-inputs-write rewrites the manifest from the commit, and
+# A released product in CI: its design inputs byte-equal to those of its
+# release commit, and its placed stage equal to that of the release run.
+# Shared scripts are judged by the placed stage. The manifest is rewritten
+# from the commit by make release-inputs-write, and the placed digest by
 # make placed-digest-write DIGEST_DEF=FILE DIGEST_RUN=RUN DIGEST_COMMIT=HASH
-# the digest from a placed DEF.
-RELEASE_COMMIT ?= 2a0aaec
-RELEASE_INPUTS ?= $(ROOT)/signoff/released/dcu_3_0_inputs.sha256
-PLACED_DIGEST  ?= $(ROOT)/signoff/released/dcu_3_0_placed.json
+RELEASE_dcu_m128        := 4.0
+RELEASE_COMMIT_dcu_m128 := e7556f9
 
-.PHONY: check-release-30 check-release-inputs check-release-placed release-inputs-write placed-digest-write
+RELEASE        = $(RELEASE_$(PRODUCT))
+RELEASE_COMMIT = $(RELEASE_COMMIT_$(PRODUCT))
+RELEASE_FILES  = $(ROOT)/signoff/released/$(PRODUCT)_$(subst .,_,$(RELEASE))
+RELEASE_INPUTS ?= $(RELEASE_FILES)_inputs.sha256
+PLACED_DIGEST  ?= $(RELEASE_FILES)_placed.json
 
-check-release-30: $(PLACED).def
+.PHONY: check-release check-release-inputs check-release-placed release-inputs-write placed-digest-write held-release
+
+held-release:
+	@[ -n "$(RELEASE)" ] || { echo "FAIL  release: no released build of $(PRODUCT) is held"; exit 1; }
+
+check-release: held-release $(PLACED).def
 	@status=0; \
 	$(MAKE) --no-print-directory -C $(ROOT) check-release-inputs || status=1; \
 	$(MAKE) --no-print-directory -C $(ROOT) check-release-placed || status=1; \
 	exit $$status
 
-check-release-inputs:
+check-release-inputs: held-release
 	python3 $(ROOT)/scripts/release_inputs.py --root $(ROOT) check $(RELEASE_INPUTS)
 
-check-release-placed: $(PLACED).def
-	@[ "$(or $(PRODUCT),dcu)" = dcu ] || { echo "FAIL  placed: release 3.0 is PRODUCT=dcu, not $(PRODUCT)"; exit 1; }
-	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py compare-placed $(PLACED).def $(PLACED_DIGEST) \
+# make check-release-placed PLACED_DEF=FILE judges another placed DEF.
+PLACED_DEF ?=
+
+check-release-placed: held-release $(if $(PLACED_DEF),,$(PLACED).def)
+	@mkdir -p $(DESIGN_BUILD)
+	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py compare-placed $(or $(PLACED_DEF),$(PLACED).def) $(PLACED_DIGEST) \
 	  > $(DESIGN_BUILD)/placed_digest.log 2>&1; status=$$?; cat $(DESIGN_BUILD)/placed_digest.log; exit $$status
 
-release-inputs-write:
-	python3 $(ROOT)/scripts/release_inputs.py --root $(ROOT) write $(RELEASE_COMMIT) $(RELEASE_INPUTS)
+release-inputs-write: held-release
+	python3 $(ROOT)/scripts/release_inputs.py --root $(ROOT) write $(PRODUCT) $(RELEASE) $(RELEASE_COMMIT) $(RELEASE_INPUTS)
 
-placed-digest-write:
+placed-digest-write: held-release
 	@[ -n "$(DIGEST_DEF)" ] && [ -n "$(DIGEST_RUN)" ] && [ -n "$(DIGEST_COMMIT)" ] || \
 	  { echo "placed-digest-write: DIGEST_DEF, DIGEST_RUN and DIGEST_COMMIT must be given"; exit 1; }
 	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py write-placed $(DIGEST_DEF) $(PLACED_DIGEST) \
