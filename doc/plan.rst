@@ -1099,14 +1099,18 @@ derivative needs are its own (``flow/m128``) or switched by settings that
 3.0 never sets (DCU_MACRO, DCU_BAND_HALO, DCU_STACK_GAP) or by structure
 that 3.0 does not have (a macro with a clock gate of its own).
 
-Release 3.0 does not change. Its design inputs (design.json, the RTL that
-its flow synthesizes, flow/config.mk, the 1.1 pin list and its sign-off
-configuration) are held byte-equal to those of commit 2a0aaec, and its
-placed stage equal to that of run r73, by ``make check-release-30`` in
-CI. Scripts and constraints that both products read are judged by that
-stage and by the layout digest: ``make signoff`` signs off 3.0, compares
-its rebuilt layout with the released digest, and signs off the derivative
-only where the two are equal.
+Release 4.0 of the derivative does not change. Its design inputs are
+held byte-equal to those of commit e7556f9 by ``make PRODUCT=dcu_m128
+check-release`` in CI: ``dcu_m128.json`` and every RTL file that it names,
+``flow/dcu_m128.mk``, the 1.1 pin list, its sign-off configuration and
+macro model, and the folders ``rtl/m128``, ``flow/m128``, ``constraints``,
+``constraints/m128`` and ``tb/m128`` whole. The same check holds its
+placed stage equal to that of run r76. Scripts that both products read are
+judged by that stage and by the layout digest: ``make signoff`` signs off
+``dcu``, compares the rebuilt derivative with its 4.0 digest, and signs
+off the derivative only where the two are equal. The input and
+placed-stage checks of release 3.0 were retired with revision 4.1, and
+3.0 is built from its commit.
 
 9.4 Floorplan
 -------------
@@ -1201,3 +1205,127 @@ only; the derivative has its own, which reads every half, and its own
 bench cases (sensors 1 and 2 alternating at full rate, group words 127 and
 128, a table write into each half of a pair meeting reads of the other),
 beside the locked testbench, which passes on it unchanged.
+
+10. Revision 4.1: gated macro clocks on dcu
+============================================
+
+Revision 4.1 is a new layout of ``dcu`` in which each of the eleven
+fakeram_256x64 takes its clock through a gate of its own, as the halves of
+``dcu_m128`` do. The macro's Liberty view charges 2 x 1.345 pJ on its clock
+pin at every edge, read or not, so the eleven macros of 3.0 draw 39.06 mW
+of its 71.46 mW (run r73). The workload reads each knot macro on about 95 %
+of the cycles and one group macro a pixel, about 8.55 of the 11 macros on
+average, which gives about 8.55 x 3.36 + 11 x 0.19 = 30.8 mW of macros and
+63.2 mW for the block before the gates, their enable registers and the
+hold buffers that they add. Function, register and address maps, ID
+0x44435503, latency, throughput, ports, outline, macro sites, halos, pin
+positions and supply straps are those of 3.0, so 4.1 is a drop-in for
+3.0 and for dcu_m128. The derivative does not change (section 10.5).
+Sections 1 to 8 hold for 4.1 where this section does not say otherwise.
+
+10.1 Macro clock gates
+----------------------
+
+Each 256x64 wrapper takes the macro's clock through ``dcu_sram_clock_gate``,
+an ICGx4 sized for the macro's 25 fF clock pin (the ICGx1 of the stage
+gates would take about 155 ps at SS to drive it), whose SE input is
+scan_en, so that every macro is clocked on every edge in scan shift as in
+3.0. The gate's enable is the macro's chip enable, set up one edge early,
+and it stays in the units that the derivative replaces: the knot store,
+the group lookup, the table writer and the wrapper. The top and every
+other unit are byte-equal to 3.0.
+
+The table below gives each enable by the edge at which the macro reads or
+writes (edge numbers of section 5.1).
+
+.. table:: Macro clock enables of revision 4.1
+
+   ============ ============================================================== ========================
+   Macro        Enable at the macro's edge                                     Launched from
+   ============ ============================================================== ========================
+   K0.0 to K1.3 stage-4 read of the pixel, or the writer's write of that bank   a register of the bank
+                in its slot (edge 5)                                           in its knot channel,
+                                                                               clocked at edge 4
+   G0, G1, G2   the pixel whose group word lies in the macro (0 to 255, 256    the front end's stage-1
+                to 511, 512 to 599, none from 600), or the writer's write of   registers (group word,
+                that macro in its slot (edge 2)                                valid, mapped) and a
+                                                                               write register of the
+                                                                               lookup, clocked at edge 1
+   ============ ============================================================== ========================
+
+The writer's enables leave one edge earlier than in 3.0 and are registered
+again beside the macros, so a knot macro's enable is a register output in
+its channel. The group enable is decoded from the front end's group word,
+whose gate is clocked about 40 ps before the registers, so this path is
+read on the built tree at SS (section 10.3) and not only at placement,
+which uses ideal clocks.
+
+10.2 Macro clock taps
+---------------------
+
+In release 3.0 every macro hangs on ``clknet_leaf_0_clk_core``, the net
+below the tree's second buffer (BUFx16f at the north edge of the middle
+band), by a BUFx4 of its own beside its clock pin. K0.2, K0.3 and K1.2
+take a BUFx2 delay buffer beside that net's driver in front of their
+BUFx4, because no tap net near them came into the lead window and fed
+directly they would lead by about 54 ps (section 7.3). In 4.1 the macro's gate takes the place of its
+BUFx4 beside the pin and is fed as the buffer was. A BUFx4 left in front of
+the gate would add about 24 ps at SS (13 ps at FF), the lead would fall to
+15 to 29 ps, and K0.2 and K1.2 would have no earlier net but the root,
+whose loading made every register about 80 ps later in the derivative
+(trial t12 of run r75). The ICGx4 drives the macro pin faster than the
+BUFx4 did (68 against 81 ps at SS from a 105 ps input slew, 55 against 62
+ps from a sharp one), so the macro comes earlier by that difference.
+
+The table below gives the 3.0 tap of each macro on sign-off's parasitics
+(the release 3.0 layout as rebuilt in run r76, equal to that of run r73),
+the arrival at the cell beside the pin, the delay of the 3.0 BUFx4 and of
+the ICGx4 that replaces it (Liberty tables at that input slew and 27 fF),
+and the resulting lead over the mean of the macro's address and control
+registers. The tap net's driver output is at 82.8 ps at SS and 48.0 ps at
+FF for every macro.
+
+.. table:: Macro clock taps of revision 4.1 (SS / FF, ps)
+
+   ====== ==================== =============== ============= ============= ============= ==============
+   Macro  Feed from the tap     Arrival at the  BUFx4 of 3.0  ICGx4         Lead in 3.0   Lead with the
+          net                   gate                                                      gate
+   ====== ==================== =============== ============= ============= ============= ==============
+   G0     direct                107.3 / 72.6    81.5 / 42.4   68.3 / 34.6   52.9 / 33.6   66.2 / 41.3
+   G1     direct                110.3 / 75.9    82.3 / 42.9   68.7 / 34.9   49.3 / 29.7   62.9 / 37.7
+   G2     direct                110.2 / 75.9    82.3 / 42.9   68.7 / 34.9   49.8 / 30.0   63.4 / 38.0
+   K0.0   direct                105.5 / 70.9    81.1 / 42.0   68.0 / 34.4   51.9 / 31.1   65.0 / 38.7
+   K0.1   direct                104.7 / 70.1    80.9 / 41.9   67.9 / 34.3   52.2 / 31.8   65.2 / 39.3
+   K0.2   BUFx2 delay buffer    138.4 / 87.9    61.9 / 31.7   55.3 / 27.5   38.7 / 25.0   45.3 / 29.2
+   K0.3   BUFx2 delay buffer    138.8 / 88.4    61.8 / 31.6   55.2 / 27.4   41.4 / 25.5   48.0 / 29.7
+   K1.0   direct                106.6 / 72.2    81.4 / 42.3   68.2 / 34.6   52.4 / 31.1   65.6 / 38.8
+   K1.1   direct                106.9 / 72.5    81.4 / 42.4   68.2 / 34.6   49.0 / 28.2   62.2 / 35.9
+   K1.2   BUFx2 delay buffer    140.3 / 90.1    61.8 / 31.7   55.2 / 27.5   39.6 / 24.0   46.2 / 28.2
+   K1.3   direct                105.8 / 71.5    81.2 / 42.2   68.1 / 34.5   51.6 / 30.8   64.7 / 38.5
+   ====== ==================== =============== ============= ============= ============= ==============
+
+The eight macros fed directly would lead by 62 to 66 ps at SS, over the
+60 ps limit, so each takes a later tap net or, where none lies near, a
+BUFx2 delay buffer beside the tap net's driver as K0.2 does, which makes
+its macro about 21 ps later (34 ps of the BUFx2, less the 13 ps that the
+gate then gains from the sharper slew), about 41 to 45 ps. K0.2 and K1.2
+keep the source they have in 3.0: the first net below the BUFx16f,
+through their BUFx2, with the gate in place of the BUFx4, about 45 and
+46 ps at SS and 28 to 29 ps at FF. The aim stays 40 ps at SS, and the
+routed change moves a macro whose lead leaves 25 to 55 ps, as in 3.0. The
+scripts take this method from the setting DCU_MACRO_GATE_TAPS, which only
+the ``dcu`` flow configuration sets. Without it (dcu_m128) a macro behind
+its own gate keeps the method of section 9.2.
+
+10.3 Hold and timing at the gates
+---------------------------------
+
+The macro inputs keep 12 ps more hold in the routed change
+(DCU_MACRO_HOLD_MARGIN), since sign-off read the derivative's gated macro
+address pins 12.5 to 15 ps below the flow's extraction, against about
+4 ps on the ungated macros of 3.0. The macro input class of hold buffers
+is budgeted against 30 in 3.0 and 180 in 4.0, within the total of 1,250.
+Placement is timed with ideal clocks, so the gate enables, whose gates are
+clocked about 40 ps before the registers, are read again on the built tree
+at SS, in particular the group enable from the front end and the writer's
+enables to the far knot macros.
