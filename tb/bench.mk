@@ -18,7 +18,7 @@ BENCH_PERIOD   = $(or $(BENCH_CLOCK),$(error tb/bench.mk: $(BENCH_DESIGN) gives 
 BENCH_RTL     := $(addprefix $(ROOT)/,$(shell $(BENCH_JSON) files 2>/dev/null))
 
 # Simulation models of each macro that the design names, then the kit cells
-BENCH_MACRO_fakeram_256x64  := fakeram_256x64.v
+BENCH_MACRO_fakeram_256x64  := fakeram_256x64.v ICGx4_ASAP7_75t_L.v
 BENCH_MACRO_fakeram7_128x64 := fakeram7_128x64.v ICGx4_ASAP7_75t_L.v
 BENCH_MACROS  := $(shell $(BENCH_JSON) macros 2>/dev/null)
 BENCH_MODELS  := $(addprefix $(ROOT)/sim/,$(foreach macro,$(BENCH_MACROS),$(or $(BENCH_MACRO_$(macro)),$(macro).v)) \
