@@ -6,6 +6,7 @@
     "rtl/dcu_clock_gate.sv",
     "rtl/dcu_port_select.sv",
     "rtl/dcu_revision_ties.sv",
+    "rtl/dcu_sram_clock_gate.sv",
     "rtl/dcu_sram_256x64.sv",
     "rtl/dcu_frontend.sv",
     "rtl/dcu_group_lookup.sv",

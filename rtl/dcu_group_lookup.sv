@@ -30,6 +30,17 @@ module dcu_group_lookup (
   end
 
   // --------------------------------------------------------------------------
+  // Edge 1: write enables of the slot that reaches the macros at edge 2
+  // --------------------------------------------------------------------------
+
+  // The table writer's enable left it one edge earlier.
+  logic [2:0] write;
+
+  always_ff @(posedge clk) begin
+    write <= write_enable;
+  end
+
+  // --------------------------------------------------------------------------
   // Edge 2: macro reads
   // --------------------------------------------------------------------------
 
@@ -42,9 +53,10 @@ module dcu_group_lookup (
 
     dcu_sram_256x64 u_sram (
       .clk           (clk),
-      .read_enable   (read_enable),
+      .scan_en       (scan_en),
+      .enable        (read_enable | write[m]),
       .read_address  (group_word[7:0]),
-      .write_enable  (write_enable[m]),
+      .write_enable  (write[m]),
       .write_address (write_row),
       .write_data    (write_data),
       .read_data     (read_data[m])

@@ -61,6 +61,18 @@ module dcu_knot_store #(
         row <= {sensor, freq, group, upper_knot(segment, 2'(b)), window};
       end
 
+      // Edge 4: enable and write of the slot that reaches the macro at edge
+      // 5. The table writer's enable left it one edge earlier, and both are
+      // registered here, beside the macro, to leave the clock gate's setup
+      // most of the cycle.
+      logic enable;
+      logic write;
+
+      always_ff @(posedge clk) begin
+        enable <= stage_valid[3] | write_enable[4*z+b];
+        write  <= write_enable[4*z+b];
+      end
+
       // Edge 5: macro read
       // Bits 63 to 4K of a word are stored as zero and never read.
       /* verilator lint_off UNUSEDSIGNAL */
@@ -69,9 +81,10 @@ module dcu_knot_store #(
 
       dcu_sram_256x64 u_sram (
         .clk           (clk),
-        .read_enable   (stage_valid[4]),
+        .scan_en       (scan_en),
+        .enable        (enable),
         .read_address  (row),
-        .write_enable  (write_enable[4*z+b]),
+        .write_enable  (write),
         .write_address (write_row),
         .write_data    (write_data),
         .read_data     (read_data)

@@ -53,17 +53,21 @@ module dcu_table_writer #(
 
   logic        holding;
   logic        claimed;
-  logic [3:0]  slot;
+  logic [2:0]  slot;
   logic [10:0] target;
+  logic [10:0] target_now;
   logic        capture;
   logic        pending;
   logic        claim;
+  logic        group_written;
+  logic        knot_written;
   logic        writing;
 
-  assign capture = table_request & ~holding & ~table_done;
-  assign pending = capture | (holding & ~claimed);
-  assign claim   = pending & ~accept;
-  assign writing = (|group_write) | (|knot_write);
+  assign capture    = table_request & ~holding & ~table_done;
+  assign pending    = capture | (holding & ~claimed);
+  assign claim      = pending & ~accept;
+  assign target_now = capture ? target_next : target;
+  assign writing    = group_written | knot_written;
 
   // A word that found no empty slot while pixels stream forces the next
   // input cycle empty. The limit of one forced cycle in eight needs no
@@ -74,18 +78,24 @@ module dcu_table_writer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      holding     <= 1'b0;
-      claimed     <= 1'b0;
-      slot        <= '0;
-      group_write <= '0;
-      knot_write  <= '0;
-      table_done  <= 1'b0;
+      holding       <= 1'b0;
+      claimed       <= 1'b0;
+      slot          <= '0;
+      group_write   <= '0;
+      knot_write    <= '0;
+      group_written <= 1'b0;
+      knot_written  <= 1'b0;
+      table_done    <= 1'b0;
     end else begin
-      // The write enable rises one edge before the slot reaches the read
-      // edge of the macro, edge 2 for a group macro and edge 5 for a knot.
-      slot        <= {slot[2:0], claim};
-      group_write <= slot[0] ? target[2:0] : 3'd0;
-      knot_write  <= slot[3] ? target[10:3] : 8'd0;
+      // The write enable leaves two edges before the slot reaches the read
+      // edge of the macro, edge 0 for a group macro and edge 3 for a knot,
+      // and is registered again beside the macro, where it joins the read
+      // in the enable of the macro's clock gate.
+      slot          <= {slot[1:0], claim};
+      group_write   <= claim ? target_now[2:0] : 3'd0;
+      knot_write    <= slot[2] ? target[10:3] : 8'd0;
+      group_written <= |group_write;
+      knot_written  <= |knot_write;
 
       if (capture) begin
         holding <= 1'b1;
