@@ -329,7 +329,7 @@ A table word not yet written into its macro is dropped, and the AXI side
 answers its high half with SLVERR. The AXI side answers SLVERR for every
 committed word whose completion it has not seen when it sees the core in
 reset. Such a word holds either its old or its new value, since the macro
-may have been written in the same cycle as the reset took effect. A high
+may be written as late as the first edge after the reset took effect. A high
 half that arrives while the core is in reset answers SLVERR and writes
 nothing. Registers and a gathered low half are kept.
 
