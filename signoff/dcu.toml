@@ -61,6 +61,18 @@ top      = "dcu_hold_tb"
 files    = ["tb/dcu_hold_tb.sv"]
 plusargs = ["+period_ns=0.8"]
 
+# The locked testbench does not aim at the enables of the macro clock gates,
+# so this bench crosses the group macro boundaries at full rate and across
+# gaps (words 255/256, 511/512 and 599/600), reads G0, G1 and G2 on
+# consecutive edges, and writes a word into each macro with the written
+# macro read on both sides of its slot and with gaps and output stalls
+# before, at and after the slot.
+[[extra_bench]]
+top      = "dcu_macro_gate_tb"
+files    = ["tb/dcu_macro_gate_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=group_words", "+test=group_macros", "+test=table_writes", "+test=write_slots"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
