@@ -44,7 +44,7 @@ define bench_loop
 	done; exit $$failed
 endef
 
-.PHONY: bench bench-sim bench-random-start bench-xcheck bench-bank-map bench-hold bench-extra
+.PHONY: bench bench-sim bench-random-start bench-xcheck bench-bank-map bench-hold bench-extra bench-extra-sim
 
 # ------------------------------------------------------------------------------
 # Verilator, as the sign-off bench check builds it
@@ -181,5 +181,27 @@ bench-extra: $(foreach top,$(EXTRA_TOPS),$(EXTRA_DIR)/$(top)/$(top))
 	    $(EXTRA_DIR)/$$top/$$top +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $(EXTRA_DIR)/$$top/$$name.log 2>&1; \
 	    if grep -v '^- ' $(EXTRA_DIR)/$$top/$$name.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS $$name"; \
 	    else echo "FAIL $$name: $$(grep -m 1 'BENCH FAIL' $(EXTRA_DIR)/$$top/$$name.log)"; failed=1; fi; \
+	  done; \
+	done; exit $$failed
+
+# The same runs in the simulator, in four states
+define extra_bench_list
+$(EXTRA_DIR)/$(1)/sources.f: $$(EXTRA_SOURCES_$(1)) $(wildcard $(ROOT)/tb/*.svh)
+	@mkdir -p $$(dir $$@)
+	printf '%s\n' +incdir+$(ROOT)/tb $$(EXTRA_SOURCES_$(1)) > $$@
+endef
+
+$(foreach top,$(EXTRA_TOPS),$(eval $(call extra_bench_list,$(top))))
+
+bench-extra-sim: $(foreach top,$(EXTRA_TOPS),$(EXTRA_DIR)/$(top)/sources.f)
+	@cd $(ROOT); failed=0; \
+	for top in $(EXTRA_TOPS); do \
+	  mkdir -p $(EXTRA_DIR)/$$top/sim; \
+	  for run in $$($(EXTRA_READ) plusargs $$top); do \
+	    args=$$(echo $$run | tr , ' '); name=$$top,$$(echo $$run | tr -d +); \
+	    $(call bench_simulate,$(EXTRA_DIR)/$$top/sources.f,$$top,1,$$args +period_ns=$(BENCH_PERIOD)) \
+	      > $(EXTRA_DIR)/$$top/sim/$$name.log 2>&1; \
+	    if grep -v '^- ' $(EXTRA_DIR)/$$top/sim/$$name.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "PASS $$name"; \
+	    else echo "FAIL $$name: $$(grep -m 1 'BENCH FAIL' $(EXTRA_DIR)/$$top/sim/$$name.log)"; failed=1; fi; \
 	  done; \
 	done; exit $$failed
