@@ -32,9 +32,22 @@ proc plain {name} {
 # spans, such as the blend's edge-12 gate over the pixel delay line, stay.
 set gate_reach 10.0
 set gate_span  45.0
+
+# In dcu a macro's own gate is placed beside the macro's clock pin once the
+# tree is built (post_cts.tcl), so it is left where it is here.
+set own_gates {}
+if {[macro_gate_taps]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [macro_clock_gate $inst] ne "NULL"} {
+      lappend own_gates [[macro_clock_gate $inst] getName]
+    }
+  }
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $own_gates [$inst getName]] >= 0} continue
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {

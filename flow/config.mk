@@ -104,6 +104,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DCU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 8
 
+# Each macro's own clock gate leaves the tree while it is built and is hung
+# on a tap net of the register tree afterwards, through a buffer beside the
+# tap net's driver (design specification, macro clock taps).
+export DCU_MACRO_GATE_TAPS    = 1
+
+# The macro inputs keep 12 ps more in the routed change. Behind their gates
+# the derivative's macro address pins read 12.5 to 15 ps lower at sign-off
+# than on the flow's extraction, against about 4 ps on the ungated macros of
+# release 3.0.
+export DCU_MACRO_HOLD_MARGIN  = 12
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -30,3 +30,11 @@ proc macro_clock_sink {macro} {
   }
   return [$macro findITerm clk]
 }
+
+# dcu sets DCU_MACRO_GATE_TAPS: each macro's gate leaves the tree while it
+# is built, as the macro's clock pin did in release 3.0, and is hung on a
+# tap net of the register tree afterwards. Without it (dcu_m128) the tree
+# builder balances the gates with the registers.
+proc macro_gate_taps {} {
+  return [expr {[info exists ::env(DCU_MACRO_GATE_TAPS)] && $::env(DCU_MACRO_GATE_TAPS)}]
+}

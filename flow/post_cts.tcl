@@ -517,6 +517,7 @@ proc next_cell {cell} {
 # A macro behind its own clock gate hangs on the tree by the gate's clock
 # input, and its arrival is read at the macro's clock pin.
 source $::env(DCU_ROOT)/flow/macro_clock.tcl
+set gate_taps [macro_gate_taps]
 set macro_report {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -536,12 +537,23 @@ foreach inst [$block getInsts] {
     utl::error FLW 152 "no clocked register drives macro [$inst getName]"
   }
   set target [expr {[mean $times] - $macro_lead}]
-  lassign [location $sink] pin_x pin_y
+  set gate [expr {$gate_taps ? [macro_clock_gate $inst] : "NULL"}]
+  lassign [location [expr {$gate ne "NULL" ? $pin : $sink}]] pin_x pin_y
 
   # The buffer goes next to the pin, just off the halo.
   set macro_box [$inst getBBox]
   set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1 : 1}]
   set buffer_x [expr {$pin_x + $side * 3.0}]
+
+  # A macro's own gate takes that place instead, and its buffer stands
+  # beside the driver of the tap net, so that the long wire to the gate
+  # loads the buffer and not the tree. Hung on the tree by their pins, five
+  # gates took a level-two BUFx12f to 44 fF and 61 ps, and the registers
+  # below it to 247.1 ps (trial 2 of revision 4.1).
+  if {$gate ne "NULL"} {
+    $gate setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+  }
   set buffer_net [odb::dbNet_create $block "[$inst getName]_clock"]
   $buffer_net setSigType CLOCK
   $sink connect $buffer_net
@@ -549,9 +561,13 @@ foreach inst [$block getInsts] {
   [$buffer findITerm Y] connect $buffer_net
   $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  join_region $buffer $buffer_x $pin_y
+  if {$gate eq "NULL"} {
+    join_region $buffer $buffer_x $pin_y
+  }
 
-  # Try the nets nearest in arrival and distance, and keep the best.
+  # Try the nets nearest in arrival and distance, and keep the best. The
+  # gate's stage is about 60 ps more at SS.
+  set stage_delay [expr {$gate eq "NULL" ? 20.0 : 80.0}]
   set aim $target
   set best {}
   set tried {}
@@ -561,7 +577,7 @@ foreach inst [$block getInsts] {
       lassign $tap net time x y
       if {[dict exists $tried [$net getName]]} continue
       set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
-      set guess [expr {$time + 20.0 + 0.08 * $distance}]
+      set guess [expr {$time + $stage_delay + 0.08 * $distance}]
       lappend ranked [list [expr {abs($guess - $aim) + 0.05 * $distance}] $net $guess]
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net guess
@@ -571,21 +587,28 @@ foreach inst [$block getInsts] {
       $input disconnect
     }
     $input connect $net
+    if {$gate ne "NULL"} {
+      $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    }
     estimate_parasitics -placement
     set reached [clock_arrival [pin_name $pin] core_clk]
     if {$reached eq ""} {
       utl::error FLW 153 "macro [$inst getName] is not reached by core_clk"
     }
     if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $net $reached]
+      set best [list $net $reached [$buffer getLocation]]
     }
     if {abs($reached - $target) <= 6.0} break
     set aim [expr {$aim - ($reached - $guess)}]
   }
-  lassign $best net reached
+  lassign $best net reached place
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
+  if {$gate ne "NULL"} {
+    $buffer setLocation {*}$place
+    join_region $buffer {*}[lmap value $place {expr {$value / double($dbu)}}]
+  }
 
   # Where no tap comes within 6 ps, the tap nets near the macro lie one
   # tree level apart around the aim. The macro is then fed from the net one
@@ -597,20 +620,31 @@ foreach inst [$block getInsts] {
   # macros 19.4 and 22.5 ps ahead, against the 20 ps of the check).
   # A tap one level below the root has no net above it that a cell drives,
   # so its macro keeps the tap.
+  # A gate that leads too far on its tap keeps the tap, behind delay
+  # buffers beside the tap's driver: the tree's first levels lie about 40 ps
+  # apart, and the macros fed from the earlier one led by 58 to 69 ps (trial
+  # 5 of revision 4.1).
   set feed $buffer
   set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  if {$reached - $target > 6.0 && [$upper getFirstOutput] ne "NULL"} {
-    $input disconnect
-    $input connect $upper
-    estimate_parasitics -placement
-    set early [clock_arrival [pin_name $pin] core_clk]
-    set driver [[$upper getFirstOutput] getInst]
-    if {$early ne "" && $early - $target > 6.0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      set upper [[$driver findITerm A] getNet]
+  set late [expr {$reached - $target > 6.0 && [$upper getFirstOutput] ne "NULL"}]
+  set early_gate [expr {$gate ne "NULL" && $target - $reached > 6.0}]
+  if {$late || $early_gate} {
+    if {$late} {
       $input disconnect
       $input connect $upper
       estimate_parasitics -placement
       set early [clock_arrival [pin_name $pin] core_clk]
+      set driver [[$upper getFirstOutput] getInst]
+      if {$early ne "" && $early - $target > 6.0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        set early [clock_arrival [pin_name $pin] core_clk]
+      }
+    } else {
+      set upper $net
+      set early $reached
     }
     set count 0
     while {$early ne "" && $early < $target - 6.0 && $count < 4} {
@@ -670,7 +704,7 @@ estimate_parasitics -placement
 # leads still short after one driver made it 253.9 ps (trial t19), against
 # 240.3 ps with one driver alone (trial t16).
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || $gate_taps} continue
   set gate [macro_clock_gate $inst]
   if {$gate eq "NULL"} continue
   set pin [$inst findITerm clk]

@@ -11,15 +11,16 @@ set_wire_rc -clock -layer M5
 # The SRAM clock pins leave the clock net while the tree is built. The tree
 # builder would otherwise put the macros on a tree of their own, clocked far
 # from the registers that drive them. post_cts.tcl hangs them on the register
-# tree. A macro behind a gate of its own (dcu_m128) stays on the tree, which
+# tree. A macro behind a gate of its own stays on the tree in dcu_m128, which
 # balances its pin with the registers through the gate, and post_cts.tcl
-# gives it its lead from there.
+# gives it its lead from there. In dcu the gate's clock pin leaves instead,
+# and the gate is hung on the register tree as the macro's own clock cell.
 source $::env(DCU_ROOT)/flow/macro_clock.tcl
 set block [ord::get_db_block]
 set ::macro_clock_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {[macro_clock_gate $inst] ne "NULL"} continue
+  if {[macro_clock_gate $inst] ne "NULL" && ![macro_gate_taps]} continue
   set pin [macro_clock_sink $inst]
   set net [$pin getNet]
   if {$net eq "NULL"} {
