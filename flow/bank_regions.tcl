@@ -277,7 +277,8 @@ puts [format "bank_regions: region blend (x %.1f to %.1f, y %.1f to %.1f um) hol
 # that the tree places each at the centre of its entry: confined here too,
 # they clocked entries 93 um away, and the latest register came at 310.9 ps
 # (trial t12). The region is sized for its cells at the blend density.
-if {[info exists ::env(DCU_BAND_HALO)]} {
+# dcu takes it from revision 4.1 on (DCU_QUEUE_REGION).
+if {[info exists ::env(DCU_BAND_HALO)] || [info exists ::env(DCU_QUEUE_REGION)]} {
   set control {}
   set area 0.0
   foreach cell [$block getInsts] {

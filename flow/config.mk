@@ -60,6 +60,10 @@ export PRE_FLOORPLAN_TCL      = $(DCU_ROOT)/flow/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL     = $(DCU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(DCU_ROOT)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL   = $(DCU_ROOT)/flow/bank_regions.tcl
+
+# The output queue's control has a region beside pix_out_ready (design
+# specification, section 9.4), which release 3.0 did without.
+export DCU_QUEUE_REGION       = 1
 export PDN_TCL                = $(DCU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL           = $(DCU_ROOT)/flow/check_grid.tcl
 
@@ -69,7 +73,12 @@ export POST_PDN_TCL           = $(DCU_ROOT)/flow/check_grid.tcl
 # Above the floorplan's 67.5 % of the core, with room for the 2 points that
 # the tree, the repairs and the spares add by the routed layout
 export PLACE_DENSITY                 = 0.72
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DCU_ROOT)/flow/scan_stitch.tcl
+# The chains are stitched on the placement with the pins, as in dcu_m128.
+# Stitched on the first placement, without pins, they held the output
+# queue 126 um west of its pins, where that placement had left it, and
+# pix_out_ready reached the queue's clock gates 99 ps late (trial 1 of
+# revision 4.1).
+export POST_GLOBAL_PLACE_TCL         = $(DCU_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 
 # Global placement ends at an overflow of 5 %, not the stock 10 %. At 10 %
@@ -78,6 +87,10 @@ export PRE_IO_PLACEMENT_TCL          = $(DCU_ROOT)/flow/pins.tcl
 # writer's address paths 116 ps of setup (trial r59).
 export GLOBAL_PLACEMENT_ARGS         = -overflow 0.05
 export PRE_DETAIL_PLACE_TCL          = $(DCU_ROOT)/flow/region_members.tcl
+
+# Setup is repaired once after the design repair of the placement, before
+# the tree is built.
+export POST_RESIZE_TCL               = $(DCU_ROOT)/flow/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and the repair after it

@@ -122,8 +122,8 @@ place: $(PLACED).def
 # ------------------------------------------------------------------------------
 # Each later stage starts from the saved result of the one before it, and
 # runs again when that result or its own scripts and settings change.
-CTS_HOOKS     := $(addprefix $(ROOT)/flow/,region_members.tcl pre_cts.tcl clock_points.tcl post_cts.tcl scan_reorder.tcl spare_rule.tcl \
-                 revision_ties.tcl spare_cells.tcl macro_clock.tcl)
+CTS_HOOKS     := $(addprefix $(ROOT)/flow/,region_members.tcl place_repair.tcl pre_cts.tcl clock_points.tcl post_cts.tcl scan_reorder.tcl \
+                 spare_rule.tcl revision_ties.tcl spare_cells.tcl macro_clock.tcl)
 ROUTE_HOOKS   := $(addprefix $(ROOT)/flow/,region_members.tcl pre_grt.tcl)
 FINAL_HOOKS   := $(addprefix $(ROOT)/flow/,final_report.tcl)
 
