@@ -275,6 +275,17 @@ placed-timing:
 	  STAGE=$(TIMING_STAGE)
 	grep -E '^placed_timing:' $(FLOW_LOGS)/placed_timing_$(TIMING_STAGE).log
 
+# Setup at the enables of the macros' own clock gates, on the built tree at
+# SS: make gate-enables ENABLE_STAGE=4_cts
+ENABLE_STAGE ?= 6_final
+
+.PHONY: gate-enables
+
+gate-enables:
+	$(LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/gate_enables.tcl RUN_LOG_NAME_STEM=gate_enables_$(ENABLE_STAGE) \
+	  STAGE=$(ENABLE_STAGE)
+	grep -E '^(gate_enables|FAIL)' $(FLOW_LOGS)/gate_enables_$(ENABLE_STAGE).log
+
 # Cell area, rows and wire demand by floorplan region on a saved stage, with
 # the global route's guides where they exist:
 # make row-budget BUDGET_STAGE=5_1_grt
