@@ -85,11 +85,11 @@ model = ["sim/fakeram_256x64.v"]
 # ------------------------------------------------------------------------------
 # The drop is judged over the pixel stream of the workload, in which a pixel
 # enters on nearly every cycle, and not over the bring-up and table load
-# before it. Each macro is taken at 2.73 pJ a read, read on every cycle,
-# which is 3.41 mW at 1.25 GHz. Its Liberty view charges 2 x 1.345 pJ a
-# cycle on the clock pin whether it reads or not, 3.36 mW at 1.25 GHz, so
-# the remaining 0.047 mW is added to each instance. The view's leakage of
-# 0.129 mW comes on top.
+# before it. Each macro is taken at 2.73 pJ a read. Its Liberty view charges
+# 2 x 1.345 pJ on every edge of its gated clock, so the remaining 0.04 pJ a
+# read, 0.047 mW at a read on every cycle, is added to each instance, which
+# overstates the group macros that the workload reads on part of the
+# cycles. The view's leakage of 0.129 mW comes on top.
 [power]
 workload                = "test=workload"
 from_ns                 = "stream_start_ns"
@@ -105,12 +105,14 @@ figure = "bench_throughput_mpxs"
 min    = 1180
 
 # ------------------------------------------------------------------------------
-# Goals of revision 2.1
+# Goals of revision 4.1
 # ------------------------------------------------------------------------------
-# Total power on the same workload, 74.2 mW in release 2.0
+# Total power on the same workload, 71.46 mW in release 3.0, with each macro
+# clocked only in the cycles that read or write it (72.0 mW from revision
+# 2.1 to 3.0, and still for dcu_m128)
 [[goal]]
 figure = "power_mw"
-max    = 72.0
+max    = 64.0
 
 # ------------------------------------------------------------------------------
 # Crossings
