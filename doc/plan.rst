@@ -1268,10 +1268,11 @@ below the tree's second buffer (BUFx16f at the north edge of the middle
 band), by a BUFx4 of its own beside its clock pin. K0.2, K0.3 and K1.2
 take a BUFx2 delay buffer beside that net's driver in front of their
 BUFx4, because no tap net near them came into the lead window and fed
-directly they would lead by about 54 ps (section 7.3). In 4.1 the macro's gate takes the place of its
-BUFx4 beside the pin and is fed as the buffer was. A BUFx4 left in front of
-the gate would add about 24 ps at SS (13 ps at FF), the lead would fall to
-15 to 29 ps, and K0.2 and K1.2 would have no earlier net but the root,
+directly they would lead by about 54 ps (section 7.3). The plan for 4.1
+put the macro's gate in the place of its BUFx4 beside the pin, fed as the
+buffer was. A BUFx4 left beside the pin in front of the gate would add
+about 24 ps at SS (13 ps at FF), the lead would fall to 15 to 29 ps, and
+K0.2 and K1.2 would have no earlier net but the root,
 whose loading made every register about 80 ps later in the derivative
 (trial t12 of run r75). The ICGx4 drives the macro pin faster than the
 BUFx4 did (68 against 81 ps at SS from a 105 ps input slew, 55 against 62
@@ -1305,17 +1306,40 @@ FF for every macro.
    ====== ==================== =============== ============= ============= ============= ==============
 
 The eight macros fed directly would lead by 62 to 66 ps at SS, over the
-60 ps limit, so each takes a later tap net or, where none lies near, a
-BUFx2 delay buffer beside the tap net's driver as K0.2 does, which makes
-its macro about 21 ps later (34 ps of the BUFx2, less the 13 ps that the
-gate then gains from the sharper slew), about 41 to 45 ps. K0.2 and K1.2
-keep the source they have in 3.0: the first net below the BUFx16f,
-through their BUFx2, with the gate in place of the BUFx4, about 45 and
-46 ps at SS and 28 to 29 ps at FF. The aim stays 40 ps at SS, and the
-routed change moves a macro whose lead leaves 25 to 55 ps, as in 3.0. The
-scripts take this method from the setting DCU_MACRO_GATE_TAPS, which only
-the ``dcu`` flow configuration sets. Without it (dcu_m128) a macro behind
-its own gate keeps the method of section 9.2.
+60 ps limit, so each takes a later tap net or a BUFx2 delay buffer beside
+the tap net's driver, as K0.2 does. K0.2 and K1.2 keep the source they have
+in 3.0: the first net below the BUFx16f, through their BUFx2. The aim
+stays 40 ps at SS, and the routed change moves a macro whose lead leaves
+25 to 55 ps, as in 3.0.
+
+The trials changed where the macro's own buffer stands, not the source.
+With the gate fed from its tap net by a long wire of its own, as the 3.0
+buffer was, the tree of the 4.1 netlist came out one level deeper than
+that of 3.0, the nearest nets of the right arrival were second-level
+nets, and five gate wires loaded one BUFx12f of that level to 44 fF and
+61 ps, so that every register below it came later (latest 247.1 ps, trial
+2 of run r77). Each gate therefore keeps its place beside the macro pin,
+and a BUFx4 of its own stands beside the driver of the tap net, so that
+the long wire loads that buffer and not the tree. The buffer's stage
+(about 45 ps at SS) is taken up by an earlier tap, the first nets of the
+tree, and a gate that then leads too far keeps its tap behind BUFx2 delay
+buffers beside the same driver. The table below sets the leads that the
+trials measured against the plan.
+
+.. table:: Macro leads of revision 4.1 against the plan (sign-off's parasitics, ps)
+
+   ============================== =============== =============== =================
+   Layout                         SS              FF              Latest register
+   ============================== =============== =============== =================
+   plan, 3.0 taps with the gate   45.3 to 66.2    28.2 to 41.3    (3.0: 236.6)
+   trial 1, gate fed by its pin   30.4 to 54.2    16.5 to 30.1    270.7
+   trial 2, as trial 1            16.0 to 51.5    3.3 to 32.1     247.1
+   trial 6, buffer at the tap     26.9 to 51.3    25.1 to 39.4    226.1
+   ============================== =============== =============== =================
+
+The scripts take this method from the setting DCU_MACRO_GATE_TAPS, which
+only the ``dcu`` flow configuration sets. Without it (dcu_m128) a macro
+behind its own gate keeps the method of section 9.2.
 
 10.3 Hold and timing at the gates
 ---------------------------------
@@ -1329,3 +1353,63 @@ Placement is timed with ideal clocks, so the gate enables, whose gates are
 clocked about 40 ps before the registers, are read again on the built tree
 at SS, in particular the group enable from the front end and the writer's
 enables to the far knot macros.
+
+10.4 Placement
+--------------
+
+The floorplan of 3.0 stays: outline, macro sites, halos, pins, grid and
+regions. Three placement rules change for 4.1, each from a cause that a
+trial showed (run r77). The scan chains are stitched on the placement with
+the pins, as in dcu_m128: stitched on the first placement, without pins,
+they held the output queue 126 um west of its pins and pix_out_ready
+reached the queue's clock gates 99 ps late (trial 1). The queue's pointers
+and port selects take the derivative's region at the north end of the
+east strip (section 9.4). Setup is repaired once on the placement
+estimate after the design repair, which mends slew and capacitance alone:
+without it the placed timing read -82.8 and -90.7 ps at SS, from
+synthesized drivers (SDFHx1, INVx1) left on 10 fF wires between the knot
+channels and the middle band and inside the weight generator, and with it
++26.6 ps.
+
+10.5 Sources, settings and builds
+---------------------------------
+
+The 4.1 RTL changes the knot store, the group lookup, the table writer and
+the 256x64 wrapper, and adds the gate wrapper ``dcu_sram_clock_gate``; the
+top and every other unit stay as in 3.0, and ``rtl/m128`` does not change.
+The layout scripts that both products read take the 4.1 rules only from
+settings that ``flow/config.mk`` alone sets, so that the derivative's
+layout stays equal to its 4.0 digest (section 9.3).
+
+.. table:: Settings of revision 4.1
+
+   ===================== =================================== =================================
+   Setting               Scripts that read it                Effect in dcu
+   ===================== =================================== =================================
+   DCU_MACRO_GATE_TAPS   macro_clock, pre_cts, clock_points, gates leave the tree while it is
+                         post_cts                            built and hang on tap nets
+                                                             through buffers (section 10.2)
+   DCU_MACRO_HOLD_MARGIN eco                                 12 ps more hold at the macro
+                                                             inputs (section 10.3)
+   DCU_QUEUE_REGION      bank_regions                        the output queue's control
+                                                             region (section 10.4)
+   POST_RESIZE_TCL       place_repair (dcu only)             setup repair after the design
+                                                             repair (section 10.4)
+   ===================== =================================== =================================
+
+10.6 Checks of revision 4.1
+---------------------------
+
+The total power goal of ``dcu``'s sign-off configuration is 64.0 mW on the
+workload at 800 ps. The drop comparison at the requirements' assumption,
+every macro read every cycle at 3.41 mW plus its leakage whatever its gate
+does, is an own check of both products. ``make gate-enables`` reads the
+setup of every macro gate's enable on the built tree at SS. The own bench
+of ``dcu`` beside the locked testbench crosses the group macro boundaries
+at full rate (group words 255 and 256, 511 and 512, 599 and 600, and
+off-map tiles), runs pixels on G0, G1 and G2 on consecutive edges in every
+order, writes a word into each of the eleven macros while pixels read the
+others, with the pixels on either side of the slot reading the written
+row, and repeats the writes with input gaps and output stalls before, at
+and after the slot. A pixel may see the old or the new word around a
+table write, with one cut on an edge where no pixel was accepted.
