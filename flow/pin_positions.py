@@ -30,7 +30,8 @@ REFERENCE_HEADER = """\
 
 # A DEF with these macros is of a product in the footprint of release 3.0,
 # whose pins stand exactly where the pins of the 3.0 layout do.
-FOOTPRINTS = {"fakeram7_128x64": "tests/cases/pin_positions_3_0.tcl"}
+FOOTPRINTS = {"fakeram7_128x64": "tests/cases/pin_positions_3_0.tcl",
+              "fakeram_256x64": "tests/cases/pin_positions_3_0.tcl"}
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
