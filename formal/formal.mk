@@ -1,15 +1,16 @@
 # ==============================================================================
-# formal.mk : equivalence proofs of the mutant and the output queue
+# formal.mk : equivalence proofs of the mutants and the output queue
 # ==============================================================================
 
 ROOT          ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FORMAL_DIR    := $(abspath $(or $(BUILD),$(ROOT)/build))/formal
 MUTANT_BIT    ?= 0
 QUEUE_RELEASE ?= 37f37d9
+GATE_MUTANT   ?= ena-stuck-1
 
-.PHONY: proofs proof-mutant proof-queue
+.PHONY: proofs proof-mutant proof-queue proof-gate
 
-proofs: proof-mutant proof-queue
+proofs: proof-mutant proof-queue proof-gate
 
 # $(call prove,NAME): runs formal/NAME.sby in its staged folder; only a
 # proof passes, and a failed, undecided or timed-out one fails the target
@@ -49,3 +50,18 @@ proof-queue:
 	grep -q '^module dcu_out_fifo_1_1 (' $(FORMAL_DIR)/proof_queue/dcu_out_fifo_1_1.sv || \
 	  { echo "FAIL  proof_queue: no module dcu_out_fifo in $(QUEUE_RELEASE):rtl/dcu_out_fifo.sv"; exit 1; }
 	$(call prove,proof_queue)
+
+# ------------------------------------------------------------------------------
+# Surviving mutant of the macro clock gate
+# ------------------------------------------------------------------------------
+# GATE_MUTANT=ena-stuck-1 is the mutant that sign-off reports. ena-stuck-0
+# and ce-stuck-1 are real faults, so the proof must fail on them.
+proof-gate:
+	rm -rf $(FORMAL_DIR)/proof_gate
+	mkdir -p $(FORMAL_DIR)/proof_gate
+	cp $(addprefix $(ROOT)/rtl/,dcu_sram_256x64.sv dcu_sram_clock_gate.sv) \
+	  $(addprefix $(ROOT)/sim/,ICGx4_ASAP7_75t_L.v fakeram_256x64.v) \
+	  $(ROOT)/formal/gate_miter.sv $(ROOT)/formal/proof_gate.sby $(FORMAL_DIR)/proof_gate
+	python3 $(ROOT)/formal/gate_mutant.py --fault $(GATE_MUTANT) $(ROOT)/rtl/dcu_sram_clock_gate.sv \
+	  $(ROOT)/rtl/dcu_sram_256x64.sv $(FORMAL_DIR)/proof_gate/dcu_sram_256x64_mutant.sv
+	$(call prove,proof_gate)
