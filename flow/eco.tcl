@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DCU_ROOT)/flow/region_members.tcl
+source $::env(DCU_ROOT)/flow/macro_clock.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -548,12 +549,21 @@ foreach inst $trim {
   lappend touched [$from getName]
 }
 
+# A macro behind its own gate (dcu) has its buffer beside the driver of its
+# tap net, so the buffer moves with its input to the new net's driver, and
+# leaves its region's group, which legalization would hold it to.
 foreach move $moves {
   lassign $move inst buffer old new lead
   unset_dont_touch [get_cells [$buffer getName]]
   set pin [$buffer findITerm A]
   $pin disconnect
   $pin connect $new
+  if {[macro_gate_taps] && [macro_clock_gate $inst] ne "NULL"} {
+    if {[$buffer getGroup] ne "NULL"} {
+      [$buffer getGroup] removeInst $buffer
+    }
+    $buffer setLocation {*}[[[$new getFirstOutput] getInst] getLocation]
+  }
   set_dont_touch [get_cells [$buffer getName]]
   lappend touched [$old getName] [$new getName]
 }

@@ -607,7 +607,6 @@ foreach inst [$block getInsts] {
   $input connect $net
   if {$gate ne "NULL"} {
     $buffer setLocation {*}$place
-    join_region $buffer {*}[lmap value $place {expr {$value / double($dbu)}}]
   }
 
   # Where no tap comes within 6 ps, the tap nets near the macro lie one
@@ -632,6 +631,9 @@ foreach inst [$block getInsts] {
     if {$late} {
       $input disconnect
       $input connect $upper
+      if {$gate ne "NULL"} {
+        $buffer setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+      }
       estimate_parasitics -placement
       set early [clock_arrival [pin_name $pin] core_clk]
       set driver [[$upper getFirstOutput] getInst]
@@ -639,6 +641,9 @@ foreach inst [$block getInsts] {
         set upper [[$driver findITerm A] getNet]
         $input disconnect
         $input connect $upper
+        if {$gate ne "NULL" && [$upper getFirstOutput] ne "NULL"} {
+          $buffer setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+        }
         estimate_parasitics -placement
         set early [clock_arrival [pin_name $pin] core_clk]
       }
@@ -684,6 +689,9 @@ foreach inst [$block getInsts] {
       }
       $input disconnect
       $input connect $net
+      if {$gate ne "NULL"} {
+        $buffer setLocation {*}$place
+      }
     }
   }
   for {set cell $feed} {$cell ne $buffer} {set cell [next_cell $cell]} {
