@@ -594,3 +594,80 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+10. Revision 4.1 change
+=======================
+
+The plan for revision 4.1, the gated macro clocks of dcu, was reviewed
+before it was filed, and five faults (Z1 to Z5) were fixed in it. The
+specification with its tap table, the 4.1 sources and tree scripts and
+the reports of the trials of run r77 (the first trial and the candidate,
+trial 6) were then read against the requirements in a fresh review, apart
+from their making. It worked the gate enables cycle by cycle for reads and
+writes of every macro, scan shift and capture through the gates, the taps,
+leads and latest register, hold at FF at the macro inputs, power by group
+and the derivative's equality, and found ten faults (Q1 to Q10), none in
+the function, timing or power. The knot and group enables, the writer's
+account, the reset outcomes as the manual states them, scan, the leads
+(26.9 to 51.3 ps at SS), hold (+4.6 ps at FF), the drop at the assumption
+(1.23 and 1.12 %) and the derivative's equality were found sound.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 4.1 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   Z1   high     Gated 256x64 macros would take the           The dcu method is switched by                Derivative rebuilt equal to its 4.0 digest
+                 derivative's tree method by structure        DCU_MACRO_GATE_TAPS, which only dcu's flow   (run r77, commit 83d7501, and the release
+                 (leads 11.9 to 37.9 ps, latest 240.3 ps),    configuration sets; the derivative's path    run r78); dcu leads 26.9 to 51.3 ps at SS
+                 and an edit of the shared hooks would move   is unchanged. Every shared script that the   (trial 6).
+                 the derivative's 21 gates.                   change edits is listed in its first commit.
+   Z2   high     make signoff signed off the derivative only  The derivative's digest gates its sign-off; check-release in CI, seen to fail on a
+                 after a 3.0 digest that 4.1 never gives; CI  CI checks its inputs against e7556f9 and     changed byte, an extra file and a moved
+                 forbade any edit of the four units.          its placed stage against r76; the 3.0        component; the gating, seen to fail on a
+                                                              checks are retired.                          changed digest; CI of the first commit.
+   Z3   high     The gate adds about 23 ps at SS; K0.2 and    A tap table before the first trial (design   The tap table against the leads of trials 1,
+                 K1.2 had no earlier net but the first, whose specification, section 10.2). The gate      2 and 6 (section 10.2); the release run's
+                 loading made the derivative's tree 80 ps     stands at the pin and a buffer of its own    leads and latest register (run r78).
+                 later.                                       beside the tap's driver, so the long wire
+                                                              loads the buffer and not the tree.
+   Z4   high     The sized gate lay in the derivative's       rtl/dcu_sram_clock_gate.sv (ICGx4), read by  Synthesis, equivalence, bench, gate
+                 folder; the ICGx1 would drive the 25 fF      the design file, file lists and benches;     simulation and bank-map bench of dcu in CI
+                 clock pin.                                   the wrapper's scan enable port; u_macro      and sign-off (run r78).
+                                                              keeps its name.
+   Z5   medium   Sign-off reads gated macro address pins      12 ps more hold at the macro inputs in the   Hold at FF +4.6 ps (trial 6), worst macro pin
+                 12.5 to 15 ps below the flow's extraction;   routed change from the first trial           +22.7 ps; hold classes by run (r77, r78).
+                 3.0's padding would leave -2 to -5 ps.       (DCU_MACRO_HOLD_MARGIN).
+   Q1   medium   Sign-off's mutant check leaves the G0 gate's The mutant is proved equal to the wrapper    make proof-gate: PASS by k-induction on z3
+                 enable stuck at 1 undecided; a gate that     as written (the bench may not reach inside   (56 s); FAIL at step 1 on ENA stuck at 0 and
+                 stays open changes no output.                the design), for every instance of the       on ce_in stuck at 1.
+                                                              wrapper.
+   Q2   medium   A table word whose slot meets a core reset   The manual's outcomes stand (section 6.2);   The reset sweep of the own bench across group
+                 is written one edge after the reset takes    the own bench sweeps resets across group and and knot words.
+                 effect (group word at E2); the locked bench  knot words, each cycle of the transfer.
+                 sweeps knot words only.
+   Q3   low      Five tap buffers stood beside another net's  The tree stage and the routed change move    Trial 7 of run r77 and the release run r78.
+                 driver than their input's: the climb to the  the buffer with its input to the new net's
+                 net above and the routed change kept it in   driver.
+                 place (G0: 113 um back to its gate).
+   Q4   low      The taps of the candidate were written down  The taps of the release layout are given by  Run record r78.
+                 nowhere, and differ from the plan.           macro in the release's run record.
+   Q5   low      The gates' clock pins lead the registers by  Section 10.1 gives both the macro lead and   make gate-enables; sign-off slack.
+                 99 to 121 ps, not the 40 ps stated.          the gate's stage.
+   Q6   low      make gate-enables cannot fail on a thin      Stated as a report; sign-off's slack times   Sign-off slack, every ENA pin in both modes.
+                 enable.                                      every ENA pin.
+   Q7   low      The macro input class had no figure, and the Budget 180; dcu's own gap is 5.7 ps, so 12  Hold classes of the release run (r78).
+                 margin rested on the derivative's gap.       ps keep 6 ps beyond it (section 10.3).
+   Q8   low      Trial 6's sign-off fails record (62.05 mW    The release run records both products.       The release run r78.
+                 against 71.46 mW recorded).
+   Q9   low      The first commit's list of shared scripts    The list corrected in that commit.           The first commit of the change.
+                 named flow/eco.tcl and left out
+                 flow/pin_positions.py.
+   Q10  low      The power estimate counts one group read a   Section 10 states the basis: 8.27 busy       Power by instance of the release run (r78).
+                 pixel; the workload's off-map tiles read     macros on the workload, about 1.1 mW more
+                 none.                                        with every pixel mapped.
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.

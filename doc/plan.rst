@@ -1217,7 +1217,10 @@ of its 71.46 mW (run r73). The workload reads each knot macro on about 95 %
 of the cycles and one group macro a pixel, about 8.55 of the 11 macros on
 average, which gives about 8.55 x 3.36 + 11 x 0.19 = 30.8 mW of macros and
 63.2 mW for the block before the gates, their enable registers and the
-hold buffers that they add. Function, register and address maps, ID
+hold buffers that they add. The estimate counts one group read a pixel.
+The workload's tiles 4800 to 4831 lie outside the map and read no group
+macro, so sign-off sees the group macros clocked on 62.9 % of the cycles
+(8.27 busy macros); with every pixel mapped they would add about 1.1 mW. Function, register and address maps, ID
 0x44435503, latency, throughput, ports, outline, macro sites, halos, pin
 positions and supply straps are those of 3.0, so 4.1 is a drop-in for
 3.0 and for dcu_m128. The derivative does not change (section 10.5).
@@ -1255,10 +1258,12 @@ writes (edge numbers of section 5.1).
 
 The writer's enables leave one edge earlier than in 3.0 and are registered
 again beside the macros, so a knot macro's enable is a register output in
-its channel. The group enable is decoded from the front end's group word,
-whose gate is clocked about 40 ps before the registers, so this path is
-read on the built tree at SS (section 10.3) and not only at placement,
-which uses ideal clocks.
+its channel. The group enable is decoded from the front end's group word.
+Each macro's pin is clocked about 40 ps before the registers that drive
+it, and the gate's own clock pin a further 60 to 70 ps earlier, the delay
+of the ICGx4 (99 to 121 ps before the registers at SS in trial 6 of run
+r77), so the enable paths are read on the built tree at SS (section 10.3)
+and not only at placement, which uses ideal clocks.
 
 10.2 Macro clock taps
 ---------------------
@@ -1349,10 +1354,15 @@ The macro inputs keep 12 ps more hold in the routed change
 address pins 12.5 to 15 ps below the flow's extraction, against about
 4 ps on the ungated macros of 3.0. The macro input class of hold buffers
 is budgeted against 30 in 3.0 and 180 in 4.0, within the total of 1,250.
-Placement is timed with ideal clocks, so the gate enables, whose gates are
-clocked about 40 ps before the registers, are read again on the built tree
+The macro input class is budgeted at 180 buffers, the derivative's
+figure. The margin was set from the derivative's gap before the first
+trial, and dcu's own gap at its worst macro pin came to 5.7 ps (K1.2
+address bit 5, +28.4 ps on the flow's extraction, +22.7 ps at sign-off,
+trial 6 of run r77), so the 12 ps keep 6 ps beyond it. Placement is timed
+with ideal clocks, so the gate enables are read again on the built tree
 at SS, in particular the group enable from the front end and the writer's
-enables to the far knot macros.
+enables to the far knot macros: sign-off's slack times every ENA pin in
+both modes, and ``make gate-enables`` reports the worst setup into each.
 
 10.4 Placement
 --------------
@@ -1403,8 +1413,10 @@ layout stays equal to its 4.0 digest (section 9.3).
 The total power goal of ``dcu``'s sign-off configuration is 64.0 mW on the
 workload at 800 ps. The drop comparison at the requirements' assumption,
 every macro read every cycle at 3.41 mW plus its leakage whatever its gate
-does, is an own check of both products. ``make gate-enables`` reads the
-setup of every macro gate's enable on the built tree at SS. The own bench
+does, is an own check of both products. ``make gate-enables`` is a report,
+not a check: it gives the worst setup into every macro gate's enable on a
+built tree at SS, and fails only where no macro has a gate of its own. The
+own bench
 of ``dcu`` beside the locked testbench crosses the group macro boundaries
 at full rate (group words 255 and 256, 511 and 512, 599 and 600, and
 off-map tiles), runs pixels on G0, G1 and G2 on consecutive edges in every

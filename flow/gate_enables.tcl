@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 puts "gate_enables: stage $stage, $parasitics, slow corner"
 
 # ------------------------------------------------------------------------------
-# Setup and hold at each macro gate's enable
+# Setup at each macro gate's enable
 # ------------------------------------------------------------------------------
 # Placement reads these paths on ideal clocks, while the gate is clocked
 # ahead of the registers that launch its enable.
