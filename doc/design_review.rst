@@ -620,7 +620,7 @@ The table gives each fault with its fix and the test or run that covers it.
    ID   Severity Failing case                                 Fix                                          Covered by
    ==== ======== ============================================ ============================================ ==============================================
    Z1   high     Gated 256x64 macros would take the           The dcu method is switched by                Derivative rebuilt equal to its 4.0 digest
-                 derivative's tree method by structure        DCU_MACRO_GATE_TAPS, which only dcu's flow   (run r77, commit 83d7501, and the release
+                 derivative's tree method by structure        DCU_MACRO_GATE_TAPS, which only dcu's flow   (run r77, commit 9ca92c6, and the release
                  (leads 11.9 to 37.9 ps, latest 240.3 ps),    configuration sets; the derivative's path    run r78); dcu leads 26.9 to 51.3 ps at SS
                  and an edit of the shared hooks would move   is unchanged. Every shared script that the   (trial 6).
                  the derivative's 21 gates.                   change edits is listed in its first commit.

@@ -95,3 +95,9 @@ r75-t20,14,GDS and sign-off (one driver; macro inputs 6 ps more),+20.4,0,+0.9,40
 r75-t24,14,GDS and sign-off timing (macro inputs 12 ps more),+20.5,0,+7.0,40,0,-,release candidate; latest register 240.3 ps on sign-off parasitics; 837 hold buffers,r75_trials_4_0.rst
 r76,14,GDS and sign-off (release 4.0 dcu; clean clone of 3529c23),+27.6,0,+4.2,0,0,5948,SIGNOFF PASS dcu 28 passed; every own check passed; layout equal to the 3.0 digest; hand-off with one arc open,r76_release_4_0.rst
 r76-m128,14,GDS and sign-off (release 4.0 dcu_m128; clean clone of 3529c23),+20.5,0,+7.0,40,0,6103,SIGNOFF PASS dcu_m128 28 passed; own checks open: latest register 240.3 ps and eight macro leads; overflow 40; 65.29 mW; drop 1.21 and 1.06 % (1.80 and 1.62 % at the assumption); hand-off passed,r76_release_4_0.rst
+r77-t1,14,GDS and sign-off slack (4.1: gates in place of the 3.0 macro buffers; 3.0 placement rules),-47.6,-,+5.0,0,0,-,placed -82.8 ps; queue 126 um from its pins; latest register 270.7 ps; 752 hold buffers,r77_trials_4_1.rst
+r77-t2,14,GDS and sign-off slack (chains stitched with the pins; queue control region),+29.3,0,+2.2,0,0,-,placed -90.7 ps; latest register 247.1 ps; K0.1 lead 16.0 ps; 622 hold buffers,r77_trials_4_1.rst
+r77-t4,14,GDS and sign-off slack (macro buffers beside the tap drivers),+25.6,0,+7.0,0,0,-,placed -90.7 ps; latest register 223.8 ps; leads 27.7 to 50.7 ps; 597 hold buffers,r77_trials_4_1.rst
+r77-t5,14,GDS and sign-off slack (setup repair after the placement's design repair),+23.0,0,+3.4,0,0,-,placed +26.6 ps; latest register 226.3 ps; four macros moved to the root net by the routed change,r77_trials_4_1.rst
+r77-t6,14,GDS and sign-off (early gates behind delay buffers),+26.3,0,+4.6,0,0,5940,28 passed; record failed (62.05 mW unrecorded); every own check passed; latest 226.1 ps; 747 hold buffers,r77_trials_4_1.rst
+r77-t7,14,GDS and sign-off (buffers move with their input),+22.6,0,+8.5,0,0,5935,28 passed; record failed (62.08 mW unrecorded); latest 223.0 ps; leads 22.7 to 36.5 ps; 730 hold buffers,r77_trials_4_1.rst
