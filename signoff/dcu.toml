@@ -66,12 +66,17 @@ plusargs = ["+period_ns=0.8"]
 # gaps (words 255/256, 511/512 and 599/600), reads G0, G1 and G2 on
 # consecutive edges, and writes a word into each macro with the written
 # macro read on both sides of its slot and with gaps and output stalls
-# before, at and after the slot.
+# before, at and after the slot. Its reset run moves a core reset, an AXI
+# reset and both, each of minimum length, across a group word into G0, G1
+# and G2 and a knot word into each plane, one core cycle a case, because
+# the macros' write enables are registered without reset and a word can
+# land one edge after the core reset takes effect.
 [[extra_bench]]
 top      = "dcu_macro_gate_tb"
 files    = ["tb/dcu_macro_gate_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=group_words", "+test=group_macros", "+test=table_writes", "+test=write_slots"]
+plusargs = ["+test=group_words", "+test=group_macros", "+test=table_writes", "+test=write_slots",
+            "+test=write_resets"]
 
 # ------------------------------------------------------------------------------
 # Macros

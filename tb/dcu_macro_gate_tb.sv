@@ -1,5 +1,5 @@
 // ============================================================================
-// dcu_macro_gate_tb.sv : macro reads and table slots at gate enables
+// dcu_macro_gate_tb.sv : macro reads, table slots and resets at gate enables
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -134,13 +134,17 @@ module dcu_macro_gate_tb;
   // State
   // --------------------------------------------------------------------------
 
-  // Both sides of the open table word, equal when no word is open
+  // Both sides of the open table word, equal when no word is open, under
+  // the settings before and after an open AXI reset
   typedef struct {
     longint      accepted;
     logic [63:0] beat;
     int          change;
+    int          reset_change;
     logic [47:0] old_side;
     logic [47:0] new_side;
+    logic [47:0] reset_old_side;
+    logic [47:0] reset_new_side;
   } expectation_t;
 
   typedef struct {
@@ -171,6 +175,7 @@ module dcu_macro_gate_tb;
   bit           axi_address_done;
   bit           axi_data_done;
   int           axi_response [int];
+  longint       write_edge [int];
   logic [31:0]  axi_read_data [int];
   int           next_tag;
   longint       table_words;
@@ -184,7 +189,38 @@ module dcu_macro_gate_tb;
   longint       window_fold_edge [int];
   longint       window_last_old [int];
   longint       window_first_new [int];
+  int           window_response [int];
   bit           accepted_history [HISTORY];
+
+  // Reset pins, as r and q of the interface manual in core edge numbers:
+  // the first edge of the domain's clock that samples the pin low, and the
+  // first that samples it high again
+  longint core_r;
+  longint core_q;
+  bit     core_pin_low;
+  bit     core_reset_seen;
+  longint axi_r;
+  longint axi_q;
+  bit     axi_pin_low;
+  bit     axi_reset_seen;
+  int     axi_reset_change;
+
+  // No transfer at edges r + 2 to q + 3 of the domain's clock, which are
+  // core edges r + 4 to q + 6 for the AXI side
+  function automatic bit core_quiet(longint k);
+    return core_reset_seen && k >= core_r + 2 && (core_pin_low || k <= core_q + 3);
+  endfunction
+
+  function automatic bit axi_quiet(longint k);
+    return axi_reset_seen && k >= axi_r + 4 && (axi_pin_low || k <= axi_q + 6);
+  endfunction
+
+  // Response of a table word refused or lost to a reset: the word stays
+  // open until the read-back tells which side its row holds.
+  bit     keep_refused;
+  longint readback_from;
+  int     readback_old;
+  int     readback_new;
 
   bit in_fire;
   bit out_fire;
@@ -277,6 +313,17 @@ module dcu_macro_gate_tb;
         axi_busy = 1'b0;
       end
     end
+
+    // The master stands outside the AXI reset and keeps its requests, but a
+    // response that the reset drops never comes.
+    if (axi_busy && axi_address_done && axi_data_done && axi_quiet(edge_index)) begin
+      axi_response[axi_current.tag] = -1;
+      axi_read_data[axi_current.tag] = 32'd0;
+      if (axi_current.high)
+        window_waiting = 1'b0;
+      axi_busy = 1'b0;
+    end
+
     if (!axi_busy && axi_queue.size() > 0) begin
       axi_current = axi_queue.pop_front();
       axi_busy = 1'b1;
@@ -309,6 +356,24 @@ module dcu_macro_gate_tb;
     if (finishing)
       return;
 
+    // Pins
+    if (!rst_core_n && !core_pin_low) begin
+      core_r = k;
+      core_pin_low = 1'b1;
+      core_reset_seen = 1'b1;
+    end else if (rst_core_n && core_pin_low) begin
+      core_q = k;
+      core_pin_low = 1'b0;
+    end
+    if (axi_edge && !rst_axi_n && !axi_pin_low) begin
+      axi_r = k;
+      axi_pin_low = 1'b1;
+      axi_reset_seen = 1'b1;
+    end else if (axi_edge && rst_axi_n && axi_pin_low) begin
+      axi_q = k;
+      axi_pin_low = 1'b0;
+    end
+
     in_fire = pix_in_valid && pix_in_ready === 1'b1;
     out_fire = pix_out_valid === 1'b1 && pix_out_ready;
     aw_fire = axi_edge && axi_awvalid && axi_awready === 1'b1;
@@ -327,14 +392,60 @@ module dcu_macro_gate_tb;
     if (pix_in_valid && pix_in_ready !== 1'b1)
       ready_low_edges.push_back(k);
 
+    // Ports quiet while their domain is in reset
+    if (core_quiet(k)) begin
+      if (pix_in_ready !== 1'b0 || pix_out_valid !== 1'b0)
+        fail($sformatf("core reset (r %0d, q %0d): pix_in_ready %b pix_out_valid %b at edge r + %0d, both must be low from r + 2 to q + 3",
+                       core_r, core_pin_low ? -1 : core_q, pix_in_ready, pix_out_valid, k - core_r));
+      in_fire = 1'b0;
+      out_fire = 1'b0;
+    end
+    if (axi_edge && axi_quiet(k)) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail($sformatf("AXI reset (r %0d, q %0d): awready %b wready %b arready %b bvalid %b rvalid %b at AXI edge r + %0d, all must be low from r + 2 to q + 3",
+                       axi_r, axi_pin_low ? -1 : axi_q, axi_awready, axi_wready, axi_arready,
+                       axi_bvalid, axi_rvalid, (k - axi_r) / 2));
+      aw_fire = 1'b0;
+      w_fire = 1'b0;
+      b_fire = 1'b0;
+      ar_fire = 1'b0;
+      r_fire = 1'b0;
+    end
+
+    // A response only for the request that the master has outstanding
+    if (axi_edge && axi_bvalid === 1'b1 && !(axi_busy && !axi_current.read && axi_address_done && axi_data_done))
+      fail("write response presented with no write outstanding");
+    if (axi_edge && axi_rvalid === 1'b1 && !(axi_busy && axi_current.read && axi_address_done))
+      fail("read data presented with no read outstanding");
+
+    // Beats still inside when the core enters reset never leave.
+    if (core_reset_seen && k == core_r + 2)
+      expect_queue.delete();
+
+    // The settings take their reset values with one cut while the AXI side
+    // is held, and are in force once it leaves reset.
+    if (axi_edge && axi_reset_seen && k == axi_r) begin
+      axi_reset_change = change_open(CHANGE_AXI_RESET, 0, '0);
+      if (window_last_old.exists(axi_reset_change))
+        window_last_old.delete(axi_reset_change);
+      if (window_first_new.exists(axi_reset_change))
+        window_first_new.delete(axi_reset_change);
+    end
+    if (axi_reset_change >= 0 && !axi_pin_low && k >= axi_q + 4) begin
+      change_fold(axi_reset_change);
+      axi_reset_change = -1;
+    end
+
     // A response first seen at edge k was presented at edge k - 1, so a beat
     // accepted at edge k sees the new word.
     if (window_waiting && axi_bvalid === 1'b1) begin
       window_waiting = 1'b0;
       window_fold_edge[window_change] = k - 1;
+      window_response[window_change] = int'(axi_bresp);
       if (axi_bresp == 2'(RESP_OKAY))
         change_fold(window_change);
-      else
+      else if (!keep_refused)
         change_drop(window_change);
     end
 
@@ -343,14 +454,19 @@ module dcu_macro_gate_tb;
       accept_beat(k);
     accepted_history[k % HISTORY] = in_fire;
 
+    if (w_fire)
+      write_edge[axi_current.tag] = k;
+
     // A beat accepted at the edge of the high half sees the old word.
     if (w_fire && axi_current.high) begin
-      if (pending.size() > 0)
-        fail("testbench: a table word opened while another is open");
+      foreach (pending[i])
+        if (change_kind[pending[i]] != CHANGE_AXI_RESET)
+          fail("testbench: a table word opened while another is open");
       window_change = change_open(axi_current.kind, axi_current.index, axi_current.word);
       window_waiting = 1'b1;
       window_open_edge[window_change] = k;
       window_fold_edge[window_change] = -1;
+      window_response[window_change] = -1;
       if (window_last_old.exists(window_change))
         window_last_old.delete(window_change);
       if (window_first_new.exists(window_change))
@@ -361,17 +477,41 @@ module dcu_macro_gate_tb;
   function automatic void accept_beat(longint k);
     expectation_t entry;
     logic [48:0] result;
+    int table_mask;
+    int reset_mask;
     entry.accepted = k;
     entry.beat = pix_in_data;
-    entry.change = pending.size() > 0 ? pending[0] : -1;
+    entry.change = -1;
+    entry.reset_change = -1;
+    table_mask = 0;
+    reset_mask = 0;
+    foreach (pending[i])
+      if (change_kind[pending[i]] == CHANGE_AXI_RESET) begin
+        entry.reset_change = pending[i];
+        reset_mask = 1 << i;
+      end else begin
+        entry.change = pending[i];
+        table_mask = 1 << i;
+      end
     result = predict(pix_in_data, 0);
     if (!result[48])
       fail($sformatf("testbench: beat %016h reads a table row that was never loaded", pix_in_data));
     entry.old_side = result[47:0];
     entry.new_side = result[47:0];
-    if (entry.change >= 0) begin
-      result = predict(pix_in_data, 1);
+    if (table_mask != 0) begin
+      result = predict(pix_in_data, table_mask);
       entry.new_side = result[47:0];
+    end
+    entry.reset_old_side = entry.old_side;
+    entry.reset_new_side = entry.new_side;
+    if (reset_mask != 0) begin
+      result = predict(pix_in_data, reset_mask);
+      entry.reset_old_side = result[47:0];
+      entry.reset_new_side = result[47:0];
+    end
+    if (table_mask != 0 && reset_mask != 0) begin
+      result = predict(pix_in_data, table_mask | reset_mask);
+      entry.reset_new_side = result[47:0];
     end
     expect_queue.push_back(entry);
     if (logging)
@@ -408,22 +548,40 @@ module dcu_macro_gate_tb;
       fail($sformatf("beat %016h accepted at %0d left after %0d cycles, at least %0d expected",
                      entry.beat, entry.accepted, k - entry.accepted, LATENCY));
 
-    old_match = pix_out_data === entry.old_side;
-    new_match = pix_out_data === entry.new_side;
+    old_match = pix_out_data === entry.old_side || pix_out_data === entry.reset_old_side;
+    new_match = pix_out_data === entry.new_side || pix_out_data === entry.reset_new_side;
     if (!old_match && !new_match) begin
-      if (entry.old_side === entry.new_side)
+      if (entry.old_side === entry.new_side && entry.old_side === entry.reset_old_side)
         fail($sformatf("beat %016h (sensor %0d, tile %0d) accepted at %0d: expected %s, observed %s",
                        entry.beat, entry.beat[47:46], entry.beat[44:32], entry.accepted,
                        beat_text(entry.old_side), beat_text(pix_out_data)));
-      else
+      else if (entry.change >= 0 && entry.reset_change < 0)
         fail($sformatf("beat %016h (sensor %0d, tile %0d) accepted at %0d while table word %0d (kind %0d) was open: expected %s (old word) or %s (new word), observed %s",
                        entry.beat, entry.beat[47:46], entry.beat[44:32], entry.accepted,
                        change_index[entry.change], change_kind[entry.change], beat_text(entry.old_side),
                        beat_text(entry.new_side), beat_text(pix_out_data)));
+      else if (entry.change >= 0)
+        fail($sformatf("beat %016h (sensor %0d, tile %0d) accepted at %0d while table word %0d (kind %0d) was open during an AXI reset: expected %s (old word) or %s (new word), under the reset settings %s or %s, observed %s",
+                       entry.beat, entry.beat[47:46], entry.beat[44:32], entry.accepted,
+                       change_index[entry.change], change_kind[entry.change], beat_text(entry.old_side),
+                       beat_text(entry.new_side), beat_text(entry.reset_old_side), beat_text(entry.reset_new_side),
+                       beat_text(pix_out_data)));
+      else
+        fail($sformatf("beat %016h (sensor %0d, tile %0d) accepted at %0d during an AXI reset: expected %s (settings before) or %s (reset settings), observed %s",
+                       entry.beat, entry.beat[47:46], entry.beat[44:32], entry.accepted,
+                       beat_text(entry.old_side), beat_text(entry.reset_old_side), beat_text(pix_out_data)));
       return;
     end
+    if (entry.reset_change >= 0)
+      settings_cut(entry);
     if (entry.change < 0 || old_match == new_match)
       return;
+    if (entry.accepted >= readback_from) begin
+      if (old_match)
+        readback_old++;
+      else
+        readback_new++;
+    end
 
     // One cut: no beat shows the old word after one has shown the new
     if (old_match) begin
@@ -434,6 +592,26 @@ module dcu_macro_gate_tb;
       window_last_old[entry.change] = entry.accepted;
     end else if (!window_first_new.exists(entry.change)) begin
       window_first_new[entry.change] = entry.accepted;
+    end
+  endfunction
+
+  // One cut from the settings before an AXI reset to its reset values
+  function automatic void settings_cut(expectation_t entry);
+    bit prior;
+    bit cleared;
+    int change;
+    change = entry.reset_change;
+    prior = pix_out_data === entry.old_side || pix_out_data === entry.new_side;
+    cleared = pix_out_data === entry.reset_old_side || pix_out_data === entry.reset_new_side;
+    if (prior == cleared)
+      return;
+    if (prior) begin
+      if (window_first_new.exists(change))
+        fail($sformatf("AXI reset: beat accepted at %0d shows the settings before it after the beat accepted at %0d showed the reset values",
+                       entry.accepted, window_first_new[change]));
+      window_last_old[change] = entry.accepted;
+    end else if (!window_first_new.exists(change)) begin
+      window_first_new[change] = entry.accepted;
     end
   endfunction
 
@@ -590,9 +768,15 @@ module dcu_macro_gate_tb;
 
   // Loaded group words by macro: G0 0 to 255, G1 256 to 511, G2 512 to 599.
   // Word w belongs to sensor w / 150.
-  int loaded_groups [$] = '{0, 1, 100, 149, 150, 200, 254, 255,
-                            256, 257, 299, 300, 301, 400, 449, 450, 500, 510, 511,
-                            512, 513, 560, 598, 599};
+  int loaded_groups [$];
+
+  // Filled at run time, because a queue that is only initialised is built
+  // again in Verilator at every reference.
+  function automatic void list_loaded_groups();
+    loaded_groups = '{0, 1, 100, 149, 150, 200, 254, 255,
+                      256, 257, 299, 300, 301, 400, 449, 450, 500, 510, 511,
+                      512, 513, 560, 598, 599};
+  endfunction
 
   task automatic load_tables();
     foreach (loaded_groups[i])
@@ -1372,6 +1556,466 @@ module dcu_macro_gate_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets across a table word
+  // --------------------------------------------------------------------------
+  // A core reset, an AXI reset or both meet one table word, with r moved
+  // one core edge a case from the edge that accepts the low half to well
+  // after the response. Every pulse lasts the minimum of four clk_axi
+  // cycles. The master stands outside the AXI reset, so a half that the
+  // slave has not accepted is still presented after it.
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_AXI  = 2;
+  localparam int RESET_BOTH = 3;
+
+  localparam int FATE_OLD = 1;
+  localparam int FATE_NEW = 2;
+
+  // Response codes as a mask, with bit 4 for a response never sent
+  localparam int CODE_OKAY   = 1 << RESP_OKAY;
+  localparam int CODE_SLVERR = 1 << RESP_SLVERR;
+  localparam int CODE_NONE   = 1 << 4;
+
+  typedef struct {
+    int     reset;
+    int     offset;
+    longint post_edge;
+    longint low_edge;
+    longint high_edge;
+    longint slot_edge;
+    longint response_edge;
+    int     low_response;
+    int     high_response;
+    int     fate;
+    longint core_r;
+    longint core_q;
+    longint axi_r;
+    longint axi_q;
+  } reset_case_t;
+
+  // Edges of an undisturbed word after its post, for a group and a knot word
+  longint reference_low [2];
+  longint reference_slot [2];
+  longint reference_response [2];
+
+  int     case_number;
+  int     fixed_cases;
+  string  case_text;
+  int     outcome_count [4][5];
+
+  function automatic string reset_text(int reset);
+    case (reset)
+      RESET_CORE: return "core reset";
+      RESET_AXI:  return "AXI reset";
+      RESET_BOTH: return "both resets";
+      default:    return "no reset";
+    endcase
+  endfunction
+
+  function automatic string codes_text(int codes);
+    string text;
+    text = "";
+    if (codes & CODE_OKAY)
+      text = {text, " OKAY"};
+    if (codes & CODE_SLVERR)
+      text = {text, " SLVERR"};
+    if (codes & CODE_NONE)
+      text = {text, " none"};
+    return text;
+  endfunction
+
+  function automatic int response_code(int response);
+    return response < 0 ? CODE_NONE : 1 << response;
+  endfunction
+
+  // The pin falls a fraction of a cycle after the given edge, so that the
+  // next edge samples it low, and rises eight core cycles later.
+  task automatic reset_pulse(longint after_edge, int reset, real fraction);
+    while (edge_index < after_edge)
+      @(posedge clk_core);
+    #(period_ns * fraction);
+    if (reset != RESET_AXI)
+      rst_core_n = 1'b0;
+    if (reset != RESET_CORE)
+      rst_axi_n = 1'b0;
+    #(period_ns * 8);
+    if (reset != RESET_AXI)
+      rst_core_n = 1'b1;
+    if (reset != RESET_CORE)
+      rst_axi_n = 1'b1;
+  endtask
+
+  task automatic post_half(target_t target, logic [63:0] word, bit high, output int tag);
+    axi_request_t half;
+    tag = next_tag++;
+    half = '{read: 1'b0, address: (target.kind == CHANGE_GROUP ? 16'h4000 : 16'h8000) + 16'(8 * target.index),
+             data: word[31:0], tag: tag, kind: target.kind, index: target.index, word: word, high: 1'b0};
+    if (high) begin
+      half.address += 16'd4;
+      half.data = word[63:32];
+      half.high = 1'b1;
+    end
+    axi_queue.push_back(half);
+  endtask
+
+  // A beat of the calibration set on a loaded group word other than the
+  // one given, or past the map for group 0
+  function automatic logic [63:0] beat_of_set_except(int cal_set, int phase, int except);
+    int sensor;
+    int word;
+    int tile;
+    int start;
+    sensor = cal_set >> 3;
+    start = random_range(0, loaded_groups.size() - 1);
+    for (int i = 0; i < loaded_groups.size(); i++) begin
+      word = loaded_groups[(start + i) % loaded_groups.size()];
+      if (word / 150 == sensor && word != except) begin
+        tile = tile_in_word(sensor, word, cal_set & 3);
+        if (tile >= 0)
+          return make_beat(tile, sensor, phase, (cal_set >> 2) & 1);
+      end
+    end
+    if ((cal_set & 3) == 0)
+      return make_beat(random_range(4800, 8191), sensor, phase, (cal_set >> 2) & 1);
+    fail($sformatf("testbench: no loaded tile of set %0d", cal_set));
+    return '0;
+  endfunction
+
+  // Set 0 in amplitude window 0, past the map of sensor 0 at frequency 0.
+  // Rows 0 and 4 of every knot macro hold it, the rows that a write with
+  // a cleared address would reach.
+  function automatic logic [63:0] beat_window_zero(int phase);
+    logic [63:0] beat;
+    beat = make_beat(random_range(4800, 8191), 0, phase, 0);
+    beat[31:16] = 16'(random_range(1, 15));
+    return beat;
+  endfunction
+
+  // Every loaded row through pixels: the written group word entry by
+  // entry, a quarter of the entries of every other group word, taken in
+  // turn from case to case, and each loaded knot row in two beats. A macro
+  // has no write mask, so a stray write replaces a whole row.
+  task automatic push_readback(target_t target);
+    int word;
+    int sensor;
+    int except;
+    except = target.kind == CHANGE_GROUP ? target.index : -1;
+    foreach (loaded_groups[i]) begin
+      word = loaded_groups[i];
+      sensor = word / 150;
+      for (int j = 0; j < 32; j++)
+        if (word == except || j % 4 == case_number % 4)
+          pixel_queue.push_back(make_beat(32 * word + j - 4800 * sensor, sensor));
+    end
+    for (int cal_set = 0; cal_set < 32; cal_set++)
+      for (int i = 0; i < 4; i++)
+        pixel_queue.push_back(beat_of_set_except(cal_set, middle_phase(i < 2 ? 1 : 5), except));
+    for (int i = 0; i < 4; i++)
+      pixel_queue.push_back(beat_window_zero(middle_phase(i < 2 ? 1 : 5)));
+    if (target.kind == CHANGE_KNOT)
+      for (int i = 0; i < 12; i++)
+        pixel_queue.push_back(beat_reading(target, READS_ROW));
+  endtask
+
+  task automatic restore_registers();
+    write_register(REG_CONTROL, 32'h1);
+    write_register(REG_TEMP_WEIGHT, 32'd60);
+    write_register(REG_TEMP_WEIGHT + 4, 32'd100);
+    write_register(REG_TEMP_WEIGHT + 8, 32'd180);
+    write_register(REG_TEMP_WEIGHT + 12, 32'd230);
+  endtask
+
+  // Until the pulse of this case has come and both domains have been out
+  // of reset for the given number of edges
+  task automatic wait_reset_over(longint since, int reset, int edges);
+    longint start;
+    start = edge_index;
+    while (edge_index - start < WAIT_LIMIT &&
+           (((reset == RESET_CORE || reset == RESET_BOTH) && core_r < since) ||
+            ((reset == RESET_AXI || reset == RESET_BOTH) && axi_r < since)))
+      @(posedge clk_core);
+    while (edge_index - start < WAIT_LIMIT &&
+           (rst_core_n !== 1'b1 || rst_axi_n !== 1'b1 || core_pin_low || axi_pin_low ||
+            edge_index < core_q + edges || edge_index < axi_q + edges || edge_index < start + 8))
+      @(posedge clk_core);
+    if (edge_index - start >= WAIT_LIMIT)
+      fail($sformatf("testbench: %s, the reset pulse never came", case_text));
+  endtask
+
+  // One word into the target in a stream without gaps, the reset's r at
+  // the given offset from the edge that accepts the low half. With
+  // hold_high the high half is posted only once the reset is over.
+  task automatic reset_round(target_t target, int reset, int offset, bit hold_high, output reset_case_t result);
+    int low_tag;
+    int high_tag;
+    int change;
+    int knot;
+    int response;
+    longint fall_edge;
+    logic [31:0] data;
+    logic [63:0] word;
+    real fraction;
+
+    knot = target.kind == CHANGE_KNOT;
+    case_text = $sformatf("%s, word %0d into %s, r at low half + %0d", reset_text(reset), target.index,
+                          macro_name(target.macro), offset);
+    if (hold_high)
+      case_text = {case_text, ", high half after the reset"};
+    result.reset = reset;
+    result.offset = offset;
+    ready_low_edges.delete();
+    round_target = target;
+    round_mode = MODE_MIX;
+    round_streaming = 1'b1;
+    keep_refused = 1'b1;
+    readback_from = edge_limit;
+    readback_old = 0;
+    readback_new = 0;
+    repeat (random_range(6, 12)) @(posedge clk_core);
+    wait_even_edge();
+    result.post_edge = edge_index;
+    slot_expected = result.post_edge + reference_slot[knot];
+    fraction = 0.05 + 0.85 * real'(random_range(0, 1000)) / 1000.0;
+    fall_edge = result.post_edge + reference_low[knot] + offset - 1;
+    if (reset != RESET_NONE)
+      fork
+        reset_pulse(fall_edge, reset, fraction);
+      join_none
+
+    word = new_word(target);
+    post_half(target, word, 1'b0, low_tag);
+    if (!hold_high)
+      post_half(target, word, 1'b1, high_tag);
+    axi_wait(low_tag, result.low_response, data);
+    if (hold_high) begin
+      wait_reset_over(result.post_edge, reset, 12);
+      wait_even_edge();
+      post_half(target, word, 1'b1, high_tag);
+    end
+    axi_wait(high_tag, result.high_response, data);
+    change = window_change;
+    wait_reset_over(result.post_edge, reset, 24);
+    round_streaming = 1'b0;
+    wait_stream_empty();
+    wait_delivered();
+
+    result.low_edge = write_edge.exists(low_tag) ? write_edge[low_tag] : -1;
+    result.high_edge = write_edge.exists(high_tag) ? write_edge[high_tag] : -1;
+    result.response_edge = window_fold_edge.exists(change) ? window_fold_edge[change] : -1;
+    // The slot, once the high half is in: the first edge with a beat held
+    // and pix_in_ready low, taken up to the core's r only, because the
+    // port hold of a core reset looks the same
+    result.slot_edge = -1;
+    foreach (ready_low_edges[i])
+      if (result.slot_edge < 0 && ready_low_edges[i] > result.high_edge &&
+          (reset == RESET_NONE || reset == RESET_AXI || result.high_edge > core_q ||
+           ready_low_edges[i] <= core_r))
+        result.slot_edge = ready_low_edges[i];
+    result.core_r = core_r;
+    result.core_q = core_q;
+    result.axi_r = axi_r;
+    result.axi_q = axi_q;
+    write_edge.delete(low_tag);
+    write_edge.delete(high_tag);
+
+    // Registers kept by a core reset alone, cleared by an AXI reset
+    read_register(REG_CONTROL, data);
+    if (data !== (reset == RESET_AXI || reset == RESET_BOTH ? 32'd0 : 32'd1))
+      fail($sformatf("%s: CONTROL reads %08h after the reset", case_text, data));
+    if (reset == RESET_AXI || reset == RESET_BOTH)
+      restore_registers();
+
+    // Read-back with the word still open unless it was answered OKAY
+    readback_from = edge_index;
+    push_readback(target);
+    wait_delivered();
+    keep_refused = 1'b0;
+    if (change_is_pending(change)) begin
+      if (readback_old == 0 && readback_new == 0)
+        fail($sformatf("testbench: %s, no beat of the read-back told the old and new words apart", case_text));
+      if (readback_old > 0 && readback_new > 0)
+        fail($sformatf("%s: the written row read %0d times as the old word and %0d times as the new one after the reset",
+                       case_text, readback_old, readback_new));
+      result.fate = readback_new > 0 ? FATE_NEW : FATE_OLD;
+      if (result.fate == FATE_NEW)
+        change_fold(change);
+      else
+        change_drop(change);
+    end else begin
+      result.fate = FATE_NEW;
+    end
+    check_reset_case(target, result);
+    case_number++;
+  endtask
+
+  // Outcome that the interface manual allows for the case, as response
+  // codes of the high half and the word that its row may hold. A core
+  // reset takes effect at r + 3, and the macro may still be written at
+  // r + 4. The macro takes the word when the slot reaches its read stage,
+  // edge 2 for a group macro and edge 5 for a knot macro, and a slot not
+  // seen by r comes at r + 1 at the earliest.
+  task automatic check_reset_case(target_t target, reset_case_t c);
+    bit core;
+    bit axi;
+    int stage;
+    longint first_write;
+    int codes;
+    int fates;
+    string rule;
+
+    core = c.reset == RESET_CORE || c.reset == RESET_BOTH;
+    axi = c.reset == RESET_AXI || c.reset == RESET_BOTH;
+    if (c.low_edge < 0 || c.high_edge < 0) begin
+      fail($sformatf("testbench: %s, a half of the word was never accepted", case_text));
+      return;
+    end
+    if (core && c.core_r != c.low_edge + c.offset)
+      fail($sformatf("testbench: %s, core r fell at low half + %0d", case_text, c.core_r - c.low_edge));
+    if (axi && (c.axi_r < c.low_edge + c.offset || c.axi_r > c.low_edge + c.offset + 1))
+      fail($sformatf("testbench: %s, AXI r fell at low half + %0d", case_text, c.axi_r - c.low_edge));
+
+    stage = target.kind == CHANGE_GROUP ? 2 : 5;
+    if (c.slot_edge >= 0)
+      first_write = c.slot_edge + stage;
+    else
+      first_write = (c.high_edge > c.core_r ? c.high_edge : c.core_r) + 1 + stage;
+
+    if (c.reset == RESET_NONE) begin
+      codes = CODE_OKAY;
+      fates = FATE_NEW;
+      rule = "no reset";
+    end else if (axi && c.low_edge <= c.axi_r + 2 && c.high_edge >= c.axi_q + 8) begin
+      codes = CODE_SLVERR;
+      fates = FATE_OLD;
+      rule = "the AXI reset dropped the low half, so the high half stands alone (sections 5.2, 6.3)";
+    end else if (core && c.high_edge > c.core_q + 2) begin
+      if (!axi && c.high_edge >= c.core_q + 6) begin
+        codes = CODE_OKAY;
+        fates = FATE_NEW;
+        rule = "high half after the core reset, low half kept (section 6.2)";
+      end else begin
+        codes = CODE_OKAY | CODE_SLVERR;
+        fates = FATE_OLD | FATE_NEW;
+        rule = "high half as the core leaves reset (section 6.2)";
+      end
+    end else if (core && c.high_edge > c.core_r + 1) begin
+      codes = CODE_SLVERR | (axi ? CODE_NONE : 0);
+      fates = FATE_OLD;
+      rule = "high half while the core enters or is in reset (section 6.2)";
+    end else if (core && c.response_edge >= 0 && c.response_edge <= c.core_r + 2) begin
+      codes = CODE_OKAY;
+      fates = FATE_NEW;
+      rule = "answered before the core entered reset (section 6.2)";
+    end else if (core && first_write > c.core_r + 4) begin
+      codes = CODE_SLVERR | (axi ? CODE_NONE : 0);
+      fates = FATE_OLD;
+      rule = "the slot reaches the macro after the core reset took effect (plan 5.3, section 6.2)";
+    end else if (core && c.slot_edge >= 0 && first_write <= c.core_r + 2) begin
+      codes = CODE_OKAY | CODE_SLVERR | (axi ? CODE_NONE : 0);
+      fates = FATE_NEW;
+      rule = "the slot reaches the macro before the core reset takes effect (plan 5.3, section 6.2)";
+    end else if (core) begin
+      codes = CODE_OKAY | CODE_SLVERR | (axi ? CODE_NONE : 0);
+      fates = FATE_OLD | FATE_NEW;
+      rule = "the slot reaches the macro as the core reset takes effect (section 6.2)";
+    end else if (c.high_edge <= c.axi_r + 2) begin
+      codes = CODE_OKAY | CODE_NONE;
+      fates = FATE_NEW;
+      rule = "committed before the AXI reset, so still written (section 6.3)";
+    end else begin
+      codes = CODE_OKAY;
+      fates = FATE_NEW;
+      rule = "both halves after the AXI reset";
+    end
+
+    if (!(response_code(c.high_response) & codes))
+      fail($sformatf("%s: high half at low half + %0d answered%s, expected%s: %s", case_text,
+                     c.high_edge - c.low_edge, codes_text(response_code(c.high_response)), codes_text(codes), rule));
+    if (!(c.fate & fates))
+      fail($sformatf("%s: the written row holds the %s word, expected the %s word: %s", case_text,
+                     c.fate == FATE_NEW ? "new" : "old", fates == FATE_NEW ? "new" : "old", rule));
+    if (c.high_response == RESP_OKAY && c.fate != FATE_NEW)
+      fail($sformatf("%s: answered OKAY with the old word in its row (section 4.3)", case_text));
+    if (c.high_response == RESP_OKAY && c.slot_edge >= 0 && c.response_edge < first_write)
+      fail($sformatf("%s: OKAY presented at edge %0d, before the slot of edge %0d reached the macro at %0d (section 5.2, plan 5.3)",
+                     case_text, c.response_edge, c.slot_edge, first_write));
+    if (c.low_response != RESP_OKAY && !(axi && c.low_response < 0 && c.low_edge <= c.axi_r + 2))
+      fail($sformatf("%s: low half answered%s, expected OKAY (section 5.2)", case_text,
+                     codes_text(response_code(c.low_response))));
+
+    if (c.reset != RESET_NONE && fates != (FATE_OLD | FATE_NEW))
+      fixed_cases++;
+    case (c.high_response)
+      RESP_OKAY:   outcome_count[c.reset][0]++;
+      RESP_SLVERR: outcome_count[c.reset][c.fate == FATE_NEW ? 2 : 1]++;
+      -1:          outcome_count[c.reset][c.fate == FATE_NEW ? 4 : 3]++;
+      default:     ;
+    endcase
+  endtask
+
+  task automatic test_write_resets();
+    int resets [3] = '{RESET_CORE, RESET_AXI, RESET_BOTH};
+    reset_case_t result;
+    target_t target;
+    int span [2];
+    int cases;
+    int bank;
+
+    bring_up();
+    for (int plane = 0; plane < 2; plane++)
+      for (int k = 0; k < 8; k++)
+        write_word(CHANGE_KNOT, knot_word_of(plane, 0, k, 0), random64());
+    foreach (outcome_count[r, o])
+      outcome_count[r][o] = 0;
+    case_number = 0;
+    fixed_cases = 0;
+
+    // Edges of a word without a reset
+    for (int knot = 0; knot < 2; knot++) begin
+      target = knot ? knot_target(random_range(0, 1), random_range(0, 31), random_range(0, 7))
+                    : group_target(random_loaded_word(random_range(0, 2)));
+      reset_round(target, RESET_NONE, 0, 1'b0, result);
+      if (result.slot_edge < 0)
+        fail($sformatf("testbench: %s, no forced slot", case_text));
+      reference_low[knot] = result.low_edge - result.post_edge;
+      reference_slot[knot] = result.slot_edge - result.post_edge;
+      reference_response[knot] = result.response_edge - result.post_edge;
+      span[knot] = int'(reference_response[knot] - reference_low[knot]) + 8;
+    end
+    $display("write resets: low half, slot and response at post + %0d, %0d and %0d for a group word, %0d, %0d and %0d for a knot word",
+             reference_low[0], reference_slot[0], reference_response[0],
+             reference_low[1], reference_slot[1], reference_response[1]);
+
+    // G0, G1, G2 and a knot macro of each plane, a bank that moves with the reset
+    cases = 0;
+    foreach (resets[r])
+      for (int macro = 0; macro < 5; macro++) begin
+        bank = (r + 2 * (macro - 3)) % 4;
+        for (int offset = 0; offset <= span[macro >= 3] + 1; offset++) begin
+          if (macro < 3)
+            target = group_target(random_loaded_word(macro));
+          else
+            target = knot_target(macro - 3, random_range(0, 31), bank + 4 * random_range(0, 1));
+
+          // Last, the reset between the two halves
+          if (offset > span[macro >= 3])
+            reset_round(target, resets[r], 2, 1'b1, result);
+          else
+            reset_round(target, resets[r], offset, 1'b0, result);
+          cases++;
+        end
+      end
+
+    foreach (resets[r])
+      $display("write resets, %s: OKAY/new %0d, SLVERR/old %0d, SLVERR/new %0d, none/old %0d, none/new %0d",
+               reset_text(resets[r]), outcome_count[resets[r]][0], outcome_count[resets[r]][1],
+               outcome_count[resets[r]][2], outcome_count[resets[r]][3], outcome_count[resets[r]][4]);
+    $display("write resets: %0d cases, r from the low half to %0d (group) and %0d (knot) edges after it, the word fixed by the manual in %0d, each case read back over every loaded row",
+             cases, span[0], span[1], fixed_cases);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Start and end
   // --------------------------------------------------------------------------
 
@@ -1402,12 +2046,15 @@ module dcu_macro_gate_tb;
     init_state();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8;
+    if (test_name == "write_resets")
+      edge_limit = 600000;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "group_words":  test_group_words();
       "group_macros": test_group_macros();
       "table_writes": test_table_writes();
       "write_slots":  test_write_slots();
+      "write_resets": test_write_resets();
       default:        fail({"unknown test ", test_name});
     endcase
     wait_delivered();
@@ -1441,6 +2088,7 @@ module dcu_macro_gate_tb;
     foreach (accepted_history[i])
       accepted_history[i] = 1'b0;
     pending.delete();
+    list_loaded_groups();
     change_next = 0;
     base_settings = SETTINGS_RESET;
     knot_width = 0;
@@ -1462,6 +2110,19 @@ module dcu_macro_gate_tb;
     out_low_until = -1;
     slot_latency = '{0, 0};
     slot_expected = -1;
+    core_r = -1000;
+    core_q = -1000;
+    core_pin_low = 1'b0;
+    core_reset_seen = 1'b0;
+    axi_r = -1000;
+    axi_q = -1000;
+    axi_pin_low = 1'b0;
+    axi_reset_seen = 1'b0;
+    axi_reset_change = -1;
+    keep_refused = 1'b0;
+    readback_from = edge_limit;
+    readback_old = 0;
+    readback_new = 0;
     in_fire = 1'b0;
     out_fire = 1'b0;
     aw_fire = 1'b0;
