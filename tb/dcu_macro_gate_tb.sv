@@ -189,7 +189,6 @@ module dcu_macro_gate_tb;
   longint       window_fold_edge [int];
   longint       window_last_old [int];
   longint       window_first_new [int];
-  int           window_response [int];
   bit           accepted_history [HISTORY];
 
   // Reset pins, as r and q of the interface manual in core edge numbers:
@@ -215,8 +214,8 @@ module dcu_macro_gate_tb;
     return axi_reset_seen && k >= axi_r + 4 && (axi_pin_low || k <= axi_q + 6);
   endfunction
 
-  // Response of a table word refused or lost to a reset: the word stays
-  // open until the read-back tells which side its row holds.
+  // A table word refused or left unanswered by a reset stays open until
+  // the read-back from readback_from tells which word its row holds.
   bit     keep_refused;
   longint readback_from;
   int     readback_old;
@@ -442,7 +441,6 @@ module dcu_macro_gate_tb;
     if (window_waiting && axi_bvalid === 1'b1) begin
       window_waiting = 1'b0;
       window_fold_edge[window_change] = k - 1;
-      window_response[window_change] = int'(axi_bresp);
       if (axi_bresp == 2'(RESP_OKAY))
         change_fold(window_change);
       else if (!keep_refused)
@@ -466,7 +464,6 @@ module dcu_macro_gate_tb;
       window_waiting = 1'b1;
       window_open_edge[window_change] = k;
       window_fold_edge[window_change] = -1;
-      window_response[window_change] = -1;
       if (window_last_old.exists(window_change))
         window_last_old.delete(window_change);
       if (window_first_new.exists(window_change))
@@ -576,7 +573,7 @@ module dcu_macro_gate_tb;
       settings_cut(entry);
     if (entry.change < 0 || old_match == new_match)
       return;
-    if (entry.accepted >= readback_from) begin
+    if (readback_from >= 0 && entry.accepted >= readback_from) begin
       if (old_match)
         readback_old++;
       else
@@ -1751,7 +1748,6 @@ module dcu_macro_gate_tb;
     int high_tag;
     int change;
     int knot;
-    int response;
     longint fall_edge;
     logic [31:0] data;
     logic [63:0] word;
@@ -1769,7 +1765,7 @@ module dcu_macro_gate_tb;
     round_mode = MODE_MIX;
     round_streaming = 1'b1;
     keep_refused = 1'b1;
-    readback_from = edge_limit;
+    readback_from = -1;
     readback_old = 0;
     readback_new = 0;
     repeat (random_range(6, 12)) @(posedge clk_core);
@@ -2120,7 +2116,7 @@ module dcu_macro_gate_tb;
     axi_reset_seen = 1'b0;
     axi_reset_change = -1;
     keep_refused = 1'b0;
-    readback_from = edge_limit;
+    readback_from = -1;
     readback_old = 0;
     readback_new = 0;
     in_fire = 1'b0;
