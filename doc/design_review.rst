@@ -644,10 +644,10 @@ The table gives each fault with its fix and the test or run that covers it.
                  enable stuck at 1 undecided; a gate that     as written (the bench may not reach inside   (56 s); FAIL at step 1 on ENA stuck at 0 and
                  stays open changes no output.                the design), for every instance of the       on ce_in stuck at 1.
                                                               wrapper.
-   Q2   medium   A table word whose slot meets a core reset   The manual's outcomes stand (section 6.2);   The reset sweep of the own bench across group
-                 is written one edge after the reset takes    the own bench sweeps resets across group and and knot words.
-                 effect (group word at E2); the locked bench  knot words, each cycle of the transfer.
-                 sweeps knot words only.
+   Q2   medium   A table word whose slot meets a core reset   The manual's outcomes stand (section 6.2);   Own bench run write_resets (342 cases, run
+                 is written one edge after the reset takes    the own bench sweeps core, AXI and both      r78), seen to fail on a late group write
+                 effect (group word at E2); the locked bench  resets across group and knot words, each     enable and on the writer's row or data
+                 sweeps knot words only.                      cycle of the transfer.                       register cleared by the core reset.
    Q3   low      Five tap buffers stood beside another net's  The tree stage and the routed change move    Trial 7 of run r77 and the release run r78.
                  driver than their input's: the climb to the  the buffer with its input to the new net's
                  net above and the routed change kept it in   driver.

@@ -1424,4 +1424,9 @@ order, writes a word into each of the eleven macros while pixels read the
 others, with the pixels on either side of the slot reading the written
 row, and repeats the writes with input gaps and output stalls before, at
 and after the slot. A pixel may see the old or the new word around a
-table write, with one cut on an edge where no pixel was accepted.
+table write, with one cut on an edge where no pixel was accepted. Its
+reset run moves a core reset, an AXI reset and both, each at its minimum
+length, across a group word into G0, G1 and G2 and a knot word into each
+plane, one core cycle a case, and checks each response against the
+outcomes of the interface manual (section 6.2), the ports held in reset,
+and every loaded row read back through pixels.
