@@ -254,16 +254,17 @@ flip-flop joins the tree and taken gates change their connections.
 The figures cells_added, cells_removed, cells_resized and cells_moved must
 then be 0, and nets_rerouted is reported.
 
-A change on release 3.0 starts from its committed digest,
-signoff/released/dcu_3_0_layout.json, written by flow/layout_digest.py
-from the layout of run r73 (``make layout-digest`` compares a rebuild with
-it). Its ``make signoff`` rebuilds and signs off the 3.0 layout, holds it
-to that digest, and only then builds and signs off the change under its own
-configuration, as revision 2.2 did (section 6.4); the configuration of 2.2
-in runs/revision_2_2 is the pattern. The targets of flow/eco.mk take the
-patches from eco/, which is empty in 3.0. With eco/ empty they were run
+A change on release 4.1 starts from its committed digest,
+signoff/released/dcu_4_1_layout.json, written by flow/layout_digest.py
+from the layout of run r78 (``make layout-digest`` compares a rebuild with
+it); the digest of 3.0 stands at its commit, 2a0aaec. Its ``make signoff``
+rebuilds and signs off the 4.1 layout, holds it to that digest, and only
+then builds and signs off the change under its own configuration, as
+revision 2.2 did (section 6.4); the configuration of 2.2 in
+runs/revision_2_2 is the pattern. The targets of flow/eco.mk take the
+patches from eco/, which is empty in 4.1. With eco/ empty they were run
 once on the 3.0 layout (run r74), which shows what they do with no change
-to make.
+to make; they have not been run on the 4.1 layout.
 
 6.4 Revision 2.2 as built
 -------------------------

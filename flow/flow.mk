@@ -474,7 +474,7 @@ signoff-dcu: $(FINAL).gds
 # the digest of the released masks first. The release writes the digest
 # from its own final layout:
 # make layout-digest-write DIGEST_DEF=FILE DIGEST_GDS=FILE DIGEST_RUN=RUN DIGEST_COMMIT=HASH
-LAYOUT_DIGEST ?= $(ROOT)/signoff/released/$(patsubst dcu,dcu_3_0,$(patsubst dcu_m128,dcu_m128_4_0,$(or $(PRODUCT),dcu)))_layout.json
+LAYOUT_DIGEST ?= $(ROOT)/signoff/released/$(patsubst dcu,dcu_4_1,$(patsubst dcu_m128,dcu_m128_4_0,$(or $(PRODUCT),dcu)))_layout.json
 DIGEST_DEF    ?=
 DIGEST_GDS    ?=
 DIGEST_RUN    ?=

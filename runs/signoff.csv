@@ -3,19 +3,19 @@ dcu,bench_latency_cycles,17
 dcu,bench_stream_end_ns,7674
 dcu,bench_stream_start_ns,4306
 dcu,bench_throughput_mpxs,1187
-dcu,cell_area_um2,5947.85
+dcu,cell_area_um2,5934.7
 dcu,core_area_um2,19819
 dcu,die_area_um2,21077.8
 dcu,excepted_endpoints,614
 dcu,exceptions,8
-dcu,hold_slack_ns,0.004247
+dcu,hold_slack_ns,0.008481
 dcu,max_delays_ns,12.4
 dcu,period_ns,0.8
-dcu,power_mw,71.4604
-dcu,setup_slack_ns,0.027649
-dcu,synth_cells,35684
-dcu,timed_endpoints,25039
-dcu,wire_length_um,245699
+dcu,power_mw,62.0827
+dcu,setup_slack_ns,0.022638
+dcu,synth_cells,35601
+dcu,timed_endpoints,25140
+dcu,wire_length_um,242305
 dcu_eco,bench_latency_cycles,17
 dcu_eco,bench_stream_end_ns,7674
 dcu_eco,bench_stream_start_ns,4306
