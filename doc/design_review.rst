@@ -624,14 +624,14 @@ The table gives each fault with its fix and the test or run that covers it.
                  (leads 11.9 to 37.9 ps, latest 240.3 ps),    configuration sets; the derivative's path    run r78); dcu leads 26.9 to 51.3 ps at SS
                  and an edit of the shared hooks would move   is unchanged. Every shared script that the   (trial 6).
                  the derivative's 21 gates.                   change edits is listed in its first commit.
-   Z2   high     make signoff signed off the derivative only  The derivative's digest gates its sign-off; check-release in CI, seen to fail on a
-                 after a 3.0 digest that 4.1 never gives; CI  CI checks its inputs against e7556f9 and     changed byte, an extra file and a moved
-                 forbade any edit of the four units.          its placed stage against r76; the 3.0        component; the gating, seen to fail on a
-                                                              checks are retired.                          changed digest; CI of the first commit.
+   Z2   high     make signoff signed off the derivative only  The derivative's digest gates its            check-release in CI, seen to fail on a
+                 after a 3.0 digest that 4.1 never gives; CI  sign-off; CI checks its inputs against       changed byte, an extra file and a moved
+                 forbade any edit of the four units.          e7556f9 and its placed stage against r76;    component; the gating, seen to fail on a
+                                                              the 3.0 checks are retired.                  changed digest; CI of the first commit.
    Z3   high     The gate adds about 23 ps at SS; K0.2 and    A tap table before the first trial (design   The tap table against the leads of trials 1,
-                 K1.2 had no earlier net but the first, whose specification, section 10.2). The gate      2 and 6 (section 10.2); the release run's
-                 loading made the derivative's tree 80 ps     stands at the pin and a buffer of its own    leads and latest register (run r78).
-                 later.                                       beside the tap's driver, so the long wire
+                 K1.2 had no earlier net but the first,       specification, section 10.2). The gate       2 and 6 (section 10.2); the release run's
+                 whose loading made the derivative's tree     stands at the pin and a buffer of its own    taps, leads and latest register (run r78).
+                 80 ps later.                                 beside the tap's driver, so the long wire
                                                               loads the buffer and not the tree.
    Z4   high     The sized gate lay in the derivative's       rtl/dcu_sram_clock_gate.sv (ICGx4), read by  Synthesis, equivalence, bench, gate
                  folder; the ICGx1 would drive the 25 fF      the design file, file lists and benches;     simulation and bank-map bench of dcu in CI
@@ -658,8 +658,8 @@ The table gives each fault with its fix and the test or run that covers it.
                  99 to 121 ps, not the 40 ps stated.          the gate's stage.
    Q6   low      make gate-enables cannot fail on a thin      Stated as a report; sign-off's slack times   Sign-off slack, every ENA pin in both modes.
                  enable.                                      every ENA pin.
-   Q7   low      The macro input class had no figure, and the Budget 180; dcu's own gap is 5.7 ps, so 12  Hold classes of the release run (r78).
-                 margin rested on the derivative's gap.       ps keep 6 ps beyond it (section 10.3).
+   Q7   low      The macro input class had no figure, and     Budget 180; dcu's own gap is 5.7 ps, so 12   Hold classes of the release run (r78).
+                 the margin rested on the derivative's gap.   ps keep 6 ps beyond it (section 10.3).
    Q8   low      Trial 6's sign-off fails record (62.05 mW    The release run records both products.       The release run r78.
                  against 71.46 mW recorded).
    Q9   low      The first commit's list of shared scripts    The list corrected in that commit.           The first commit of the change.

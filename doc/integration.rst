@@ -6,8 +6,11 @@ Saumur-DCU integration notes
 ========
 
 Saumur-DCU is delivered as one hard block, ``dcu``, in ASAP7 with eleven
-fakeram_256x64 macros inside it, and from release 4.0 also as its drop-in
-derivative ``dcu_m128`` with 21 fakeram7_128x64 macros (section 9). ``make handoff`` builds the views below
+fakeram_256x64 macros inside it, each clocked through a gate of its own
+from release 4.1 (section 10), and from release 4.0 also as its drop-in
+derivative ``dcu_m128`` with 21 fakeram7_128x64 macros (section 9).
+Sections 2 to 8 give release 3.0's figures, which 4.1 changes where
+section 10 says so. ``make handoff`` builds the views below
 from the final layout, and each is read back before the target passes. The
 table gives each view with the check that reads it.
 
@@ -417,3 +420,106 @@ dcu_m128 gives each word's half, row and bit for chip-level memory test
 and failure analysis. The top module of every view is ``dcu``, so a
 netlist that instantiates the block needs no change beyond the views it
 reads.
+
+10. Release 4.1 of dcu
+======================
+
+Release 4.1 is a new layout of ``dcu`` in which each of the eleven
+fakeram_256x64 takes its clock through a gate of its own (ICGx4) beside
+its clock pin, enabled by the macro's read or write (design specification,
+section 10). It takes the place of release 3.0, or of dcu_m128, in the
+chip floorplan without any change there, and it is delivered under the
+names of section 1 (``make handoff`` writes dcu.gds, dcu.lef, dcu_SS.lib
+and so on in build/handoff). The figures of this section come from run
+r78, the release run of version 4.1.
+
+.. table:: dcu 4.1 against release 3.0
+
+   ==================== ==========================================================
+   View or item         dcu 4.1 against dcu of release 3.0
+   ==================== ==========================================================
+   dcu.gds, dcu.lef     the same outline, 11 empty fakeram_256x64 cells on the
+                        3.0 sites, the 3.0 pin positions, layers and sizes on
+                        every edge, the 3.0 M9 straps
+   dcu.v, dcu.spef      new netlist and parasitics: 38,080 instances, 11 macros,
+                        each behind an ICGx4, 5,862 scan flops (35 spares)
+   dcu_SS/TT/FF.lib     written anew from the 4.1 layout, the same 268 signal
+                        pins; port arcs agree with the block within 1.0 ps
+                        (setup, SS) and 0.2 ps (hold, FF), so 3.0's open
+                        axi_wready arc is closed
+   dcu_func/shift.sdc   unchanged constraints, the 3.0 clocks, port delays and
+                        budgets
+   clock insertion      core_clk 192.4 to 223.0 ps at SS (3.0: 218.6 to 236.6),
+                        115.6 to 143.0 ps at FF; the views carry it
+   power                62.1 mW on the workload against 71.5 mW (macros 29.9
+                        against 39.1 mW)
+   drop share           VDD 0.92 % and VSS 1.08 % at the workload; 1.19 % and
+                        1.17 % with every macro read every cycle
+   scan chains          5,827 flip-flops on 16 chains, rebuilt from the 4.1
+                        layout (the chain list beside the views)
+   function, registers  unchanged: revision 2.2, ID 0x44435503, register and
+                        address maps, bank map, 17 cycles, 1,187 Mpx/s
+   clocks, resets,      unchanged: core_clk 800 ps, axi_clk divided by two and
+   test modes           phase aligned, the reset outcomes of section 5, scan
+                        shift at 10 ns
+   ==================== ==========================================================
+
+Each macro's gate passes every edge in scan shift (its SE is scan_en), so
+the macros are clocked in shift as in 3.0, and in capture it follows its
+enable register, which is on a chain; chip integration sees no new pin or
+mode. A table word whose slot meets a core reset may be written one edge
+after the reset takes effect; the outcome is one that section 5 allows
+(the word old or new, its high half answered SLVERR).
+
+.. table:: Clock insertion delay of dcu 4.1, run r78, ps
+
+   ======== ====== ============== ============= =================
+   Clock    Corner All registers  Port, mean    Crossing, mean
+   ======== ====== ============== ============= =================
+   core_clk SS     192.4 to 223.0 210.8         210.7
+   axi_clk  SS     216.0 to 217.8 217.0         217.1
+   core_clk FF     115.6 to 143.0 128.5         127.1
+   axi_clk  FF     123.0 to 124.7 124.1         124.1
+   ======== ====== ============== ============= =================
+
+The crossing registers of the two trees are 6.4 ps apart at SS and 3.0 ps
+at FF, inside the block's own allowance of 20 ps, so the 20 ps that chip
+integration must hold between the clock pins (section 3) stay. The
+macros are clocked 22.7 to 36.5 ps ahead of their address registers at
+SS. The core_clk tree of 4.1 is earlier than that of 3.0 (mean 210.8
+against 228.2 ps at SS), so a chip tree balanced to the 3.0 views must be
+balanced again to the 4.1 views. In run r78 the worst setup slack was
++22.6 ps at SS and the worst hold slack +8.5 ps at FF, both in mode func,
+and in mode shift +5,643.8 ps at SS.
+
+.. table:: Power over the pixel stream, dcu 4.1, run r78
+
+   ================================ ========= ===========================
+   Part                             Power     Basis
+   ================================ ========= ===========================
+   macros, 11 x fakeram_256x64      29.9 mW   macro's view, estimate
+   standard cells                   32.2 mW   kit's typical Liberty
+   block                            62.1 mW   estimate
+   ================================ ========= ===========================
+
+A knot macro is clocked on about 95 % of the workload's cycles and a group
+macro only when a pixel's group word lies in it, so the gates save 9.2 mW
+at the macros. A workload whose every pixel maps to a group word would
+draw about 1.1 mW more.
+
+.. table:: Static drop of dcu 4.1 and share of the 3 % limit, run r78 (estimates)
+
+   ==== ====================== ============================ ===============================
+   Rail Workload (block)       Every macro every cycle      Left for the chip's grid
+   ==== ====================== ============================ ===============================
+   VDD  0.92 %, 6.4 mV         1.19 %, 8.3 mV               2.08 % (workload), 1.81 % (all)
+   VSS  1.08 %, 7.6 mV         1.17 %, 8.2 mV               1.92 % (workload), 1.83 % (all)
+   ==== ====================== ============================ ===============================
+
+The second column is the requirements' assumption, every one of the 11
+macros read every cycle at 3.41 mW plus its leakage whatever its gate
+does, 38.93 mW of macros, with the rest of the block at the workload
+(``make drop-assumption``). Both are within the 1.1 share (2.23 % on VDD,
+2.39 % on VSS), so a chip grid laid out for release 1.1 serves 4.1. Both
+rails' worst point at the workload lies at clock_blend_delay (43.04,
+79.65) um, the common point of the blend's delay chains in the west band.

@@ -1246,7 +1246,7 @@ writes (edge numbers of section 5.1).
    ============ ============================================================== ========================
    Macro        Enable at the macro's edge                                     Launched from
    ============ ============================================================== ========================
-   K0.0 to K1.3 stage-4 read of the pixel, or the writer's write of that bank   a register of the bank
+   K0.0 to K1.3 stage-4 read of the pixel, or the writer's write of that bank  a register of the bank
                 in its slot (edge 5)                                           in its knot channel,
                                                                                clocked at edge 4
    G0, G1, G2   the pixel whose group word lies in the macro (0 to 255, 256    the front end's stage-1

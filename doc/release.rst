@@ -2,10 +2,260 @@
 Saumur-DCU releases
 ==============================
 
-1. Release 4.0
+1. Release 4.1
 ==============
 
 1.1 Release
+-----------
+
+Version 4.1 is a new base layout of ``dcu`` in which each of the eleven
+fakeram_256x64 takes its clock through a gate of its own (ICGx4), enabled
+by the macro's read or write, as the halves of ``dcu_m128`` do (design
+specification, section 10). Its function is that of revision 2.2, with
+ID 0x44435503, the register and address maps, latency, throughput, ports,
+outline, macro sites, halos, pin positions and supply straps of release
+3.0, so it is a drop-in for 3.0 and for dcu_m128. The derivative does not
+change: its rebuilt layout equals its 4.0 digest, and it is signed off
+beside dcu. The figures come from run r78, a clean ``make signoff
+SIGNOFF_ARGS=--record``, ``make handoff`` and ``make PRODUCT=dcu_m128
+handoff`` of commit 99d31e0 in a fresh clone. Release 4.1 is that
+commit's build (tag v4.1 on the commit that adds this section), and the
+commits after 99d31e0 add documents, the run record, the recorded
+figures, the digest of the 4.1 layout, the worst-path and sign-off
+excerpts and the picture, and a refinement of the own bench (027c132: the
+reset run's read-back from its first case, and a faster load of its group
+words), which CI runs on the release commit and run r78 did not.
+
+::
+
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   PASS  layout/digest  layout equal to dcu_m128_4_0_layout.json (run r76, commit 3529c23), 129 s
+   SIGNOFF PASS dcu_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command passed, own checks open: clock-tree route-overflow (signoff/pending)
+
+1.2 The change
+--------------
+
+The RTL change stays in the knot store, the group lookup, the table
+writer and the 256x64 wrapper, with their 3.0 ports, and a new gate
+wrapper, ``dcu_sram_clock_gate``. Each knot bank registers its macro's
+enable (the stage-4 read or the writer's write of the bank) and its write
+in its own channel at edge 4; the group lookup decodes each group macro's
+read from the front end's group word and registers the writer's write
+once more at edge 1, since the writer's enables now leave one edge
+earlier. A table word whose slot meets a core reset can then be written
+one edge after the reset takes effect, which keeps an outcome that the
+interface manual allows (section 6.2). In scan shift every gate passes
+every edge (SE is scan_en).
+
+The floorplan of 3.0 stays. The trials of run r77 (record r77) changed
+three placement rules, each from a cause that a trial showed: the chains
+are stitched on the placement with the pins and the output queue's
+control has a region at pix_out_ready, as in the derivative, and setup is
+repaired once after the placement's design repair. Each gate leaves the
+tree while it is built and hangs on a tap net afterwards, through a BUFx4
+of its own beside the tap net's driver, so that its long wire loads the
+buffer and not the tree. The layout scripts that both products read take
+these rules only from settings that dcu's flow configuration sets
+(design specification, section 10.5).
+
+.. table:: dcu 4.1 against 3.0 and 4.0
+
+   ==================================== ================ ================ ================
+   Item                                 dcu 3.0 (r73)    dcu_m128 4.0     dcu 4.1 (r78)
+                                                         (r76)
+   ==================================== ================ ================ ================
+   macros                               11 256x64,       21 128x64, each  11 256x64, each
+                                        clocked every    behind its own   behind its own
+                                        edge             gate             gate
+   die                                  175.824 x        the same         the same
+                                        119.880 um
+   placed timing at SS after repair     +23.8 ps         -27.0 ps         +26.6 ps
+   global-route overflow                0                40 cells         0
+   latest register at SS                236.6 ps         240.3 ps         223.0 ps
+   macro leads at SS                    38.7 to 53.0 ps  11.9 to 37.9 ps  22.7 to 36.5 ps
+   hold at FF                           +4.2 ps          +7.0 ps          +8.5 ps
+   hold buffers                         501              837              730
+   cells                                37,944           39,513           38,069
+   power (estimate)                     71.46 mW         65.29 mW         62.08 mW
+   ==================================== ================ ================ ================
+
+1.3 Timing and results
+----------------------
+
+.. table:: Results of dcu 4.1, run r78
+
+   ================================ ==================================
+   Item                             Result
+   ================================ ==================================
+   setup, func SS / TT / FF         +22.6 / +137.7 / +187.8 ps
+   hold, func SS / TT / FF          +26.0 / +16.7 / +8.5 ps
+   setup, shift SS / TT / FF        +5,643.8 / +5,741.8 / +5,796.2 ps
+   hold, shift                      as func
+   core_clk at SS (sign-off         192.4 to 223.0 ps, mean 210.8,
+   parasitics)                      skew 30.6 ps
+   core_clk at FF                   115.6 to 143.0 ps, skew 27.4 ps
+   axi_clk at SS / FF               216.0 to 217.8 / 123.0 to 124.7 ps
+   crossing registers apart         6.4 ps SS, 3.0 ps FF
+   macro leads at SS / FF           22.7 to 36.5 ps / 19.2 to 32.5 ps
+                                    (FF not judged)
+   gate enables                     every ENA timed in both modes by
+                                    sign-off's slack
+   placed timing at SS              +26.6 ps after the placement repair
+   global route                     no overflow; detailed route 0
+                                    violations
+   power (estimate)                 62.08 mW: clock 4.28, sequential
+                                    12.38, combinational 15.57, macros
+                                    29.86; leakage 1.49 inside
+   static drop at the workload      VDD 0.92 %, VSS 1.08 % (estimate)
+   drop at the assumption           VDD 1.19 % (8.34 mV), VSS 1.17 %
+                                    (8.16 mV) at 38.93 mW of macros
+   hold buffers by class            input port 166, functional 320,
+                                    crossing 94, macro input 99, scan
+                                    links 40, scan ports 11, output
+                                    port 0; 730 in all
+   SLVT share                       11.7 % (4,448 of 38,069)
+   cells                            38,069 (35,601 from synthesis)
+   spares and ties                  35 groups, 420 spares (1.1 %),
+                                    farthest logic cell 18.0 um from a
+                                    group and 18.8 um from a spare of
+                                    any master (OA21x2); 8 tie pairs at
+                                    0x03, partners 0.16 to 0.49 um away
+   scan                             16 chains, 5,827 flip-flops, 777
+                                    shifts
+   throughput, latency              1,187 Mpx/s, 17 cycles
+   bench, gate simulation           16 of 16, 24 of 24; own bench
+                                    dcu_macro_gate_tb in coverage and
+                                    mutants
+   coverage, mutants                100 % lines and branches; 28 of 30,
+                                    control 20 of 20 (two survivors,
+                                    each proved equivalent)
+   DRC, LVS                         0 markers beyond stock, pass
+   ================================ ==================================
+
+Against 3.0, power fell by 9.38 mW, 9.20 mW of it at the macros (39.06
+to 29.86 mW); the clock, sequential and combinational power each stayed
+within 0.1 mW of 3.0's (4.38, 12.46 and 15.56 mW). The estimate of the
+specification was 63.2 mW before the gates, their enable registers and
+the added hold buffers. The table below gives each
+macro's power from sign-off's instance report, without the 0.047 mW that
+the configuration adds to every instance; the 4.0 column sums each pair of
+halves.
+
+.. table:: Macro power by instance, workload at 800 ps (mW, estimates)
+
+   ========= ============= =============== =============
+   Macro     dcu 3.0 (r73) dcu_m128 (r76)  dcu 4.1 (r78)
+   ========= ============= =============== =============
+   G0        3.50          1.02            0.90
+   G1        3.50          1.32            1.19
+   G2        3.49          0.42            0.42
+   K0.0      3.51          3.52            3.36
+   K0.1      3.51          3.51            3.35
+   K0.2      3.51          3.50            3.34
+   K0.3      3.51          3.50            3.36
+   K1.0      3.50          3.50            3.35
+   K1.1      3.51          3.50            3.35
+   K1.2      3.50          3.51            3.36
+   K1.3      3.50          3.50            3.35
+   all       38.54         30.79           29.34
+   ========= ============= =============== =============
+
+A knot macro reads on about 95 % of the workload's cycles, so its gate
+saves little; the group macros, of which a pixel reads at most one, save
+the rest. The workload's tiles 4800 to 4831 lie outside the group map and
+read no group macro, so sign-off sees the group macros clocked on 62.9 %
+of the cycles; with every pixel mapped they would add about 1.1 mW.
+
+1.4 Views
+---------
+
+``make handoff`` (6 min 21 s) wrote the GDS, LEF, netlist, SPEF, both SDC
+files and the SS, TT and FF timing views of dcu in build/handoff and read
+every one back: the GDS and LEF outline of 175.824 x 119.880 um with 11
+empty fakeram_256x64 cells, 268 signal pins with equal names and shapes in
+LEF, DEF and GDS, the netlist's 11 macros and 5,862 scan flops (35
+spares), every loaded net in the SPEF, and each view's insertion nearest
+its own corner (core_clk 222.6, 169.4 and 141.0 ps at SS, TT and FF). The
+models' port arcs agreed with the block's report within 1.0 ps for setup
+at SS and 0.2 ps for hold at FF, on every arc, so the fall arc of
+axi_wready that stood open in 3.0 (section 3.6) is closed. The self-test
+caught all 15 of its faulty views. The pin table and the chain list stand
+beside the views; every edge keeps the order of release 1.1, and each of
+the 268 signal pins stands at its 3.0 position, layer and size
+(pin_positions_3_0.tcl). The digest of the released layout,
+signoff/released/dcu_4_1_layout.json, was written from it (80,814
+instances of 169 masters, 44 layers, 10,652,877 flat shapes), and the
+layout compares equal to it.
+
+``make PRODUCT=dcu_m128 handoff`` (6 min 38 s) wrote and read back the
+derivative's views as in release 4.0 (section 2.4): every check passed
+and the self-test caught all 15 faulty views, and every view but the GDS
+is byte-equal to that of run r76. The GDS differs in its bytes only,
+where the write date stands; its layers compare equal with the 4.0
+digest. The bank map stands beside the views.
+
+1.5 dcu_m128 kept
+-----------------
+
+``make signoff`` builds and signs off dcu first, then rebuilds the
+derivative and compares it with signoff/released/dcu_m128_4_0_layout.json
+before it signs the derivative off; in run r78 the comparison gave
+
+::
+
+   PASS  layout/digest  layout equal to dcu_m128_4_0_layout.json (run r76, commit 3529c23), 129 s
+
+CI checks that the 41 design inputs of the derivative equal those of
+e7556f9 and that its placed stage equals that of run r76; each check
+failed once on a bad input (a changed byte, an extra file, a moved
+component). The layout scripts that both products read take the 4.1
+rules only from settings that dcu's flow configuration sets.
+
+1.6 Open items
+--------------
+
+- dcu_m128: its three open items of release 4.0 stand as they were (the
+  latest core_clk register at 240.3 ps, eight halves leading by less than
+  20 ps, 40 overflowed global-route cells), since its layout is that of
+  4.0 (section 2.6).
+- Both products: pix_in_valid, pix_in_ready and pix_out_valid against the
+  one-level port rule, the latency at its limit of 17 and no pixel input
+  lead, as in 3.0.
+- The metal-only scripts have not been run on the 4.1 layout; the digest
+  of the 4.1 layout, signoff/released/dcu_4_1_layout.json, is committed for
+  a later change and replaces that of 3.0.
+- Two mutants survive the bench of dcu, each proved equivalent outside CI:
+  the carry bit of the log-amplitude product in the front end (``make
+  proof-mutant``, run r34) and the G0 gate's enable stuck at 1 (``make
+  proof-gate``, which proves the 256x64 wrapper with its gate held open
+  equal to the wrapper as written, by k-induction, and fails on the
+  enable stuck at 0 and on the chip enable stuck at 1). The second proof
+  covers the wrapper; its reach to the block's ports rests on every other
+  unit being the same source in both.
+- The macro leads at FF (19.2 to 32.5 ps) are reported, not judged; K1.2
+  leads by 19.2 ps there, and hold at its inputs is met (+21.1 ps at the
+  worst macro pin on the flow's extraction).
+- ``make gate-enables`` is a report; the enables are judged by sign-off's
+  slack alone.
+- Both macros have a typical Liberty view only, so macro timing, power and
+  the drop are estimates. The kit has no layout of either, so they are
+  empty cells in the GDS.
+- ASAP7 has no antenna rules and the platform no metal fill rules. The
+  sign-off DRC deck samples windows of the die, and the windows not drawn
+  are checked only by the routing check.
+- duplicates (--change since e7556f9): 16 pairs, kept. The own bench of
+  4.1 shares its harness with the locked testbench, the hold bench and the
+  derivative's bench, which stay as they are; the gate wrapper and the
+  table writer match the derivative's frozen ones; the two new reports
+  and the gate proof's miter share their loading and port lists with the
+  existing reports and miters.
+
+2. Release 4.0
+==============
+
+2.1 Release
 -----------
 
 Version 4.0 holds two products built from one set of sources. ``dcu`` is
@@ -20,7 +270,7 @@ specification, section 9). The figures come from run r76, a clean
 ``make PRODUCT=dcu_m128 handoff`` of commit 3529c23 in a fresh clone.
 Release 4.0 is that commit's build (tag v4.0 on the commit that adds this
 section), and the commits after 3529c23 add the copy of the derivative's
-bank map into its hand-off folder (d0e8725, section 1.4), documents, the
+bank map into its hand-off folder (d0e8725, section 2.4), documents, the
 run records, the recorded figures, the derivative's layout digest, the
 worst-path and sign-off excerpts and the picture.
 
@@ -32,7 +282,7 @@ worst-path and sign-off excerpts and the picture.
    SIGNOFF PASS dcu_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff: the command passed, own checks open: clock-tree route-overflow (signoff/pending)
 
-1.2 The derivative
+2.2 The derivative
 ------------------
 
 Each knot macro and G0 and G1 became a pair of halves split by row bit 7,
@@ -76,7 +326,7 @@ outline.
    power (estimate)                     71.46 mW                   65.29 mW
    ==================================== ========================== ==========================
 
-1.3 Timing and results
+2.3 Timing and results
 ----------------------
 
 .. table:: Results of dcu_m128, run r76
@@ -142,7 +392,7 @@ lead, and the routed change keeps 12 ps more hold on them (run record r75,
 section 2). Placement after its repair stood at -27.0 ps, within the 5 %
 of the period, and the tree and routing closed it to +20.5 ps.
 
-1.4 Views
+2.4 Views
 ---------
 
 ``make PRODUCT=dcu_m128 handoff`` (6 min 4 s) wrote the derivative's GDS,
@@ -166,9 +416,9 @@ was written from it (82,316 instances of 168 masters, 44 layers), and the
 layout compares equal to it.
 
 The 3.0 hand-off in run r76 (5 min 41 s) gave the lines and figures of
-section 2.4 again, with the one open arc of axi_wready.
+section 3.4 again, with the one open arc of axi_wready.
 
-1.5 Release 3.0 kept
+2.5 Release 3.0 kept
 --------------------
 
 ``make signoff`` rebuilds the 3.0 layout, signs it off and compares it
@@ -186,7 +436,7 @@ failed once on a changed input. Scripts and constraints that both
 products read are judged there by the placed stage, and the hooks after
 placement by the digest of ``make signoff`` alone (design review, Z5).
 
-1.6 Open items
+2.6 Open items
 --------------
 
 - dcu_m128: the latest core_clk register comes at 240.3 ps at SS on
@@ -209,11 +459,11 @@ placement by the digest of ``make signoff`` alone (design review, Z5).
 - dcu_m128: placement after its repair stands at -27.0 ps at SS, within
   the 5 % of the period, against +23.8 ps for 3.0.
 - dcu: the SS timing view reads the fall arc of axi_wready 4.5 ps below
-  the block, as released (section 2.6); it stands in signoff/pending.
+  the block, as released (section 3.6); it stands in signoff/pending.
 - Both products: pix_in_valid, pix_in_ready and pix_out_valid against the
   one-level port rule, the latency at its limit of 17, no pixel input
   lead, and the east-strip transfer point taken apart by the tree builder,
-  as in 3.0 (section 2.6).
+  as in 3.0 (section 3.6).
 - The metal-only scripts have been run on the 3.0 layout with an empty
   change only (run r74), and not on the derivative's layout. Its digest is
   committed for a later change.
@@ -238,10 +488,10 @@ placement by the digest of ``make signoff`` alone (design review, Z5).
   against the 1.1 one, both generated; and same-shape blocks within three
   scripts.
 
-2. Release 3.0
+3. Release 3.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Version 3.0 of ``dcu`` is a cost-down derivative of release 2.2. It keeps
@@ -264,7 +514,7 @@ commit b904692.
    PASS  pin_order  every edge in the order of pin_positions_1_1.tcl (north 152, west 66, east 50), each pin's layer and size equal, neighbours at least 0.096 um apart
    OPEN  handoff/port_arcs  axi_wready fall: model 484.6 ps, block 489.1 ps, -4.5 ps beyond 1.5
 
-2.2 The change
+3.2 The change
 --------------
 
 The fold came first (run r56): the four 2.2 patches were applied unchanged,
@@ -301,7 +551,7 @@ layout, and late macros climbing their own branch.
    spares                               37 groups, 392 left        34 groups, 374
    ==================================== ========================== ==========================
 
-2.3 Timing and results
+3.3 Timing and results
 ----------------------
 
 The table gives the worst slack of each mode and corner, and the other
@@ -347,7 +597,7 @@ tree) and the drop by half, from a finer mesh over a smaller core. The
 worst hold at FF is +4.2 ps against +3.4 ps in 2.2, on a crossing from
 the AXI slave into the front end's settings registers.
 
-2.4 Views
+3.4 Views
 ---------
 
 ``make handoff`` (5 min 51 s) wrote the GDS, LEF, netlist, SPEF, both
@@ -358,13 +608,13 @@ GDS, the netlist's 11 macros and 5,841 scan flops (34 spares), every loaded
 net in the SPEF, and each view's insertion nearest its own corner (core_clk
 233.4, 176.3 and 147.0 ps at SS, TT and FF). The models' port arcs agreed
 with the block's report within 1.3 ps for setup at SS and 0.3 ps for hold
-at FF, but for the fall of axi_wready (section 2.6). The self-test caught
+at FF, but for the fall of axi_wready (section 3.6). The self-test caught
 all 15 of its faulty views. The pin table, with every edge in the order of
 release 1.1, and the chain list stand beside the views, and the digest of
 the released layout, signoff/released/dcu_3_0_layout.json, was written from
 it (80,043 instances of 173 masters, 44 layers).
 
-2.5 Earlier releases
+3.5 Earlier releases
 --------------------
 
 Releases are named by commit: 1.0 is ce44ae9, 1.1 is 37f37d9, 2.0 was
@@ -385,7 +635,7 @@ in run r55; the 2.x outline would also miss the die goal. The figures of
 the earlier releases stand in the sections below and in the run records
 r23 (1.0), r25 (1.1), r32 (2.0), r53 (2.1) and r55 (2.2).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 - The SS timing view reads the fall arc of axi_wready 4.5 ps below the
@@ -431,10 +681,10 @@ r23 (1.0), r25 (1.1), r32 (2.0), r53 (2.1) and r55 (2.2).
 - duplicates (--change since 2.2): 2 pairs, in the generated 1.1 pin list
   and in the model tests folded from 2.2, kept.
 
-3. Release 2.2
+4. Release 2.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Version 2.2 of ``dcu`` adds CONTROL[2] SKIP_SATURATED and the revision code
@@ -463,7 +713,7 @@ figures. Release 2.1 is commit 4a4e55c.
 ``make signoff`` took 50 min 1 s on eight threads, with a CI run sharing
 the machine for its first 15 minutes, and ``make handoff`` 6 min 49 s.
 
-3.2 The change
+4.2 The change
 --------------
 
 The patch found five changed endpoints: the new CONTROL[2] register and its
@@ -526,7 +776,7 @@ routed, the 3 branched, and the old net of read data bit 2, which lost its
 wire. M5 to M9 and V4 to V8 are unchanged, and the GDS layers that
 changed are those of M1 to M4 and V1 to V3.
 
-3.3 Timing and results
+4.3 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with the 2.1 layout
@@ -593,7 +843,7 @@ sign-off's parasitics with ``make eco-paths``, are given below.
                                     synthesis: pass; RTL check: pass
    ================================ ==============================================
 
-3.4 Views
+4.4 Views
 ---------
 
 Every view was built from the 2.2 layout and read back by its check.
@@ -606,7 +856,7 @@ The pin table of the layout, supply straps included, and every signal
 pin's position, layer and size equal those of release 1.1. The integration
 notes give what changed for chip integration.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open items are those of the README: the spare reach of some masters
@@ -618,10 +868,10 @@ east-strip transfer without a common point, the latest register within
 slack at FF of +3.4 ps, the survivor mutant of the log-amplitude product,
 the typical macro view, and no antenna or fill rules on this kit.
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Version 2.1 of ``dcu`` is a new layout of the 1.25 GHz grade with the
@@ -648,7 +898,7 @@ is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
 ``make signoff`` took 16 min 20 s on eight threads and ``make handoff``
 4 min 39 s.
 
-4.2 Timing and results
+5.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with release 2.0
@@ -730,7 +980,7 @@ leakage inside the groups.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-4.3 Views
+5.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check.
@@ -738,7 +988,7 @@ The timing views' port arcs agreed with the block's own report within 1.2 ps for
 signal pin's position, layer and size equal those of release 1.1. The
 integration notes give what changed for chip integration.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -749,10 +999,10 @@ global-route repair, the hold slack at FF of +2.9 ps, the survivor mutant
 of the log-amplitude product, the typical macro view, and no antenna or
 fill rules on this kit.
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
@@ -781,7 +1031,7 @@ below.
 ``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
 5 min 9 s.
 
-5.2 Timing and results
+6.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below.
@@ -829,7 +1079,7 @@ derates and uncertainty, before and after the RTL change.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-5.3 Views
+6.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check. The
@@ -839,7 +1089,7 @@ layout, supply straps included, and every signal pin's position, layer and
 size equal those of release 1.1. The integration notes give what changed
 for chip integration.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -850,13 +1100,13 @@ VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 The sections below are the notes of release 1.1 (commit 37f37d9), as
 released.
 
-6.1 Release
+7.1 Release
 -----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
@@ -882,7 +1132,7 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-6.2 ECO record
+7.2 ECO record
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
@@ -943,7 +1193,7 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
@@ -976,7 +1226,7 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following items are open in this release.
@@ -1002,7 +1252,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 
@@ -1026,7 +1276,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-7.1 Views
+8.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -1058,7 +1308,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-7.2 Open items
+8.2 Open items
 --------------
 
 The following items are open in this release.

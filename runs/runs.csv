@@ -101,3 +101,5 @@ r77-t4,14,GDS and sign-off slack (macro buffers beside the tap drivers),+25.6,0,
 r77-t5,14,GDS and sign-off slack (setup repair after the placement's design repair),+23.0,0,+3.4,0,0,-,placed +26.6 ps; latest register 226.3 ps; four macros moved to the root net by the routed change,r77_trials_4_1.rst
 r77-t6,14,GDS and sign-off (early gates behind delay buffers),+26.3,0,+4.6,0,0,5940,28 passed; record failed (62.05 mW unrecorded); every own check passed; latest 226.1 ps; 747 hold buffers,r77_trials_4_1.rst
 r77-t7,14,GDS and sign-off (buffers move with their input),+22.6,0,+8.5,0,0,5935,28 passed; record failed (62.08 mW unrecorded); latest 223.0 ps; leads 22.7 to 36.5 ps; 730 hold buffers,r77_trials_4_1.rst
+r78,14,GDS and sign-off (release 4.1 dcu; clean clone of 99d31e0),+22.6,0,+8.5,0,0,5935,SIGNOFF PASS dcu 28 passed; every own check passed; 62.08 mW; latest register 223.0 ps; leads 22.7 to 36.5 ps; hand-off passed with every port arc within 1.5 ps,r78_release_4_1.rst
+r78-m128,14,GDS and sign-off (release 4.1 dcu_m128; clean clone of 99d31e0),+20.5,0,+7.0,40,0,6103,layout equal to its 4.0 digest; SIGNOFF PASS dcu_m128 28 passed; own checks open as in 4.0; hand-off views equal to r76 but the GDS bytes,r78_release_4_1.rst
