@@ -129,10 +129,12 @@ position, layer and size.
 6. Not run or open
 ==================
 
-- The own bench was refined after this run (commit 027c132); CI runs the
-  refined version, and this run's bench, coverage and mutants used the
-  one of 99d31e0, which passed (bench 16 of 16, coverage 100 %, mutants
-  28 of 30 with both survivors proved equivalent, control 20 of 20).
+- The own bench was refined after this run (commit 027c132); this run's
+  bench, coverage and mutants used the one of 99d31e0, which passed (bench
+  16 of 16, coverage 100 %, mutants 28 of 30 with both survivors proved
+  equivalent, control 20 of 20). CI of db91014 in a clean clone with an
+  empty HOME ran the refined bench in the function checks of both
+  products, with the same survivors, and passed in 11 min 13 s.
 - ``make proofs`` (the two mutant proofs and the queue proof) runs outside
   CI and outside ``make signoff``; make proof-gate passed on 88dc06e (56 s).
 - The metal-only scripts were not run on the 4.1 layout.
