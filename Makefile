@@ -41,9 +41,10 @@ all: test
 # ----------------------------------------------------------------------------
 # Continuous integration: function, model, flow through placement
 # ----------------------------------------------------------------------------
-# The two products' chains run side by side, each on its own build folder.
+# The two products' chains run side by side, each on its own build folder,
+# and beside them the function checks of the patched copy in eco/.
 test: platform
-	$(MAKE) --no-print-directory -j2 -O chain-dcu chain-dcu_m128
+	$(MAKE) --no-print-directory -j3 -O chain-dcu chain-dcu_m128 $(if $(ECO_PATCHES),eco-function)
 	$(MAKE) --no-print-directory model
 
 # After its placement the dcu_m128 chain holds the build to release 4.0: its

@@ -7,7 +7,7 @@
 # sign-off configuration is signoff/dcu_eco.toml, written for the change
 # with a [frozen] table that starts from the released layout. With eco/
 # empty, none of these targets is part of make test, make signoff or make
-# handoff.
+# handoff; with patches there, make test runs the copy's function checks.
 
 ECO_BUILD      := $(BUILD_DIR)/dcu_eco
 ECO_SOURCE     := $(ECO_BUILD)/source
@@ -15,7 +15,7 @@ ECO_PATCHES    := $(sort $(wildcard $(ROOT)/eco/*.patch))
 ECO_COPIED     := rtl tb model doc tests sim design.json flow/spare_rule.tcl
 ECO_CONFIG     := signoff/dcu_eco.toml
 
-.PHONY: eco-source eco-synth eco-model
+.PHONY: eco-source eco-synth eco-model eco-function
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -39,6 +39,10 @@ eco-source: $(ECO_BUILD)/design.json
 
 eco-model: eco-source
 	python3 $(ECO_SOURCE)/model/test_model.py
+
+# Bench, coverage and mutants on the patched RTL, a part of make test
+eco-function: eco-source
+	cd $(ROOT) && signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/dcu_eco.function
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the released recipe
