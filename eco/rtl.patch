@@ -1,6 +1,6 @@
 diff -ruN orig/rtl/dcu_axi_slave.sv new/rtl/dcu_axi_slave.sv
 --- orig/rtl/dcu_axi_slave.sv	2026-12-27 08:31:47.061433928 +0000
-+++ new/rtl/dcu_axi_slave.sv	2026-12-27 08:31:53.713279838 +0000
++++ new/rtl/dcu_axi_slave.sv	2026-12-27 08:59:40.063456047 +0000
 @@ -115,6 +115,9 @@
    assign strobe_full  = axi_wstrb == 4'hF;
    assign strobe_mask  = {{4{axi_wstrb[1]}}, {8{axi_wstrb[0]}}};
@@ -66,14 +66,18 @@ diff -ruN orig/rtl/dcu_axi_slave.sv new/rtl/dcu_axi_slave.sv
        end else if (table_request & core_reset) begin
          write_valid <= 1'b1;
          axi_bresp   <= SLVERR;
-@@ -235,15 +249,15 @@
+@@ -235,15 +249,18 @@
          write_valid <= 1'b0;
        end
  
 -      if (write_take & write_commit) begin
++      // A refused commit clears table_request, which is clear already: the
++      // slave takes no write while a word is in flight. Written so, the
++      // lock gates the released logic with one term.
 +      if (write_take & commit_taken) begin
          table_request <= 1'b1;
-       end else if (core_reset | table_done) begin
+-      end else if (core_reset | table_done) begin
++      end else if (core_reset | table_done | (write_take & write_commit)) begin
          table_request <= 1'b0;
        end
  
@@ -85,7 +89,7 @@ diff -ruN orig/rtl/dcu_axi_slave.sv new/rtl/dcu_axi_slave.sv
          low_valid <= 1'b0;
        end
  
-@@ -251,6 +265,7 @@
+@@ -251,6 +268,7 @@
          enable         <= enable_merged;
          skip_flagged   <= skip_merged;
          skip_saturated <= saturated_merged;
@@ -93,7 +97,7 @@ diff -ruN orig/rtl/dcu_axi_slave.sv new/rtl/dcu_axi_slave.sv
        end
  
        if (write_take & weight_write) begin
-@@ -313,7 +328,7 @@
+@@ -313,7 +331,7 @@
      register_value = '0;
      case (read_offset)
        ID_OFFSET:          register_value = {BLOCK_ID[31:8], revision};

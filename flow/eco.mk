@@ -14,6 +14,7 @@ ECO_SOURCE     := $(ECO_BUILD)/source
 ECO_PATCHES    := $(sort $(wildcard $(ROOT)/eco/*.patch))
 ECO_COPIED     := rtl tb model doc tests sim design.json flow/spare_rule.tcl
 ECO_CONFIG     := signoff/dcu_eco.toml
+ECO_ENDPOINTS  := $(wildcard $(ROOT)/eco/endpoints.txt)
 
 .PHONY: eco-source eco-synth eco-model eco-function
 
@@ -90,11 +91,11 @@ eco-leaves: $(ECO_LEAVES)
 
 $(ECO_BUILD)/stamps/patch.hash: FORCE $(FINAL).gds eco-synth $(ECO_LEAVES)
 	$(call hash_inputs,$@,$(FINAL).v $(FINAL).def $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v $(ECO_LEAVES) \
-	  $(FLOW_REPORTS)/scan_chains.tsv $(ROOT)/flow/eco_patch.py $(ROOT)/flow/eco_netlist.py)
+	  $(FLOW_REPORTS)/scan_chains.tsv $(ROOT)/flow/eco_patch.py $(ROOT)/flow/eco_netlist.py $(ECO_ENDPOINTS))
 
 $(ECO_PATCH_DIR)/patch.tcl: $(ECO_BUILD)/stamps/patch.hash
 	rm -rf $(ECO_PATCH_DIR)
-	python3 $(ROOT)/flow/eco_patch.py $(ECO_PATCH_DIR) $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v \
+	python3 $(ROOT)/flow/eco_patch.py $(if $(ECO_ENDPOINTS),--endpoints $(ECO_ENDPOINTS)) $(ECO_PATCH_DIR) $(SYNTH_DIR)/dcu.v $(ECO_BUILD)/synth/dcu.v \
 	  $(FINAL).v $(FINAL).def $(FLOW_REPORTS)/scan_chains.tsv $(ECO_LEAVES) $(ECO_LIBERTY) > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -n 5 $(ECO_BUILD)/patch.log; exit 1; }
 	grep -E 'changed endpoint|endpoints rewired|register .* on spare|spares left' $(ECO_PATCH_DIR)/patch.txt
@@ -180,8 +181,9 @@ eco-layout: $(ECO_FINAL).gds
 # The command with configuration dcu_eco, then the project's own checks on
 # the ECO layout and the patched copy: its testbench and the copy's netlist
 # tests run with the copy as their root.
-ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-port-levels eco-tie-pairs \
-              eco-paths eco-bench-xcheck eco-bench-bank-map eco-bench-hold eco-scan-shift eco-xcheck-netlist
+ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-hold-buffers eco-pin-order \
+              eco-port-levels eco-tie-pairs eco-paths eco-masks eco-bench-xcheck eco-bench-bank-map eco-bench-hold \
+              eco-scan-shift eco-xcheck-netlist eco-drop-assumption
 ECO_WORK   := $(ECO_BUILD)/checks
 
 .PHONY: signoff-eco $(ECO_CHECKS)
@@ -193,15 +195,43 @@ eco-no-256x128:
 	$(ROOT)/scripts/check_no_256x128.sh $(ECO_BUILD)/synth/dcu.v $(ECO_FINAL).v
 
 # The taken spares are logic to this check, and every spare rule holds for
-# the spares left.
+# the spares left. A taken master's new reach is open as
+# dcu_eco/floorplan/spare_reach/MASTER where signoff/pending lists it.
 eco-floorplan-final:
 	cp $(FLOW_RESULTS)/2_1_floorplan.sdc $(ECO_RESULTS)/2_1_floorplan.sdc
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	  STAGE=6_final SPARE_TAKEN=$(ECO_BUILD)/taken_spares.tsv; \
-	  $(ROOT)/scripts/own_check.sh floorplan $$? $(ECO_LOGS)/check_final.log
+	  $(ROOT)/scripts/own_check.sh dcu_eco/floorplan $$? $(ECO_LOGS)/check_final.log
 
+# On sign-off's parasitics of dcu_eco, written before these checks run
 eco-clock-tree:
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	  CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/dcu_eco/parasitics; \
+	  $(ROOT)/scripts/own_check.sh dcu_eco/clock_tree $$? $(ECO_LOGS)/check_clock_tree.log
+
+eco-hold-buffers:
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_buffers \
+	  STAGE=6_final HOLD_LIMIT=$(HOLD_LIMIT) > /dev/null; \
+	  status=$$?; grep -E '^hold_classes: [a-z_]+ +[0-9]' $(ECO_LOGS)/hold_buffers.log; \
+	  $(ROOT)/scripts/own_check.sh dcu_eco/hold $$status $(ECO_LOGS)/hold_buffers.log
+
+eco-pin-order:
+	$(MAKE) --no-print-directory -C $(ROOT) pin-order PIN_ORDER_DEF=$(ECO_FINAL).def
+
+# The drop of the specification's assumption on the ECO layout, with the
+# activity that sign-off of dcu_eco writes
+ECO_ASSUMED_ACTIVITY := $(BUILD_DIR)/signoff/dcu_eco/activity/activity.tcl
+ECO_ASSUMED_OUT      := $(ECO_BUILD)/drop_assumption
+
+eco-drop-assumption:
+	@[ -r $(ECO_ASSUMED_ACTIVITY) ] || { echo "FAIL  assumption/activity  $(ECO_ASSUMED_ACTIVITY) is missing"; exit 1; }
+	mkdir -p $(ECO_ASSUMED_OUT)
+	DCU_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_HOME) DROP_RESULTS=$(ECO_RESULTS) DROP_OUT=$(ECO_ASSUMED_OUT) \
+	  DROP_STAGE=6_final DROP_CORNER=typical DROP_SOURCES=pins DROP_RES=signoff DROP_ACTIVITY=$(ECO_ASSUMED_ACTIVITY) \
+	  DROP_MACRO=$(MACRO_MASTER) DROP_MACRO_SET_MW=$(ASSUMED_MACRO_MW) DROP_MACRO_COUNT=$(ASSUMED_MACROS) DROP_LIMIT=$(ASSUMED_LIMIT) \
+	  $(ASSUMED_SHELL) $(ROOT)/flow/drop_compare.tcl > $(ECO_ASSUMED_OUT)/drop.log 2>&1; \
+	  status=$$?; grep -E '^(drop:|PASS|FAIL|Error)' $(ECO_ASSUMED_OUT)/drop.log; \
+	  $(ROOT)/scripts/own_check.sh dcu_eco/drop $$status $(ECO_ASSUMED_OUT)/drop.log
 
 eco-port-levels:
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(ROOT)/scripts/check_port_levels.tcl RUN_LOG_NAME_STEM=check_port_levels \

@@ -2,8 +2,11 @@
 # eco_netlist.py : gate netlists and cell functions for the ECO patch
 # ==============================================================================
 
+import ast
 import gzip
 import re
+import shutil
+import subprocess
 
 # ------------------------------------------------------------------------------
 # Cell library
@@ -317,13 +320,12 @@ def exhaustive_patterns(leaves):
 def same_function(first, first_net, second, second_net, most_leaves):
     """True only if both nets are equal for every value of their leaves.
 
-    Cones with more than most_leaves leaves together are not compared, and
-    count as different.
+    Cones with more than most_leaves leaves together go to the SMT solver.
     """
     leaves = sorted(cone_leaves(first, first_net) | cone_leaves(second, second_net))
     leaves = [leaf for leaf in leaves if leaf[0] != "constant"]
     if len(leaves) > most_leaves:
-        return False
+        return smt_same_function(first, first_net, second, second_net)
     width = 1 << len(leaves)
     patterns = exhaustive_patterns(leaves)
 
@@ -333,3 +335,105 @@ def same_function(first, first_net, second, second_net, most_leaves):
         return patterns[leaf]
 
     return Simulation(first, value, width).of(first_net) == Simulation(second, value, width).of(second_net)
+
+
+# ------------------------------------------------------------------------------
+# Comparison of wide cones by the SMT solver
+# ------------------------------------------------------------------------------
+# Cones beyond exhaustive simulation (a 13-bit address compare has 26
+# leaves) are compared by z3 on SMT-LIB text. Only "unsat" of the cones'
+# difference counts as equal: any other answer, a time-out or a missing
+# solver counts as different, so a match is never taken unproven.
+
+SMT_SECONDS = 60
+
+
+def _smt_name(item):
+    text = "|%s|" % "/".join(str(part) for part in item)
+    return text.replace("\\", "")
+
+
+def _smt_function(expression, inputs):
+    """SMT text of a Liberty function, with its pins bound to SMT terms."""
+    tree = ast.parse(expression.replace("!", "~").replace("*", "&").replace("+", "|"), mode="eval").body
+
+    def walk(node):
+        if isinstance(node, ast.BinOp):
+            operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+            return "(%s %s %s)" % (operator, walk(node.left), walk(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return "(not %s)" % walk(node.operand)
+        if isinstance(node, ast.Name):
+            return inputs[node.id]
+        if isinstance(node, ast.Constant):
+            return "true" if node.value else "false"
+        raise ValueError(expression)
+    return walk(tree)
+
+
+class SmtCones:
+    """Definitions of netlist cones and leaf variables for one query."""
+
+    def __init__(self):
+        self.lines = []
+        self.declared = set()
+        self.defined = {}
+
+    def leaf(self, item):
+        name = _smt_name(("leaf",) + tuple(item))
+        if name not in self.declared:
+            self.declared.add(name)
+            self.lines.append("(declare-const %s Bool)" % name)
+        return name
+
+    def net(self, netlist, net):
+        signatures = Signatures(netlist, {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (id(netlist), current)
+            if key in self.defined:
+                stack.pop()
+                continue
+            leaf = signatures._leaf(current)
+            if leaf is not None:
+                if leaf[0] == "constant":
+                    self.defined[key] = "true" if leaf[1] else "false"
+                else:
+                    self.defined[key] = self.leaf(leaf)
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.instances[name]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if not netlist.library.is_output(master, input_pin)}
+            missing = [input_net for input_net in inputs.values() if (id(netlist), input_net) not in self.defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            symbol = _smt_name(("net", len(self.defined), current))
+            term = _smt_function(netlist.library.functions[(master, pin)],
+                                 {input_pin: self.defined[(id(netlist), input_net)]
+                                  for input_pin, input_net in inputs.items()})
+            self.lines.append("(define-fun %s () Bool %s)" % (symbol, term))
+            self.defined[key] = symbol
+            stack.pop()
+        return self.defined[(id(netlist), net)]
+
+    def equal(self, first, second):
+        """True only where the solver proves the two terms equal."""
+        solver = shutil.which("z3")
+        if solver is None:
+            return False
+        text = "\n".join(self.lines + ["(assert (xor %s %s))" % (first, second), "(check-sat)", ""])
+        try:
+            result = subprocess.run([solver, "-in", "-T:%d" % SMT_SECONDS], input=text, capture_output=True,
+                                    text=True, timeout=SMT_SECONDS + 10)
+        except subprocess.TimeoutExpired:
+            return False
+        return result.stdout.strip() == "unsat"
+
+
+def smt_same_function(first, first_net, second, second_net):
+    cones = SmtCones()
+    return cones.equal(cones.net(first, first_net), cones.net(second, second_net))

@@ -2,7 +2,12 @@
 # ==============================================================================
 # eco_patch.py : metal-only patch onto the spare cells of the routed layout
 # ==============================================================================
-# eco_patch.py OUT_DIR BASE_SYNTH ECO_SYNTH FINAL_NETLIST FINAL_DEF CHAINS LEAVES LIBERTY...
+# eco_patch.py [--endpoints LIST] OUT_DIR BASE_SYNTH ECO_SYNTH FINAL_NETLIST FINAL_DEF CHAINS LEAVES LIBERTY...
+#
+# LIST names the endpoints that the change may alter, one instance and pin a
+# line, and the register and port bits that a share of the patterns draws
+# equal ("equal REGISTER[N] PORT[N]"). Every listed endpoint is rebuilt, and
+# the search must find no changed endpoint off the list.
 #
 # Writes OUT_DIR/patch.tcl (odb edits for the ECO stage), OUT_DIR/patch.txt
 # (the record), OUT_DIR/taken_spares.tsv, OUT_DIR/hold_budget.tsv and
@@ -17,8 +22,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import (Library, Netlist, Simulation, cell_kind, cone_leaves, exhaustive_patterns,  # noqa: E402
-                         python_function, same_function)
+from eco_netlist import (Library, Netlist, Simulation, SmtCones, cell_kind, cone_leaves,  # noqa: E402
+                         exhaustive_patterns, python_function, same_function)
 
 # Rare decodes (one register address among 4,096) differ in about one
 # pattern in 2^16, so detection takes 2^20 patterns in four rounds.
@@ -49,8 +54,27 @@ LOGIC_WIRE_PS = 0.1
 CROSSING_BUFFERS = 4
 LINK_BUFFERS = 2
 
-out_dir, base_path, eco_path, final_path, def_path, chains_path, leaves_path = sys.argv[1:8]
-library = Library(sys.argv[8:])
+arguments = sys.argv[1:]
+listed = None
+equal_pairs = []
+if arguments[:1] == ["--endpoints"]:
+    listed = []
+    with open(arguments[1]) as handle:
+        for line in handle:
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if fields[0] == "equal" and len(fields) == 3 and fields[1].endswith("[N]") and fields[2].endswith("[N]"):
+                equal_pairs.append((fields[1][:-3], fields[2][:-3]))
+            elif len(fields) == 2 and fields[0] != "equal":
+                listed.append((fields[0], fields[1]))
+            else:
+                sys.exit("eco_patch: unparsed endpoint line: %s" % line.strip())
+    if not listed:
+        sys.exit("eco_patch: %s names no endpoint" % arguments[1])
+    arguments = arguments[2:]
+out_dir, base_path, eco_path, final_path, def_path, chains_path, leaves_path = arguments[:7]
+library = Library(arguments[7:])
 base = Netlist(base_path, library)
 eco = Netlist(eco_path, library)
 final = Netlist(final_path, library)
@@ -103,7 +127,8 @@ for name, (master, pins) in final.instances.items():
     outputs = [net for pin, net in pins.items() if library.is_output(master, pin)]
     if outputs and final.loads.get(outputs[0]):
         sys.exit("eco_patch: spare %s already drives %s" % (name, outputs[0]))
-    group = re.match(r"^%s(\d+_\d+|extra_\d+)_" % SPARE_PREFIX, name)
+    group = re.match(r"^%s(\d+_\d+|extra_\d+|[a-z]+(?:_[a-z]+)*?)_(?:nand2_\d+|nor2_\d+|inv|buf|ao21|oa21|xor2|ao22|flop)$"
+                     % SPARE_PREFIX, name)
     if not group:
         sys.exit("eco_patch: spare %s names no group" % name)
     tie = [net for pin, net in pins.items() if not library.is_output(master, pin)]
@@ -182,14 +207,35 @@ def sinks(netlist):
     return found
 
 
+# A register bit of an "equal" pair takes its port bit's value, through
+# QN, in half of the patterns, so that a rare match (a gathered table address
+# against the write address, 13 bits) is drawn often.
+def equal_partner(leaf):
+    if leaf[0] != "cell" or leaf[2] != "QN":
+        return None
+    for register, port in equal_pairs:
+        match = re.match(r"^%s\[(\d+)\]" % re.escape(register), leaf[1])
+        if match:
+            return ("port", "%s[%s]" % (port, match.group(1)))
+    return None
+
+
 def leaf_values(round_index):
+    def drawn(leaf):
+        seed = hashlib.sha256(repr((round_index,) + tuple(leaf)).encode()).digest()
+        return random.Random(int.from_bytes(seed[:8], "little")).getrandbits(ROUND_WIDTH)
+
+    share = drawn(("share",))
+
     def value(leaf):
         if leaf[0] == "constant":
             return -1 if leaf[1] else 0
         if leaf[0] == "undriven":
             return 0
-        seed = hashlib.sha256(repr((round_index,) + tuple(leaf)).encode()).digest()
-        return random.Random(int.from_bytes(seed[:8], "little")).getrandbits(ROUND_WIDTH)
+        partner = equal_partner(leaf)
+        if partner:
+            return (drawn(leaf) & ~share) | (~drawn(partner) & share)
+        return drawn(leaf)
     return value
 
 
@@ -209,6 +255,22 @@ for round_index in range(ROUNDS):
         if eco_run.of(net) != base_run.of(base_sinks[key]):
             changed.add(key)
     del base_run, eco_run
+
+# The record is held to the named list: each listed endpoint exists and is
+# rebuilt, and the search finds none off the list.
+if listed is not None:
+    unknown = [key for key in listed if key not in eco_sinks]
+    if unknown:
+        sys.exit("eco_patch: listed endpoints that the new netlist does not have: %s" % unknown)
+    outside = sorted(key for key in changed if key not in listed)
+    if outside:
+        sys.exit("eco_patch: changed endpoints off the list: %s" %
+                 ", ".join("%s/%s" % key for key in outside))
+    note("endpoints: %d listed, %d of them found changed by the search, %d on the list alone"
+         % (len(listed), len(changed), len(set(listed) - changed)))
+    for key in sorted(set(listed) - changed):
+        note("listed endpoint %s/%s not seen changed by the search, rebuilt from the list" % key)
+    changed |= set(listed)
 
 changed = sorted(changed)
 for key in changed:
@@ -263,6 +325,7 @@ for name, (master, pins) in final.instances.items():
             clock_nets.add(net)
 
 existing = {}
+usable = []
 for net in list(final.driver) + sorted(final.inputs):
     if net in final.inputs or net in final.outputs or net in clock_nets:
         continue
@@ -271,6 +334,7 @@ for net in list(final.driver) + sorted(final.inputs):
     if name.startswith(SPARE_PREFIX) or kind.startswith(("ICG", "TIE")) or final.master(name) not in library.outputs:
         continue
     value = final_run.of(net)
+    usable.append(net)
     if informative(value):
         existing.setdefault(digest(value), []).append(net)
 
@@ -342,8 +406,138 @@ def build(eco_net, near):
     return mapped[eco_net]
 
 
+def smt_of(expression, terms):
+    kind = expression[0]
+    if kind in ("net", "register", "copied", "gate"):
+        return terms[expression]
+    if kind == "const":
+        return "true" if expression[1] else "false"
+    if kind == "not":
+        return "(not %s)" % smt_of(expression[1], terms)
+    return "(%s %s)" % (kind, " ".join(smt_of(term, terms) for term in expression[1:]))
+
+
+def leaves_of(expression, found):
+    if expression[0] in ("net", "register", "copied"):
+        found.add(expression)
+    elif expression[0] != "const":
+        for term in expression[1:]:
+            leaves_of(term, found)
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Endpoints that keep their released function while a new register is 0
+# ------------------------------------------------------------------------------
+# Where the new function with the new register at 0 equals the released
+# net D, the endpoint becomes one gate on D, the register and one existing
+# net X: the new register at 1 selects X (a multiplexer, AO22), D and X (an
+# OA21 on the register's QN) or D or X (an AO21). Each form is taken only
+# where the solver proves it equal to the new cone.
+# Rare nets count here too (a table commit is about one pattern in 10,000),
+# since the solver decides every form.
+mask = (1 << ROUND_WIDTH) - 1
+pool = {}
+for net in usable:
+    value = final_run.of(net) & mask
+    if value and value != mask:
+        pool[net] = value
+forms = {}
+
+
+def forced(register, level):
+    def value(leaf):
+        if leaf == ("cell", register, "QN"):
+            return -1 if level else 0
+        return values(leaf)
+    return value
+
+
+def proven(eco_net, expression):
+    cones = SmtCones()
+    want = cones.net(eco, eco_net)
+    terms = {}
+    for item in leaves_of(expression, set()):
+        if item[0] == "net":
+            terms[item] = cones.net(final, item[1])
+        else:
+            terms[item] = cones.leaf(("cell", item[1], "QN"))
+    return cones.equal(smt_of(expression, terms), want)
+
+
+def one_gate_form(name, pin):
+    eco_net = eco_sinks[(name, pin)]
+    released = final.instances[name][1][pin]
+    registers = [leaf[1] for leaf in cone_leaves(eco, eco_net)
+                 if leaf[0] == "cell" and leaf[1] not in final.instances and eco.is_register(leaf[1])]
+    if len(registers) != 1:
+        return None
+    register = registers[0]
+    low = Simulation(eco, forced(register, 1), ROUND_WIDTH).of(eco_net) & mask
+    high = Simulation(eco, forced(register, 0), ROUND_WIDTH).of(eco_net) & mask
+    d_value = final_run.of(released) & mask
+    if low != d_value:
+        note("endpoint %s/%s differs from its released net with %s at 0" % (name, pin, register))
+        return None
+    lock_n = ("register", register)
+    d_term = ("net", released)
+    tried = []
+    near = location(name)
+
+    def nearest(nets):
+        return sorted(nets, key=lambda net: (distance(driver_location(net), near), net))
+
+    # The set to clear (and-forms) or to set (or-forms) is covered by one
+    # existing net, or by two.
+    def covers(needed, allowed):
+        valid = [net for net, value in pool.items() if net != released and value & ~allowed & mask == 0]
+        whole = nearest(net for net in valid if pool[net] & needed == needed)
+        pairs = []
+        if not whole and needed:
+            ranked = sorted(valid, key=lambda net: -(pool[net] & needed).bit_count())[:20]
+            for first in ranked:
+                rest = needed & ~pool[first]
+                for second in nearest(net for net in valid if pool[net] & rest == rest)[:3]:
+                    pairs.append((first, second))
+        return whole, pairs
+
+    if high & ~d_value == 0:
+        for net, value in pool.items():
+            if value & d_value == high and net != released:
+                tried.append((0, net, ("and", d_term, ("or", lock_n, ("net", net)))))
+        whole, pairs = covers(d_value & ~high, ~high & mask)
+        for net in whole:
+            tried.append((2, net, ("and", d_term, ("or", lock_n, ("not", ("net", net))))))
+        for first, second in pairs:
+            tried.append((3, first, ("and", d_term, ("or", lock_n, ("not", ("or", ("net", first), ("net", second)))))))
+    for net in existing.get(digest(high), []) if informative(high) else []:
+        tried.append((1, net, ("or", ("and", lock_n, d_term), ("and", ("not", lock_n), ("net", net)))))
+    if d_value & ~high == 0:
+        whole, pairs = covers(high & ~d_value, (high | d_value) & mask)
+        for net in whole:
+            tried.append((2, net, ("or", d_term, ("and", ("not", lock_n), ("net", net)))))
+        for first, second in pairs:
+            tried.append((3, first, ("or", d_term, ("and", ("not", lock_n), ("or", ("net", first), ("net", second))))))
+    tried.sort(key=lambda item: (item[0], distance(driver_location(item[1]), near), item[1]))
+    for order, net, form in tried[:40]:
+        if proven(eco_net, form):
+            return form
+    note("endpoint %s/%s: no one-gate form proven among %d candidates (patterns: released %d, new %d, "
+         "new only %d, released only %d)" % (name, pin, len(tried), d_value.bit_count(), high.bit_count(),
+                                             (high & ~d_value).bit_count(), (d_value & ~high).bit_count()))
+    return None
+
+
 rewired = []
 for name, pin in changed:
+    if name in final.instances and not name.startswith(SPARE_PREFIX):
+        form = one_gate_form(name, pin)
+        if form:
+            root = "one_gate_%s" % re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+            forms[root] = form
+            rewired.append((name, pin, ("copied", root)))
+            note("endpoint %s/%s as one gate on its released net: %s" % (name, pin, form))
+            continue
     if name in final.instances:
         result = build(eco_sinks[(name, pin)], location(name))
         if result != final.instances[name][1][pin]:
@@ -473,7 +667,7 @@ for name in new_registers:
     if isinstance(result, tuple) and result[0] == "copied":
         roots.append(result[1])
 roots += [net for net, count in readers.items() if count > 1]
-roots = sorted(set(roots), key=lambda net: sorted(copied).index(net))
+roots = sorted(set(roots) & set(forms)) + sorted(set(roots) - set(forms), key=lambda net: sorted(copied).index(net))
 
 
 def leaf(source):
@@ -510,13 +704,6 @@ def evaluate(expression, scope):
     return value
 
 
-def leaves_of(expression, found):
-    if expression[0] in ("net", "register", "copied"):
-        found.add(expression)
-    elif expression[0] != "const":
-        for term in expression[1:]:
-            leaves_of(term, found)
-    return found
 
 
 
@@ -537,19 +724,20 @@ def factored(master, pin, bound):
             return ("not", value) if family == "XNOR" else value
         value = ("and" if "AND" in family else "or",) + terms
         return ("not", value) if family.startswith("N") else value
-    match = re.match(r"^(AO|OA)(\d+)(I?)$", kind)
+    match = re.match(r"^(AO|OA)(I?)(\d+)$", kind)
     if not match:
         sys.exit("eco_patch: no factored form for %s" % master)
+    match = (match.group(1), match.group(3), match.group(2))
     groups = {}
     for name in pins:
         groups.setdefault(name[0], []).append(bound[name])
     sizes = [len(groups[letter]) for letter in sorted(groups)]
-    if sizes != [int(digit) for digit in match.group(2)]:
+    if sizes != [int(digit) for digit in match[1]]:
         sys.exit("eco_patch: pins of %s do not follow its name" % master)
-    inner, outer = ("and", "or") if match.group(1) == "AO" else ("or", "and")
+    inner, outer = ("and", "or") if match[0] == "AO" else ("or", "and")
     value = (outer,) + tuple((inner,) + tuple(groups[letter]) if len(groups[letter]) > 1 else groups[letter][0]
                             for letter in sorted(groups))
-    return ("not", value) if match.group(3) else value
+    return ("not", value) if match[2] else value
 
 
 checked_masters = set()
@@ -653,7 +841,10 @@ def exhaustive_equal(expression, candidate, inverted):
         leaves |= cone_leaves(final, net)
     leaves = sorted(item for item in leaves if item[0] != "constant")
     if len(leaves) > MATCH_LEAVES:
-        return False
+        cones = SmtCones()
+        terms = {("net", net): cones.net(final, net) for net in nets}
+        want = cones.net(final, candidate)
+        return cones.equal(smt_of(expression, terms), "(not %s)" % want if inverted else want)
     width = 1 << len(leaves)
     patterns = exhaustive_patterns(leaves)
 
@@ -703,8 +894,10 @@ def with_existing(expression):
     return (kind,) + tuple(terms)
 
 
-matched = {}
+matched = dict(forms)
 for root in roots:
+    if root in forms:
+        continue
     matched[root] = simplify(with_existing(expression_of(root)))
     note("cone of %s: %s" % (root, matched[root]))
 
@@ -716,11 +909,26 @@ for root in roots:
 
 # Each root's gates are checked against the copied gates for every value of
 # its leaves.
+SMT_GATES = {
+    "NAND2": "(not (and {A} {B}))", "NOR2": "(not (or {A} {B}))", "INV": "(not {A})", "XOR2": "(xor {A} {B})",
+    "AO21": "(or (and {A1} {A2}) {B})", "OA21": "(and (or {A1} {A2}) {B})",
+    "AO22": "(or (and {A1} {A2}) (and {B1} {B2}))", "AND2": "(and {A} {B})", "OR2": "(or {A} {B})",
+}
+
 for root in roots:
     reference = matched[root]
     inputs = sorted(leaves_of(reference, set()))
     if len(inputs) > MATCH_LEAVES:
-        sys.exit("eco_patch: the cone of %s has %d leaves" % (root, len(inputs)))
+        cones = SmtCones()
+        terms = {item: cones.leaf(item) for item in inputs}
+        for kind, pins, output, gate_root in gates:
+            if gate_root == root:
+                terms[output] = "|gate/%d|" % output[1]
+                cones.lines.append("(define-fun %s () Bool %s)" % (terms[output], SMT_GATES[kind].format(
+                    **{pin: smt_of(source, terms) for pin, source in pins.items()})))
+        if not cones.equal(smt_of(reference, terms), terms[root_outputs[root]]):
+            sys.exit("eco_patch: the spare gates of %s differ from its cone (SMT)" % root)
+        continue
     width = 1 << len(inputs)
     mask = (1 << width) - 1
     scope = exhaustive_patterns(inputs)

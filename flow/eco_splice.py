@@ -225,8 +225,16 @@ def branch_lines(patched_lines, routed_lines, where):
     tail = branch[branch.index('+ ROUTED ') + len('+ ROUTED '):-1].rstrip()
     if re.search(r'(^|\s)\+ ', tail):
         raise SpliceError('%s: the branch has attributes after its wiring' % where)
+    # A branch that ends on a pin of the released wiring repeats that pin's
+    # via, which the router reports as a cut short: the copy is dropped.
+    released_vias = {' '.join(element.split()) for element in re.split(r'\s+NEW\s+', released)
+                     if re.match(r'^\S+ \( -?\d+ -?\d+ \) \S+$', ' '.join(element.split()))}
+    elements = [element for element in re.split(r'\s+NEW\s+', tail)
+                if ' '.join(element.split()) not in released_vias]
+    if not elements:
+        raise SpliceError('%s: the branch adds no wiring' % where)
     newline = '\r\n' if patched_lines[-1].endswith('\r\n') else '\n'
-    return [released[:-1].rstrip() + newline, '      NEW ' + tail + ' ;' + newline]
+    return [released[:-1].rstrip() + newline, '      NEW ' + ' NEW '.join(elements) + ' ;' + newline]
 
 
 def splice(patched_path, routed_path, nets_path, out_path, lef_paths, taps_path=None):

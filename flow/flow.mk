@@ -437,11 +437,19 @@ route-overflow: $(FINAL).gds
 	$(ROOT)/scripts/check_route_overflow.sh $(FLOW_LOGS)/5_1_grt.log > $(DESIGN_BUILD)/route_overflow.log 2>&1; \
 	  status=$$?; cat $(DESIGN_BUILD)/route_overflow.log; $(ROOT)/scripts/own_check.sh $(ROUTE_GROUP) $$status $(DESIGN_BUILD)/route_overflow.log
 
-# dcu is signed off first. The derivative shares its scripts, so it is
-# signed off only where its rebuilt layout equals its release 4.0 digest.
+# dcu is rebuilt, held to its release 4.1 digest and signed off, and only
+# then is the change of eco/ built on that layout and signed off as
+# dcu_eco. The derivative shares the scripts, so it is signed off only
+# where its rebuilt layout equals its release 4.0 digest.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu signoff-dcu || status=1; \
+	if $(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu layout-digest; then \
+	  $(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu signoff-dcu || status=1; \
+	  $(if $(ECO_PATCHES),$(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu signoff-eco || status=1;) \
+	else \
+	  echo "signoff: the rebuilt dcu layout differs from $(patsubst $(ROOT)/%,%,$(LAYOUT_DIGEST)) or could not be compared, dcu and dcu_eco not signed off"; \
+	  status=1; \
+	fi; \
 	$(MAKE) --no-print-directory -C $(ROOT) PRODUCT=dcu_m128 signoff-released || status=1; \
 	exit $$status
 
