@@ -99,7 +99,10 @@ HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,gds.pass lef.pass views.pass netl
 # pins compared with release 1.1 (and with release 3.0 for dcu_m128).
 .PHONY: handoff
 
-handoff: handoff-layout
+# With a change in eco/, the hand-off of dcu is that of the change's layout
+# (make eco-handoff in flow/eco.mk).
+handoff:
+	$(MAKE) --no-print-directory -C $(ROOT) $(if $(and $(ECO_PATCHES),$(filter dcu,$(HANDOFF_NAME))),eco-handoff,handoff-layout)
 
 handoff-layout: handoff-views handoff-selftest pin-compare
 	cp $(FLOW_REPORTS)/scan_chains.tsv $(HANDOFF_BASE)_scan_chains.tsv

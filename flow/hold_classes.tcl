@@ -34,6 +34,21 @@ set clocked {}
 foreach cell [all_registers -cells -clock [all_clocks]] {
   dict set clocked [string map {\\ {}} [get_full_name $cell]] 1
 }
+# After a metal-only change, the spares that its record lists as taken
+# (SPARE_TAKEN) are logic.
+set taken {}
+if {[info exists ::env(SPARE_TAKEN)]} {
+  set stream [open $::env(SPARE_TAKEN)]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "instance\t*" $line]} continue
+    lappend taken [lindex [split $line "\t"] 0]
+  }
+  close $stream
+  if {![llength $taken]} {
+    utl::error FLW 175 "hold_classes: $::env(SPARE_TAKEN) lists no spare"
+  }
+}
+
 set buffers {}
 set flops 0
 set cells 0
@@ -42,7 +57,7 @@ set unclocked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} continue
-  if {[string first $::spare_prefix [$inst getName]] == 0} {
+  if {[string first $::spare_prefix [$inst getName]] == 0 && [$inst getName] ni $taken} {
     incr spares
     if {[$master isSequential] && ![is_spare_flop $inst]} {
       lappend unclocked [$inst getName]
