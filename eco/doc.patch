@@ -1,7 +1,16 @@
 diff -ruN orig/doc/interface.rst new/doc/interface.rst
---- orig/doc/interface.rst	2026-12-27 08:35:59.585494454 +0000
-+++ new/doc/interface.rst	2026-12-27 08:40:13.891270128 +0000
-@@ -153,10 +153,11 @@
+--- orig/doc/interface.rst	2026-12-27 09:54:05.811738170 +0000
++++ new/doc/interface.rst	2026-12-27 09:54:14.938094364 +0000
+@@ -133,6 +133,8 @@
+    0x0000 to 0x0FFF    registers (section 4.2)     both
+    0x4000 to 0x52BF    group map word w at         write
+                        0x4000 + 8w, w = 0 to 599
++   0x52C0 to 0x5FFF    group map words 600 to      none
++                       1023, unused
+    0x8000 to 0xBFFF    knot word L at              write
+                        0x8000 + 8L, L = 0 to 2047
+    any other           unmapped                    none
+@@ -153,10 +155,11 @@
     ======= ============= ==== ============ ==============================================
     Offset  Name          Type Reset        Fields
     ======= ============= ==== ============ ==============================================
@@ -15,7 +24,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
     0x008   STATUS        RO   see text     [0] TABLE_BUSY, [1] CORE_RESET,
                                             [20:16] KNOT_WIDTH
     0x010   TEMP_WEIGHT0  RW   0x00000000   [8:0] plane 1 weight of sensor 0, 0 to 256
-@@ -170,8 +171,10 @@
+@@ -170,8 +173,10 @@
  TABLE_BUSY is 1 from the acceptance of a high-half table write until its
  response. CORE_RESET is 1 while the core domain is held in reset.
  KNOT_WIDTH is the knot width K of the build (14 in this release).
@@ -28,7 +37,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  With SKIP_FLAGGED at 1, a pixel whose flags bit 0 (pix_in_data[48]) is 1
  is passed, and with SKIP_SATURATED at 1 so is a pixel whose flags bit 1
-@@ -198,10 +201,16 @@
+@@ -198,10 +203,16 @@
  
  A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
  Register writes honour axi_wstrb byte by byte, and a write with no strobe
@@ -46,7 +55,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  A pixel is corrected with the values of ENABLE, SKIP_FLAGGED,
  SKIP_SATURATED, its sensor's TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at
  the edge at which it is accepted, and these travel with it. A register write
-@@ -209,7 +218,9 @@
+@@ -209,7 +220,9 @@
  write's data is accepted, and is always in force for a pixel accepted after
  the edge at which its response is first presented. Between the two there is
  exactly one cut: every pixel before it sees the old value and every pixel
@@ -57,7 +66,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  4.3 Responses
  -------------
-@@ -221,12 +232,15 @@
+@@ -221,12 +234,15 @@
     =========== ===================================================================
     Code        Returned for
     =========== ===================================================================
@@ -77,7 +86,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
     =========== ===================================================================
  
  A read that does not answer OKAY returns zero data.
-@@ -251,7 +265,8 @@
+@@ -251,7 +267,8 @@
  ----------------
  
  A 64-bit table word is written as two 32-bit transfers, the low half at
@@ -87,7 +96,18 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  - A low half stores its data, its word address and a valid flag, replacing
    any earlier low half, and answers OKAY at once.
-@@ -271,7 +286,8 @@
+@@ -263,15 +280,17 @@
+ - Every high half, and every table write that answers SLVERR or DECERR,
+   clears the valid flag. A retried word must therefore repeat both halves.
+ - Register writes and reads of any kind leave the gathered low half alone.
+-- The group map window above word 599 answers DECERR and clears the valid
+-  flag as well.
++- The group map window above word 599 (0x52C0 to 0x5FFF) answers DECERR
++  and clears the valid flag as well. A write to any other unmapped address
++  answers DECERR and leaves the valid flag alone.
+ 
+ Bits 63 to 4K of a knot word are stored as zero whatever is written.
+ 
  5.3 Table writes against the pixel stream
  -----------------------------------------
  
@@ -97,7 +117,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  which no beat is accepted. While pixels stream without a gap it forces one
  by holding pix_in_ready low for one cycle, no more often than once in eight
  cycles. Table words are therefore written at most once every eight core
-@@ -284,6 +300,57 @@
+@@ -284,6 +303,62 @@
  is exactly one cut, the empty slot. Pixels that read other rows of the same
  macro are not affected.
  
@@ -120,8 +140,8 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
 +half accepted after its response is first presented, and for none accepted
 +at or before the edge at which its data is accepted. The slave accepts no
 +write between those two edges, so each table half is judged by the last
-+CONTROL write accepted before it, or by the AXI reset where no CONTROL
-+write has followed that reset. No committed word can be in flight when the
++CONTROL write with axi_wstrb[0] set that was accepted before it, or by the
++AXI reset where no such write has followed that reset. No committed word can be in flight when the
 +lock is written, because the slave accepts no write while a committed word
 +awaits its response. A lock write therefore always follows the response of
 +the word before it, and that word is written or dropped as section 5.2
@@ -147,6 +167,11 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
 +   low half, lock set, unmapped register  OKAY, OKAY, DECERR, SLVERR     nothing written, the low half is dropped
 +   write, high half                                                      by the high half
 +   lock set, group map word 600 or above  OKAY, DECERR                   as with the lock at 0
++   low half, lock set, group map word     OKAY, OKAY, DECERR, OKAY,      nothing written, since words 600 and above
++   600 or above, lock cleared, high half  SLVERR                         drop the low half (section 5.2)
++   low half, lock set, unmapped address   OKAY, OKAY, DECERR, OKAY, OKAY the word is written, since an unmapped
++   outside the group window, lock                                        address leaves the low half and no table
++   cleared, high half                                                    write came while the lock was 1
 +   ====================================== ============================== ==========================================
 +
 +An AXI reset clears the lock (section 6.3), and a core reset keeps it
@@ -155,7 +180,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  6. Resets
  =========
  
-@@ -331,13 +398,15 @@
+@@ -331,13 +406,15 @@
  reset. Such a word holds either its old or its new value, since the macro
  may be written as late as the first edge after the reset took effect. A high
  half that arrives while the core is in reset answers SLVERR and writes
@@ -175,8 +200,8 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  committed to the core is still written, and its response is not sent.
  Pixels keep streaming, and the values of section 4.2 change to their reset
 diff -ruN orig/doc/plan.rst new/doc/plan.rst
---- orig/doc/plan.rst	2026-12-27 08:35:59.585586988 +0000
-+++ new/doc/plan.rst	2026-12-27 08:42:04.842558603 +0000
+--- orig/doc/plan.rst	2026-12-27 09:54:05.812052750 +0000
++++ new/doc/plan.rst	2026-12-27 09:55:53.140894133 +0000
 @@ -11,10 +11,10 @@
  blended between two temperature planes by a per-sensor weight. The block
  serves up to four 1.2-megapixel sensors at two modulation frequencies and
@@ -246,7 +271,7 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  master and its place, so no cell is added, removed, resized or moved. The
  logic of the change is taken from the spare groups and the revision tie
  pairs of section 7.4, as the table shows.
-@@ -1430,3 +1438,192 @@
+@@ -1430,3 +1438,200 @@
  plane, one core cycle a case, and checks each response against the
  outcomes of the interface manual (section 6.2), the ports held in reset,
  and every loaded row read back through pixels.
@@ -365,11 +390,19 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
 +   ======================================= ======================================
 +
 +Each gate takes the nearest free spare of its master, as in section 7.5.
++The change takes 16 spare gates (five each of OA21x2, AO21x1 and AO22x1,
++and one INVx1) from groups 1_4, 0_4, 1_3, 0_3 and 2_4 beside the AXI
++slave, and the spare flip-flop of group 1_4. Five endpoints become one gate on
++their released net, the lock and one existing net (two for axi_bresp[1],
++joined by one more gate), with one inverter of the lock shared by all. The
++lock's own input takes five gates and the CONTROL read of bit 3 four.
 +The flip-flop is clocked from an ungated leaf of the axi_clk tree, chosen
 +by its arrival and added load at SS and FF, and enters the axi_clk chain
 +directly after a register on that leaf, whose scan enable net it takes.
-+The chains then hold 5,828 flip-flops, and the crossing registers stay
-+within 20 ps of each other. A group holds one spare of most masters, so
++The chains then hold 5,828 flip-flops. Chain 15 (axi_clk) grows from 185
++to 186, and since every SDFH flip-flop drives its successor from QN, its
++scan_out, inverted in 4.1, now gives the shifted data unchanged. The
++crossing registers stay within 20 ps of each other. A group holds one spare of most masters, so
 +every master taken leaves a gap in its reach. The group rule and the reach
 +of every master not taken are judged at 20 um on the spares left, and the
 +new reach of each taken master is reported with its figure as an open item

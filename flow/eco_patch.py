@@ -779,9 +779,18 @@ def expression_of(eco_net, top=True):
 gates = []          # (kind, {pin: source}, output, root)
 
 
+# A gate of one master on the same inputs is made once, whichever root
+# asks for it (the new register's inverted output serves several).
+covered = {}
+
+
 def new_gate(kind, pins, root):
+    key = (kind, tuple(sorted(pins.items())))
+    if key in covered:
+        return covered[key]
     output = ("gate", len(gates))
     gates.append((kind, pins, output, root))
+    covered[key] = output
     return output
 
 
@@ -922,7 +931,7 @@ for root in roots:
         cones = SmtCones()
         terms = {item: cones.leaf(item) for item in inputs}
         for kind, pins, output, gate_root in gates:
-            if gate_root == root:
+            if all(source in terms for source in pins.values()):
                 terms[output] = "|gate/%d|" % output[1]
                 cones.lines.append("(define-fun %s () Bool %s)" % (terms[output], SMT_GATES[kind].format(
                     **{pin: smt_of(source, terms) for pin, source in pins.items()})))
@@ -933,7 +942,7 @@ for root in roots:
     mask = (1 << width) - 1
     scope = exhaustive_patterns(inputs)
     for kind, pins, output, gate_root in gates:
-        if gate_root == root:
+        if all(source in scope for source in pins.values()):
             scope[output] = FUNCTIONS[kind]({pin: scope[source] for pin, source in pins.items()}) & mask
     if (evaluate(reference, scope) & mask) != scope[root_outputs[root]]:
         sys.exit("eco_patch: the spare gates of %s differ from its cone" % root)
