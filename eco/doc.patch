@@ -1,6 +1,6 @@
 diff -ruN orig/doc/interface.rst new/doc/interface.rst
 --- orig/doc/interface.rst	2026-12-27 09:54:05.811738170 +0000
-+++ new/doc/interface.rst	2026-12-27 09:54:14.938094364 +0000
++++ new/doc/interface.rst	2026-12-27 10:51:05.494643341 +0000
 @@ -133,6 +133,8 @@
     0x0000 to 0x0FFF    registers (section 4.2)     both
     0x4000 to 0x52BF    group map word w at         write
@@ -24,9 +24,14 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
     0x008   STATUS        RO   see text     [0] TABLE_BUSY, [1] CORE_RESET,
                                             [20:16] KNOT_WIDTH
     0x010   TEMP_WEIGHT0  RW   0x00000000   [8:0] plane 1 weight of sensor 0, 0 to 256
-@@ -170,8 +173,10 @@
- TABLE_BUSY is 1 from the acceptance of a high-half table write until its
- response. CORE_RESET is 1 while the core domain is held in reset.
+@@ -167,11 +170,13 @@
+    0x024   LOG_SCALE     RW   0x00000040   [11:0] windows per octave, Q4.8
+    ======= ============= ==== ============ ==============================================
+ 
+-TABLE_BUSY is 1 from the acceptance of a high-half table write until its
+-response. CORE_RESET is 1 while the core domain is held in reset.
++TABLE_BUSY is 1 from the acceptance of a high half that commits its word
++until that half's response, and stays 0 for a high half that is refused. CORE_RESET is 1 while the core domain is held in reset.
  KNOT_WIDTH is the knot width K of the build (14 in this release).
 -The low byte of ID is the revision, 0x03 for revision 2.2 of this manual
 -(0x02 for releases 1.1 to 2.1, 0x01 for 1.0).
