@@ -316,7 +316,6 @@ eco-handoff: $(ECO_FINAL).gds
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco handoff-layout
 	$(MAKE) --no-print-directory -C $(ROOT) eco-masks
 	cp $(ECO_BUILD)/masks.txt $(ECO_HANDOFF)/dcu_eco_masks_changed.txt
-	cp $(ROOT)/doc/bank_map.rst $(ECO_HANDOFF)/dcu_eco_bank_map.rst
 	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py write $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_HANDOFF)/dcu_eco_layout.json \
 	  --run $(ECO_DIGEST_RUN) --commit $(ECO_DIGEST_COMMIT)
 

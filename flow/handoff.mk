@@ -45,14 +45,16 @@ corner_libs = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_HOME)/lib/NLDM/asap7s
 # being told, so that its commands stay as released. Another product names
 # its views and its macro, and the GDS check its count of macros.
 MACRO_COUNT_dcu_m128 := 21
+MACRO_COUNT_dcu_eco  := 11
 
 # The derivative's bank map (knot index to half, row and bit) goes with its
 # views; release 3.0 hands off as released, with doc/bank_map.rst beside it.
 BANK_MAP_dcu_m128 := $(ROOT)/doc/bank_map_m128.rst
+BANK_MAP_dcu_eco  := $(ROOT)/doc/bank_map.rst
 
 ifneq ($(HANDOFF_NAME),dcu)
 PRODUCT_GDS      := $(MACRO_MASTER) $(MACRO_COUNT_$(HANDOFF_NAME))
-PRODUCT_NETLIST  := DCU_MACRO=$(MACRO_MASTER)
+PRODUCT_NETLIST  := $(if $(filter dcu_eco,$(HANDOFF_NAME)),,DCU_MACRO=$(MACRO_MASTER))
 PRODUCT_MANIFEST := $(HANDOFF_NAME) $(MACRO_MASTER) $(patsubst $(ROOT)/%,%,$(MODE_SDC_DIR))
 endif
 
