@@ -20,19 +20,19 @@ dcu_eco,bench_latency_cycles,17
 dcu_eco,bench_stream_end_ns,7674
 dcu_eco,bench_stream_start_ns,4306
 dcu_eco,bench_throughput_mpxs,1187
-dcu_eco,cell_area_um2,5928.55
-dcu_eco,core_area_um2,22149.9
-dcu_eco,die_area_um2,23481
-dcu_eco,excepted_endpoints,614
+dcu_eco,cell_area_um2,5934.7
+dcu_eco,core_area_um2,19819
+dcu_eco,die_area_um2,21077.8
+dcu_eco,excepted_endpoints,618
 dcu_eco,exceptions,8
-dcu_eco,hold_slack_ns,0.003357
+dcu_eco,hold_slack_ns,0.008421
 dcu_eco,max_delays_ns,12.4
 dcu_eco,period_ns,0.8
-dcu_eco,power_mw,71.6837
-dcu_eco,setup_slack_ns,0.024158
-dcu_eco,synth_cells,35684
-dcu_eco,timed_endpoints,25039
-dcu_eco,wire_length_um,248501
+dcu_eco,power_mw,62.0908
+dcu_eco,setup_slack_ns,0.022635
+dcu_eco,synth_cells,35705
+dcu_eco,timed_endpoints,25145
+dcu_eco,wire_length_um,243500
 dcu_m128,bench_latency_cycles,17
 dcu_m128,bench_stream_end_ns,7674
 dcu_m128,bench_stream_start_ns,4306
