@@ -671,3 +671,68 @@ The table gives each fault with its fix and the test or run that covers it.
    ==== ======== ============================================ ============================================ ==============================================
 
 No requirement was eased by this review.
+
+11. Revision 4.2 change
+=======================
+
+The plan for revision 4.2, the table lock made in metal on the 4.1 layout
+of dcu, was reviewed before it was filed, and five faults (AA1 to AA5) were
+fixed in it. One more fault of the plan (P1) was found while the patch was
+derived. The specification of 4.2, the patch record and the reports of the
+first trial of run r79 were then read against the requirements in a fresh
+review, apart from their making. It worked the lock cycle by cycle against
+table halves and responses, simulated the refused commit on the ECO
+netlist beside the patched RTL (directed cases, and 4 random seeds of
+1,500 writes with pixels and resets), scan shift and capture through the
+new flip-flop, hold at FF on the touched paths, the frozen layers net by
+net and the spare reach left, and found four faults (R1 to R4), none in
+the function, timing or layers. Everything else that it worked was found
+sound, the figures of the floorplan check among them.
+
+The table gives each fault with its fix and the test or run that covers it.
+
+.. table:: Revision 4.2 review findings
+
+   ==== ======== ============================================ ============================================ ==============================================
+   ID   Severity Failing case                                 Fix                                          Covered by
+   ==== ======== ============================================ ============================================ ==============================================
+   AA1  high     Joined to the bad-strobe branch, the lock    The lock acts on low_valid, the commit into  Patch record of run r80: 10 endpoints, no
+                 would change the inputs of 77 data           table_request and write_valid, and           data register among them; 16 spare gates and
+                 registers, one spare multiplexer each,       axi_bresp; the data registers keep their     one flop; sign-off equivalence of dcu_eco
+                 where the die holds 35 AO22.                 4.1 load conditions.                         (runs r79 and r80).
+   AA2  high     A refused commit is about one random         The endpoints are named before the           The list check, seen to fail with axi_bresp[0]
+                 pattern in 2^28, so a random search keeps    derivation (eco/endpoints.txt); the search   left out ("changed endpoints off the list");
+                 table_request and write_valid at their 4.1   draws the gathered address equal to the      gate simulation of the lock steps on both
+                 logic.                                       write address in half of its patterns and    netlists and equivalence (runs r79 and r80).
+                                                              fails on a changed endpoint off the list.
+   AA3  high     A group holds one spare of most masters, so  Every master not taken is judged at 20 um;   Floorplan check of the 4.2 layout: AO21x1,
+                 each taken master leaves a hole in its       each taken master's reach is reported and    AO22x1 and OA21x2 at 57.6, 56.3 and 57.6 um,
+                 reach.                                       open in signoff/pending.                     INVx1 23.6 um, SDFHx1 24.3 um, open (r80).
+   AA4  medium   An exception for the taken spares matches    No exception; base layers, placement,        Frozen check of dcu_eco, 16 of 16 items, the
+                 no change, and the command refuses it.       ports, pins, pin order, outline and M5 to    four cell figures 0 (runs r79 and r80).
+                                                              M9 with V4 to V8 kept.
+   AA5  medium   test=settings writes CONTROL with random     Those checks take the bench model's value;   The patched bench's runs with committed and
+                 upper bits, so with bit 3 read back it       the bench patch lists each, and reports      refused table words by test against 4.1
+                 passes once in 256.                          committed and refused table words by test.   (run r80, release notes, section 1).
+   P1   high     The plan's list leaves out axi_bresp[0].     axi_bresp[0] is on the list; the             Bench step lSuhCh of test=axi, seen to fail on
+                 4.1 holds axi_bresp while a committed word   specification and the manual give the        an RTL copy that keeps the stale response;
+                 is in flight, so with a low half gathered,   case; the patch takes it as a one-gate       equivalence (runs r79 and r80).
+                 the lock set and an unmapped register        form on its released net.
+                 answered DECERR, the matching high half
+                 would answer 0b11 where SLVERR (0b10) is
+                 due.
+   R1   low      The cover made an inverter of the lock's     A gate of one master on the same inputs is   Patch record of runs r79 (trial 2) and r80:
+                 QN three times (INVx1, NAND2x1 and NOR2x1    made once for every root.                    16 gates in place of 18.
+                 with joined inputs).
+   R2   low      The manual left the group window's end       The address map and section 5.2 give words   The fresh review's case C12 on the RTL and the
+                 open: a DECERR at 0x52C0 to 0x5FFF drops a   600 to 1023 (0x52C0 to 0x5FFF), and the      ECO netlist; two rows of the lock table.
+                 gathered low half, one at 0x6000 keeps it.   lock table both cases.
+   R3   low      "The last CONTROL write accepted" is wrong   "The last CONTROL write with axi_wstrb[0]    Strobe step of test=settings (wstrb 1110 keeps
+                 for a CONTROL write without byte 0, which    set".                                        the lock).
+                 leaves the lock.
+   R4   low      No document gave chain 15's new length and   Specification, section 11.3, and the         The chain list of the hand-off and the scan
+                 polarity (185 to 186 flip-flops, scan_out    integration notes, section 11.               shift run (run r80).
+                 no longer inverted).
+   ==== ======== ============================================ ============================================ ==============================================
+
+No requirement was eased by this review.
