@@ -18,8 +18,9 @@ and revision ties of the 3.0 layout, on which the next change is made, and
 the change of revision 2.2 on the layout of release 2.1 as it was built.
 Revision 3.0 folds the 2.2 patches into the sources (run r56), and they
 stand in runs/revision_2_2 with that change's sign-off configuration, the
-digest of the 2.1 layout and the sign-off excerpts of run r55. The scripts
-carry the names of flow/eco.mk.
+digest of the 2.1 layout and the sign-off excerpts of run r55. Section 6.5
+gives revision 4.2, the table lock made on the layout of release 4.1,
+whose patches stand in eco/. The scripts carry the names of flow/eco.mk.
 
 1. Form of the change
 =====================
@@ -262,9 +263,8 @@ rebuilds and signs off the 4.1 layout, holds it to that digest, and only
 then builds and signs off the change under its own configuration, as
 revision 2.2 did (section 6.4); the configuration of 2.2 in
 runs/revision_2_2 is the pattern. The targets of flow/eco.mk take the
-patches from eco/, which is empty in 4.1. With eco/ empty they were run
-once on the 3.0 layout (run r74), which shows what they do with no change
-to make; they have not been run on the 4.1 layout.
+patches from eco/. Revision 4.2 is the first change made this way on the
+4.1 layout (section 6.5).
 
 6.4 Revision 2.2 as built
 -------------------------
@@ -343,3 +343,54 @@ and V4 to V8. The taken spares keep their masters and places, so no kept
 item changes for them, and they need no exception: the command refuses an
 exception that matches no change (run r54). The figures cells_added,
 cells_removed, cells_resized and cells_moved are held to 0.
+
+6.5 Revision 4.2 as built
+-------------------------
+
+Revision 4.2 adds CONTROL[3] TABLE_LOCK and ID 0x44435504 to dcu in metal
+on the 4.1 layout (design specification of the patched copy, section 11).
+Its patches are eco/rtl.patch, doc.patch, model.patch and tb.patch, and
+signoff/dcu_eco.toml is its sign-off configuration. ``make signoff``
+rebuilds the 4.1 layout, compares it with signoff/released/dcu_4_1_layout.json
+and stops before the change where they differ, signs off dcu, and then
+builds and signs off the change.
+
+The derivation of section 6.4 is kept, with four additions.
+
+1. Named endpoints. eco/endpoints.txt lists the endpoints that the change
+   alters, each an instance and pin of the synthesized netlist of the
+   patched RTL, before the patch is derived. Every listed endpoint is
+   rebuilt, and the derivation stops on a changed endpoint that the list
+   leaves out. A refused commit needs a gathered low half whose address
+   matches the write, so half of the search's patterns draw the gathered
+   address equal to axi_awaddr (the list's ``equal`` line). With
+   axi_bresp[0] left out of the list, the search found it and the
+   derivation stopped (run r79).
+2. One gate on the released net. An endpoint whose new function equals its
+   released net D while the new register is 0 becomes one gate on D, the
+   register and one existing net X (or two, joined by one more gate): an
+   OA21 on the register's QN for D and X, an AO21 for D or X, an AO22 for
+   the register selecting X. X is sought among every net of the layout,
+   rare ones included, and the form is taken only where z3 proves it
+   equal to the new cone. Five of the six rewired endpoints of 4.2 take
+   this form.
+3. Wide cones. A cone of more than 24 leaves, which exhaustive simulation
+   cannot compare, goes to z3 as SMT-LIB. Only an unsat answer counts as
+   equal, so a time-out or a missing solver leaves the match untaken.
+4. Shared gates. A gate of one master on the same inputs is made once for
+   every root that asks for it.
+
+The RTL patch is written so that the lock gates each released function
+with one term: a refused commit also clears table_request, which is clear
+then already, since the slave takes no write while a word is in flight.
+
+The layout stage is that of section 6.4. A net with wiring above M4 keeps
+it and gains a branch; a branch that ends on a pin of its net's released
+wiring no longer repeats that pin's via, which the next routing session
+reported as a cut short. No hold buffer of the budget was needed. The
+hand-off of the change (``make eco-handoff``, which ``make handoff`` of dcu
+runs while eco/ holds a change) writes the views of the ECO layout with
+their read-back checks and self-test, the pin comparison, the chain list,
+the bank map, the GDS layers that changed against the 4.1 digest, and the
+digest of the 4.2 layout for a later change.
+

@@ -7,10 +7,11 @@ Saumur-DCU integration notes
 
 Saumur-DCU is delivered as one hard block, ``dcu``, in ASAP7 with eleven
 fakeram_256x64 macros inside it, each clocked through a gate of its own
-from release 4.1 (section 10), and from release 4.0 also as its drop-in
-derivative ``dcu_m128`` with 21 fakeram7_128x64 macros (section 9).
-Sections 2 to 8 give release 3.0's figures, which 4.1 changes where
-section 10 says so. ``make handoff`` builds the views below
+from release 4.1 (section 10), with the table lock that release 4.2 makes
+in metal on that layout (section 11), and from release 4.0 also as its
+drop-in derivative ``dcu_m128`` with 21 fakeram7_128x64 macros (section 9).
+Sections 2 to 8 give release 3.0's figures, which 4.1 and 4.2 change where
+sections 10 and 11 say so. ``make handoff`` builds the views below
 from the final layout, and each is read back before the target passes. The
 table gives each view with the check that reads it.
 
@@ -523,3 +524,61 @@ does, 38.93 mW of macros, with the rest of the block at the workload
 2.39 % on VSS), so a chip grid laid out for release 1.1 serves 4.1. Both
 rails' worst point at the workload lies at clock_blend_delay (43.04,
 79.65) um, the common point of the blend's delay chains in the west band.
+
+11. Release 4.2 of dcu
+======================
+
+Release 4.2 is the 4.1 layout of ``dcu`` changed in its wiring alone: the
+table lock CONTROL[3] and ID 0x44435504 (interface manual of the patched
+copy, section 5.4). It takes the place of release 4.1 in the chip
+floorplan without any change there. ``make handoff`` writes its views as
+dcu_eco.gds, dcu_eco.lef, dcu_eco_SS.lib and so on in build/handoff_dcu_eco;
+the cell in each view is ``dcu``, as before. The figures of this section
+come from run r80, the release run of version 4.2.
+
+.. table:: dcu 4.2 against release 4.1
+
+   ==================== ==========================================================
+   View or item         dcu 4.2 against dcu of release 4.1
+   ==================== ==========================================================
+   function, registers  CONTROL[3] TABLE_LOCK (RW, reset 0 by the AXI reset, kept
+                        by a core reset); every table write refused with SLVERR
+                        while it is 1; ID 0x44435504. The address map, the other
+                        registers, the bank map, the latency of 17 cycles and
+                        1,187 Mpx/s do not change
+   masks                M1 to M4 and V1 to V3 (GDS layers 19, 20, 21, 25, 30, 35
+                        and 40) against the 4.1 digest; the base layers, M5 to
+                        M9 and V4 to V8 unchanged
+   dcu_eco.gds,         the 4.1 outline, macro sites, pin positions, layers and
+   dcu_eco.lef          sizes, M9 straps; the LEF equal in pins and outline
+   dcu_eco.v,           the 4.1 instances, 17 spare cells now in use (16 gates,
+   dcu_eco.spef         1 flip-flop), 54 nets touched; parasitics extracted anew
+   dcu_eco_SS/TT/FF.lib written anew from the 4.2 layout, the same 268 pins;
+                        port arcs agree with the block within 1.0 ps (setup,
+                        SS) and 0.2 ps (hold, FF); core_clk insertion 222.6,
+                        169.4 and 141.0 ps at SS, TT and FF, as in 4.1
+   dcu_eco_func/shift   the 4.1 constraints, unchanged
+   .sdc
+   scan chains          5,828 flip-flops on 16 chains; chain 15 (axi_clk) has 186
+                        flip-flops in place of 185, and its scan_out, inverted in
+                        4.1, now gives the shifted data unchanged, since each
+                        SDFH drives its successor from QN (chain list beside the
+                        views)
+   clocks, power, drop  core_clk 192.6 to 223.1 ps at SS (4.1: 192.4 to 223.0),
+                        axi_clk 216.1 to 218.4 ps; 62.09 mW on the workload
+                        (4.1: 62.08); drop 0.92 and 1.08 % at the workload and
+                        1.19 and 1.17 % at the assumption, as in 4.1
+   not changed          footprint, pins, pin order, supply straps, drop share,
+                        bank and address maps, latency, resets and their
+                        outcomes, test modes, dcu_m128
+   ==================== ==========================================================
+
+A firmware that loads the tables and then sets TABLE_LOCK sees SLVERR on
+any later table write until it clears the lock, and the pixel stream does
+not stall for a refused write. A lock written between the two halves of a
+word drops that word's low half on the next table write, so a loader that
+is interrupted must repeat both halves (interface manual of the patched
+copy, section 5.4). The two products now differ in function: dcu_m128
+reads ID 0x44435503 and has no TABLE_LOCK (CONTROL[3] reads 0 and writes to
+it are ignored).
+

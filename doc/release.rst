@@ -2,10 +2,297 @@
 Saumur-DCU releases
 ==============================
 
-1. Release 4.1
+1. Release 4.2
 ==============
 
 1.1 Release
+-----------
+
+Version 4.2 changes the signed-off layout of ``dcu`` release 4.1 in its
+wiring alone. CONTROL[3] TABLE_LOCK refuses every table write while it is
+1, so that a stray write cannot alter the calibration tables under a
+running sensor, and ID reads 0x44435504 (interface manual of the patched
+copy, section 5.4; design specification of the patched copy, section 11).
+Every cell, fill cell and tie of 4.1 keeps its master and place, and the
+logic comes from the 4.1 spare groups and revision tie pairs. The
+released sources stay those of 4.1, and the change is the set of patches
+in eco/, applied by make to a copy. The derivative ``dcu_m128`` does not
+change: its rebuilt layout equals its 4.0 digest, with function 2.2 and
+ID 0x44435503. The figures come from run r80, a clean ``make signoff
+SIGNOFF_ARGS=--record``, ``make handoff`` and ``make PRODUCT=dcu_m128
+handoff`` of commit d4f6a37 in a fresh clone. Release 4.2 is that commit's
+build (tag v4.2 on the commit that adds this section), and the commits
+after d4f6a37 add documents, the run records, the recorded figures, the
+digest of the 4.2 layout, the worst-path and sign-off excerpts and the
+picture.
+
+::
+
+   PASS  layout/digest  layout equal to dcu_4_1_layout.json (run r78, commit 99d31e0), 133 s
+   SIGNOFF PASS dcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command and every own check passed
+   SIGNOFF PASS dcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  dcu_eco/floorplan: spare_reach/AO21x1,spare_reach/AO22x1,spare_reach/INVx1,spare_reach/OA21x2,spare_reach/SDFHx1 listed in signoff/pending
+   signoff-eco: the command passed, own checks open: eco-floorplan-final (signoff/pending)
+   PASS  layout/digest  layout equal to dcu_m128_4_0_layout.json (run r76, commit 3529c23), 152 s
+   SIGNOFF PASS dcu_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: the command passed, own checks open: clock-tree route-overflow (signoff/pending)
+
+1.2 The change
+--------------
+
+The endpoints that the lock changes were named before the patch was
+derived (eco/endpoints.txt): the lock flop's input, low_valid,
+table_request, write_valid, axi_bresp[1] and [0], axi_rdata[3] and ID bits
+0 to 2. axi_bresp[0] is not in the plan's list, but 4.1 holds axi_bresp
+while a committed word is in flight, so a refused high half after a
+DECERR answer must clear it (design review, P1). The derivation rebuilt
+each listed endpoint and found none off the list, and it stopped when
+axi_bresp[0] was left out (run r79). The table gives the patch.
+
+.. table:: Patch of revision 4.2, run r80
+
+   ============================ ===================================================
+   Item                         Result
+   ============================ ===================================================
+   endpoints                    10 listed, 10 found changed by the search (half of
+                                its patterns with the gathered address drawn equal
+                                to the write's); 6 rewired, 1 new register, 3
+                                revision bits on their tie partners
+   one gate on the released net low_valid, table_request and axi_bresp[0] (OA21x2
+                                on the lock's QN), write_valid and axi_bresp[1]
+                                (AO21x1 with the lock, axi_bresp[1] with a second
+                                AO21x1 joining two nets)
+   cones                        the lock's input (5 gates) and the CONTROL read of
+                                bit 3 (4 gates) from the resynthesized cones, 25
+                                existing nets reused, every root proven equal
+   spares taken                 17 of 385: OA21x2, AO21x1 and AO22x1 five each
+                                (groups 1_4, 0_4, 1_3, 0_3 and 2_4), INVx1 and
+                                SDFHx1 one each (group 1_4), 1.3 to 37.2 um from
+                                the logic that each serves; every NAND2x1,
+                                NOR2x1, XOR2x1 and BUFx2 left
+   spare flop                   TABLE_LOCK on spare_1_4_flop, clock
+                                clknet_leaf_0_clk_axi (26 sinks, 0.9 um of new
+                                wire, arrival 219.8 ps SS, 125.4 ps FF, as its
+                                reference's), chain 15 after temp_weight[1], scan
+                                enable from that register's net
+   nets                         54 touched: 51 routed again whole on M1 to M4, and
+                                3 wired on M5 (_12882_, _13103_ and the scan
+                                enable net1206) kept with a branch of their own
+                                on M1 to M4
+   layers                       new wiring on M1 to M4 and V1 to V3; GDS layers
+                                19, 20, 21, 25, 30, 35 and 40 changed, none at V4
+                                (45) or above
+   hold buffers                 none taken; four BUFx2 budgeted for the scan links
+   revision ties                bits 0 and 1 on their TIELO, bit 2 on its TIEHI;
+                                the tie-pair check finds 0x04
+   ============================ ===================================================
+
+The cells, fill and ties keep their places: sign-off's frozen table,
+which starts from the 4.1 final DEF of the same run, read 0 changes on
+base layers, placement, ports, pins, pin order, outline and each of M5 to
+M9 and V4 to V8, with cells_added, cells_removed, cells_resized and
+cells_moved at 0 and 51 nets rerouted.
+
+A group holds one spare of most masters, so each master that the change
+takes leaves a gap in its reach. The floorplan check of the 4.2 layout
+judges the group rule and every master not taken at 20 um on the 403
+spares left, and each taken master's reach is open in signoff/pending.
+
+.. table:: Spare reach by master, the farthest logic cell from a spare left (um, limit 20)
+
+   ========= ============ ============ ======================================
+   Master    4.1 (r78)    4.2 (r80)    Note
+   ========= ============ ============ ======================================
+   AO21x1    18.3         57.6         5 taken, open
+   AO22x1    18.0         56.3         5 taken, open
+   OA21x2    18.8         57.6         5 taken, open
+   INVx1     18.6         23.6         1 taken, open
+   SDFHx1    18.5         24.3         1 taken, open
+   NAND2x1   17.7         17.7         none taken
+   NOR2x1    18.0         18.0         none taken
+   XOR2x1    17.2         17.2         none taken
+   BUFx2     18.4         18.4         none taken
+   groups    18.0         18.0         35 groups, 420 and 403 spares
+   ========= ============ ============ ======================================
+
+1.3 Timing and results
+----------------------
+
+.. table:: Results of dcu 4.2, run r80
+
+   ================================ ==================================
+   Item                             Result
+   ================================ ==================================
+   setup, func SS / TT / FF         +22.6 / +138.5 / +187.7 ps
+   hold, func SS / TT / FF          +26.0 / +16.7 / +8.4 ps
+   setup, shift SS / TT / FF        +5,643.9 / +5,741.1 / +5,796.3 ps
+   hold, shift                      as func
+   paths that the change feeds      61 endpoints: hold +10.0 ps at FF
+                                    in both modes, setup +148.6 ps at
+                                    SS; into the new flop +93.1 ps
+                                    (D) and +18.7 ps (SI), out of it
+                                    +35.1 ps, all at FF
+   core_clk at SS (sign-off         192.6 to 223.1 ps, mean 211.0,
+   parasitics)                      skew 30.5 ps
+   core_clk at FF                   115.7 to 143.1 ps, skew 27.4 ps
+   axi_clk at SS / FF               216.1 to 218.4 / 123.1 to 125.2 ps
+   crossing registers apart         6.3 ps SS, 3.1 ps FF
+   macro leads at SS                21.8 to 36.8 ps (4.1: 22.7 to
+                                    36.5 ps)
+   power (estimate)                 62.09 mW: clock 4.28, sequential
+                                    12.38, combinational 15.58, macros
+                                    29.86; leakage 1.49 inside
+   static drop at the workload      VDD 0.92 %, VSS 1.08 % (estimate)
+   drop at the assumption           VDD 1.19 % (8.34 mV), VSS 1.17 %
+                                    (8.16 mV) at 38.93 mW of macros
+   hold buffers                     730, as 4.1; none added
+   SLVT share, cells                11.7 % (4,448 of 38,069); 38,069
+   scan                             16 chains, 5,828 flip-flops, 777
+                                    shifts; chain 15 186 flip-flops
+   revision ties                    0x04: bits 0 and 1 on TIELO, bit 2
+                                    on TIEHI, partners 0.16 to 0.49 um
+   throughput, latency              1,187 Mpx/s, 17 cycles
+   bench, gate simulation           16 of 16, 24 of 24 (the patched
+                                    bench on the RTL, the synthesized
+                                    and the final netlist)
+   coverage, mutants                100 % of 366 lines and 178
+                                    branches; 28 of 30, control 20 of
+                                    20 (the two survivors of 4.1, each
+                                    proved equivalent)
+   DRC, LVS                         0 markers beyond stock, pass
+   ================================ ==================================
+
+The worst paths of the block are those of 4.1: setup in a bank MAC and
+hold from the gathered low half into the table writer (+8.4 ps at FF
+against +8.5 ps in 4.1, the low_data wires beside the rerouted nets).
+The touched paths are judged on sign-off's parasitics by ``make
+eco-paths``. The patched bench runs every 4.1 test with its stimulus; the
+lock steps are added at the end of four runs (test=axi, settings, resets
+and tables), since the bench already has the twelve runs that sign-off
+allows. The table gives the table words that each run committed and
+refused, a word being a high half.
+
+.. table:: Table words by run of the bench, committed / refused (by the lock)
+
+   ============== =============== ====================
+   Run            4.1 bench       4.2 bench (r80)
+   ============== =============== ====================
+   workload       477 / 0         477 / 0 (0)
+   vectors        2,648 / 0       2,648 / 0 (0)
+   backpressure   37 / 0          37 / 0 (0)
+   tables         130 / 0         147 / 16 (16)
+   datapath       515 / 0         515 / 0 (0)
+   settings       130 / 0         139 / 12 (12)
+   resets         171 / 0         186 / 6 (6)
+   axi            76 / 12         111 / 66 (25)
+   random 1       486 / 18        404 / 146 (128)
+   random 2       480 / 17        283 / 311 (302)
+   random 3       478 / 24        381 / 149 (135)
+   bank_map       49 / 0          49 / 0 (0)
+   ============== =============== ====================
+
+The 4.1 column is the released bench with only the count added, on the
+4.1 RTL. The random runs leave the lock set much of the time, so they
+commit 283 to 404 words against about 480, and each refused word is
+checked against the model's unchanged rows through the pixels. The
+checks that compared CONTROL with a fixed value take the bench model's
+value, as the bench patch lists.
+
+1.4 Views
+---------
+
+``make handoff`` (10 min 48 s), which runs ``make eco-handoff`` while eco/ holds
+a change, wrote the GDS, LEF, netlist, SPEF, both SDC files and the SS,
+TT and FF timing views of the 4.2 layout in build/handoff_dcu_eco, each
+with the cell name dcu, and read every one back: the GDS and LEF outline
+of 175.824 x 119.880 um with 11 empty fakeram_256x64 cells, 268 signal
+pins with equal names and shapes in LEF, DEF and GDS, the netlist's 11
+macros and 5,862 scan flops (34 spares), every loaded net in the SPEF, and
+each view's insertion nearest its own corner (core_clk 222.6, 169.4 and
+141.0 ps at SS, TT and FF). The models' port arcs agreed with the block's
+report within 1.0 ps for setup at SS and 0.2 ps for hold at FF, and the
+self-test caught all 15 of its faulty views. Every edge keeps the order of
+release 1.1, and each of the 268 signal pins stands at its 3.0 position,
+layer and size. The pin table, the chain list (chain 15 now 186
+flip-flops), the bank map, the list of changed GDS layers (19, 20, 21,
+25, 30, 35 and 40, that is M1 to M4 and V1 to V3) and the digest of the
+4.2 layout stand beside the views; the digest is committed as
+signoff/released/dcu_4_2_layout.json (80,814 instances, 44 layers,
+10,655,074 flat shapes).
+
+``make PRODUCT=dcu_m128 handoff`` (7 min 3 s) wrote and read back the
+derivative's views as in release 4.0 (section 3.4): every check passed
+and the self-test caught all 15 faulty views, and every view but the GDS
+is byte-equal to that of run r78 (and so of r76). The GDS differs in its
+bytes only, where the write date stands; its layers compare equal with
+the 4.0 digest.
+
+1.5 dcu 4.1 and dcu_m128 kept
+-----------------------------
+
+``make signoff`` rebuilds the 4.1 layout of dcu and compares it with
+signoff/released/dcu_4_1_layout.json before it signs dcu off and builds
+the change; a rebuilt layout that differs stops it before the change. It
+then rebuilds the derivative and compares it with its 4.0 digest before
+it signs it off. The rebuilt 4.1 layout is signed off with every own
+check passing, and its figures equal those of run r78. In run r80 the
+comparisons gave
+
+::
+
+   PASS  layout/digest  layout equal to dcu_4_1_layout.json (run r78, commit 99d31e0), 133 s
+   PASS  layout/digest  layout equal to dcu_m128_4_0_layout.json (run r76, commit 3529c23), 152 s
+
+The stop was seen to work: with a digest whose instance hashes were
+changed (``make signoff LAYOUT_DIGEST=FILE``), make signoff gave
+"signoff: the rebuilt dcu layout differs from ... dcu and dcu_eco not
+signed off" and built no change. CI still checks the derivative's 41
+design inputs against e7556f9 and its placed stage against run r76.
+
+1.6 Open items
+--------------
+
+- The reach of the five spare masters that the change takes, open in
+  signoff/pending as dcu_eco/floorplan/spare_reach: AO21x1, AO22x1 and
+  OA21x2 at 57.6, 56.3 and 57.6 um (five of each taken from groups 1_4,
+  0_4, 1_3, 0_3 and 2_4), INVx1 at 23.6 um and SDFHx1 at 24.3 um (group
+  1_4), against 20 um. A later change in the north-west corner must take
+  those masters from farther groups, or form them from NAND2x1 and NOR2x1,
+  which keep their reach.
+- dcu_m128: its three open items of release 4.0 stand as they were (the
+  latest core_clk register at 240.3 ps, eight halves leading by less than
+  20 ps, 40 overflowed global-route cells), since its layout is that of
+  4.0 (section 3.6).
+- Both products: pix_in_valid, pix_in_ready and pix_out_valid against the
+  one-level port rule, the latency at its limit of 17 and no pixel input
+  lead, as in 3.0.
+- The patched bench adds its lock steps to four of the twelve runs that
+  sign-off allows, so the lock has no run of its own; its "committed"
+  words include those that a core reset then drops. A refused word that
+  takes a pixel slot and writes nothing was not built as a fault of its
+  own; the slot count of the locked load would show it.
+- The proofs of the two surviving mutants (``make proofs``) were run on
+  the 4.1 sources and not again on the patched copy, whose front end and
+  gate wrapper are those of 4.1.
+- Sign-off's RTL check of the change rests, as in 4.1, on 20,000 random
+  cycles for 187 of its 18,411 compare points, all in the blend; the
+  check of the final netlist against the synthesized one is a proof.
+- Both macros have a typical Liberty view only, so macro timing, power and
+  the drop are estimates. ASAP7 has no antenna rules and the platform no
+  metal fill rules, and the DRC deck samples 44 of the die's 216 windows.
+- duplicates (--change since c2e55b8): 4 pairs, kept. The picture of the
+  change reads the LEFs and sets its frame as the README picture and the
+  density map do, which stay as released; the change's drop at the
+  assumption repeats the command of the block's own, since calling that
+  target would rebuild the ECO layout through the block's flow rules; the
+  hold report reads the record of taken spares as the floorplan check
+  does.
+
+2. Release 4.1
+==============
+
+2.1 Release
 -----------
 
 Version 4.1 is a new base layout of ``dcu`` in which each of the eleven
@@ -34,7 +321,7 @@ words), which CI runs on the release commit and run r78 did not.
    SIGNOFF PASS dcu_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff: the command passed, own checks open: clock-tree route-overflow (signoff/pending)
 
-1.2 The change
+2.2 The change
 --------------
 
 The RTL change stays in the knot store, the group lookup, the table
@@ -81,7 +368,7 @@ these rules only from settings that dcu's flow configuration sets
    power (estimate)                     71.46 mW         65.29 mW         62.08 mW
    ==================================== ================ ================ ================
 
-1.3 Timing and results
+2.3 Timing and results
 ----------------------
 
 .. table:: Results of dcu 4.1, run r78
@@ -168,7 +455,7 @@ the rest. The workload's tiles 4800 to 4831 lie outside the group map and
 read no group macro, so sign-off sees the group macros clocked on 62.9 %
 of the cycles; with every pixel mapped they would add about 1.1 mW.
 
-1.4 Views
+2.4 Views
 ---------
 
 ``make handoff`` (6 min 21 s) wrote the GDS, LEF, netlist, SPEF, both SDC
@@ -180,7 +467,7 @@ spares), every loaded net in the SPEF, and each view's insertion nearest
 its own corner (core_clk 222.6, 169.4 and 141.0 ps at SS, TT and FF). The
 models' port arcs agreed with the block's report within 1.0 ps for setup
 at SS and 0.2 ps for hold at FF, on every arc, so the fall arc of
-axi_wready that stood open in 3.0 (section 3.6) is closed. The self-test
+axi_wready that stood open in 3.0 (section 4.6) is closed. The self-test
 caught all 15 of its faulty views. The pin table and the chain list stand
 beside the views; every edge keeps the order of release 1.1, and each of
 the 268 signal pins stands at its 3.0 position, layer and size
@@ -190,13 +477,13 @@ instances of 169 masters, 44 layers, 10,652,877 flat shapes), and the
 layout compares equal to it.
 
 ``make PRODUCT=dcu_m128 handoff`` (6 min 38 s) wrote and read back the
-derivative's views as in release 4.0 (section 2.4): every check passed
+derivative's views as in release 4.0 (section 3.4): every check passed
 and the self-test caught all 15 faulty views, and every view but the GDS
 is byte-equal to that of run r76. The GDS differs in its bytes only,
 where the write date stands; its layers compare equal with the 4.0
 digest. The bank map stands beside the views.
 
-1.5 dcu_m128 kept
+2.5 dcu_m128 kept
 -----------------
 
 ``make signoff`` builds and signs off dcu first, then rebuilds the
@@ -213,13 +500,13 @@ failed once on a bad input (a changed byte, an extra file, a moved
 component). The layout scripts that both products read take the 4.1
 rules only from settings that dcu's flow configuration sets.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 - dcu_m128: its three open items of release 4.0 stand as they were (the
   latest core_clk register at 240.3 ps, eight halves leading by less than
   20 ps, 40 overflowed global-route cells), since its layout is that of
-  4.0 (section 2.6).
+  4.0 (section 3.6).
 - Both products: pix_in_valid, pix_in_ready and pix_out_valid against the
   one-level port rule, the latency at its limit of 17 and no pixel input
   lead, as in 3.0.
@@ -252,10 +539,10 @@ rules only from settings that dcu's flow configuration sets.
   and the gate proof's miter share their loading and port lists with the
   existing reports and miters.
 
-2. Release 4.0
+3. Release 4.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Version 4.0 holds two products built from one set of sources. ``dcu`` is
@@ -270,7 +557,7 @@ specification, section 9). The figures come from run r76, a clean
 ``make PRODUCT=dcu_m128 handoff`` of commit 3529c23 in a fresh clone.
 Release 4.0 is that commit's build (tag v4.0 on the commit that adds this
 section), and the commits after 3529c23 add the copy of the derivative's
-bank map into its hand-off folder (d0e8725, section 2.4), documents, the
+bank map into its hand-off folder (d0e8725, section 3.4), documents, the
 run records, the recorded figures, the derivative's layout digest, the
 worst-path and sign-off excerpts and the picture.
 
@@ -282,7 +569,7 @@ worst-path and sign-off excerpts and the picture.
    SIGNOFF PASS dcu_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff: the command passed, own checks open: clock-tree route-overflow (signoff/pending)
 
-2.2 The derivative
+3.2 The derivative
 ------------------
 
 Each knot macro and G0 and G1 became a pair of halves split by row bit 7,
@@ -326,7 +613,7 @@ outline.
    power (estimate)                     71.46 mW                   65.29 mW
    ==================================== ========================== ==========================
 
-2.3 Timing and results
+3.3 Timing and results
 ----------------------
 
 .. table:: Results of dcu_m128, run r76
@@ -392,7 +679,7 @@ lead, and the routed change keeps 12 ps more hold on them (run record r75,
 section 2). Placement after its repair stood at -27.0 ps, within the 5 %
 of the period, and the tree and routing closed it to +20.5 ps.
 
-2.4 Views
+3.4 Views
 ---------
 
 ``make PRODUCT=dcu_m128 handoff`` (6 min 4 s) wrote the derivative's GDS,
@@ -416,9 +703,9 @@ was written from it (82,316 instances of 168 masters, 44 layers), and the
 layout compares equal to it.
 
 The 3.0 hand-off in run r76 (5 min 41 s) gave the lines and figures of
-section 3.4 again, with the one open arc of axi_wready.
+section 4.4 again, with the one open arc of axi_wready.
 
-2.5 Release 3.0 kept
+3.5 Release 3.0 kept
 --------------------
 
 ``make signoff`` rebuilds the 3.0 layout, signs it off and compares it
@@ -436,7 +723,7 @@ failed once on a changed input. Scripts and constraints that both
 products read are judged there by the placed stage, and the hooks after
 placement by the digest of ``make signoff`` alone (design review, Z5).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 - dcu_m128: the latest core_clk register comes at 240.3 ps at SS on
@@ -459,11 +746,11 @@ placement by the digest of ``make signoff`` alone (design review, Z5).
 - dcu_m128: placement after its repair stands at -27.0 ps at SS, within
   the 5 % of the period, against +23.8 ps for 3.0.
 - dcu: the SS timing view reads the fall arc of axi_wready 4.5 ps below
-  the block, as released (section 3.6); it stands in signoff/pending.
+  the block, as released (section 4.6); it stands in signoff/pending.
 - Both products: pix_in_valid, pix_in_ready and pix_out_valid against the
   one-level port rule, the latency at its limit of 17, no pixel input
   lead, and the east-strip transfer point taken apart by the tree builder,
-  as in 3.0 (section 3.6).
+  as in 3.0 (section 4.6).
 - The metal-only scripts have been run on the 3.0 layout with an empty
   change only (run r74), and not on the derivative's layout. Its digest is
   committed for a later change.
@@ -488,10 +775,10 @@ placement by the digest of ``make signoff`` alone (design review, Z5).
   against the 1.1 one, both generated; and same-shape blocks within three
   scripts.
 
-3. Release 3.0
+4. Release 3.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Version 3.0 of ``dcu`` is a cost-down derivative of release 2.2. It keeps
@@ -514,7 +801,7 @@ commit b904692.
    PASS  pin_order  every edge in the order of pin_positions_1_1.tcl (north 152, west 66, east 50), each pin's layer and size equal, neighbours at least 0.096 um apart
    OPEN  handoff/port_arcs  axi_wready fall: model 484.6 ps, block 489.1 ps, -4.5 ps beyond 1.5
 
-3.2 The change
+4.2 The change
 --------------
 
 The fold came first (run r56): the four 2.2 patches were applied unchanged,
@@ -551,7 +838,7 @@ layout, and late macros climbing their own branch.
    spares                               37 groups, 392 left        34 groups, 374
    ==================================== ========================== ==========================
 
-3.3 Timing and results
+4.3 Timing and results
 ----------------------
 
 The table gives the worst slack of each mode and corner, and the other
@@ -597,7 +884,7 @@ tree) and the drop by half, from a finer mesh over a smaller core. The
 worst hold at FF is +4.2 ps against +3.4 ps in 2.2, on a crossing from
 the AXI slave into the front end's settings registers.
 
-3.4 Views
+4.4 Views
 ---------
 
 ``make handoff`` (5 min 51 s) wrote the GDS, LEF, netlist, SPEF, both
@@ -608,13 +895,13 @@ GDS, the netlist's 11 macros and 5,841 scan flops (34 spares), every loaded
 net in the SPEF, and each view's insertion nearest its own corner (core_clk
 233.4, 176.3 and 147.0 ps at SS, TT and FF). The models' port arcs agreed
 with the block's report within 1.3 ps for setup at SS and 0.3 ps for hold
-at FF, but for the fall of axi_wready (section 3.6). The self-test caught
+at FF, but for the fall of axi_wready (section 4.6). The self-test caught
 all 15 of its faulty views. The pin table, with every edge in the order of
 release 1.1, and the chain list stand beside the views, and the digest of
 the released layout, signoff/released/dcu_3_0_layout.json, was written from
 it (80,043 instances of 173 masters, 44 layers).
 
-3.5 Earlier releases
+4.5 Earlier releases
 --------------------
 
 Releases are named by commit: 1.0 is ce44ae9, 1.1 is 37f37d9, 2.0 was
@@ -635,7 +922,7 @@ in run r55; the 2.x outline would also miss the die goal. The figures of
 the earlier releases stand in the sections below and in the run records
 r23 (1.0), r25 (1.1), r32 (2.0), r53 (2.1) and r55 (2.2).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 - The SS timing view reads the fall arc of axi_wready 4.5 ps below the
@@ -681,10 +968,10 @@ r23 (1.0), r25 (1.1), r32 (2.0), r53 (2.1) and r55 (2.2).
 - duplicates (--change since 2.2): 2 pairs, in the generated 1.1 pin list
   and in the model tests folded from 2.2, kept.
 
-4. Release 2.2
+5. Release 2.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Version 2.2 of ``dcu`` adds CONTROL[2] SKIP_SATURATED and the revision code
@@ -713,7 +1000,7 @@ figures. Release 2.1 is commit 4a4e55c.
 ``make signoff`` took 50 min 1 s on eight threads, with a CI run sharing
 the machine for its first 15 minutes, and ``make handoff`` 6 min 49 s.
 
-4.2 The change
+5.2 The change
 --------------
 
 The patch found five changed endpoints: the new CONTROL[2] register and its
@@ -776,7 +1063,7 @@ routed, the 3 branched, and the old net of read data bit 2, which lost its
 wire. M5 to M9 and V4 to V8 are unchanged, and the GDS layers that
 changed are those of M1 to M4 and V1 to V3.
 
-4.3 Timing and results
+5.3 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with the 2.1 layout
@@ -843,7 +1130,7 @@ sign-off's parasitics with ``make eco-paths``, are given below.
                                     synthesis: pass; RTL check: pass
    ================================ ==============================================
 
-4.4 Views
+5.4 Views
 ---------
 
 Every view was built from the 2.2 layout and read back by its check.
@@ -856,7 +1143,7 @@ The pin table of the layout, supply straps included, and every signal
 pin's position, layer and size equal those of release 1.1. The integration
 notes give what changed for chip integration.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The open items are those of the README: the spare reach of some masters
@@ -868,10 +1155,10 @@ east-strip transfer without a common point, the latest register within
 slack at FF of +3.4 ps, the survivor mutant of the log-amplitude product,
 the typical macro view, and no antenna or fill rules on this kit.
 
-5. Release 2.1
+6. Release 2.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Version 2.1 of ``dcu`` is a new layout of the 1.25 GHz grade with the
@@ -898,7 +1185,7 @@ is 37f37d9 and 2.0 was built from 19ad8e9 and released at 8b9e580.
 ``make signoff`` took 16 min 20 s on eight threads and ``make handoff``
 4 min 39 s.
 
-5.2 Timing and results
+6.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below, with release 2.0
@@ -980,7 +1267,7 @@ leakage inside the groups.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-5.3 Views
+6.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check.
@@ -988,7 +1275,7 @@ The timing views' port arcs agreed with the block's own report within 1.2 ps for
 signal pin's position, layer and size equal those of release 1.1. The
 integration notes give what changed for chip integration.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -999,10 +1286,10 @@ global-route repair, the hold slack at FF of +2.9 ps, the survivor mutant
 of the log-amplitude product, the typical macro view, and no antenna or
 fill rules on this kit.
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Version 2.0 of ``dcu`` is the 1.25 GHz grade of revision 1.1: core_clk
@@ -1031,7 +1318,7 @@ below.
 ``make signoff`` took 23 min 47 s on eight threads and ``make handoff``
 5 min 9 s.
 
-6.2 Timing and results
+7.2 Timing and results
 ----------------------
 
 Worst slack by mode and corner, in ps, is given below.
@@ -1079,7 +1366,7 @@ derates and uncertainty, before and after the RTL change.
    coverage                         100 % of lines and branches
    ================================ ==============================================
 
-6.3 Views
+7.3 Views
 ---------
 
 Every view was built from the final layout and read back by its check. The
@@ -1089,7 +1376,7 @@ layout, supply straps included, and every signal pin's position, layer and
 size equal those of release 1.1. The integration notes give what changed
 for chip integration.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The open items are those of the README: pix_in_valid, pix_in_ready and
@@ -1100,13 +1387,13 @@ VDD drop 0.07 % over the share of release 1.1, the synthesis margin,
 the hold buffers of the delay chains and the input register, the typical
 macro view, and no antenna or fill rules on this kit.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 The sections below are the notes of release 1.1 (commit 37f37d9), as
 released.
 
-7.1 Release
+8.1 Release
 -----------
 
 Version 1.1 of ``dcu`` is revision 1.1 of the block (CONTROL[1]
@@ -1132,7 +1419,7 @@ from it and signed that off, and gave the lines below.
 ``make signoff`` took 43 min 42 s on eight threads, for both layouts and
 both sign-offs, and ``make handoff`` took 5 min 32 s.
 
-7.2 ECO record
+8.2 ECO record
 --------------
 
 The patch was derived from the synthesized netlist of the patched RTL
@@ -1193,7 +1480,7 @@ Worst slack of the ECO layout by mode and corner, in ps, is given below.
    shift  FF     +5,809.7  +7.4
    ====== ====== ========= =======
 
-7.3 Views
+8.3 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the ECO layout,
@@ -1226,7 +1513,7 @@ with its check and the result of run r25.
 
 The integration notes give what changed for chip integration.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following items are open in this release.
@@ -1252,7 +1539,7 @@ The following items are open in this release.
   distance to the pin (at most 14.3 um) is held by the final floorplan
   check, not by construction.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 
@@ -1276,7 +1563,7 @@ reached its first cell through about 100 um of wire. The layout flow now
 puts a repeater beside every input pin after the clock tree (run r22), and
 this release replaces that candidate.
 
-8.1 Views
+9.1 Views
 ---------
 
 ``make handoff`` builds the views in build/handoff from the final layout,
@@ -1308,7 +1595,7 @@ cells in dcu.gds, and the macro's GDS must be merged at chip level. The
 integration notes give the outline, the pins, the clocks, the resets, the
 scan chains and the power, and the bank map gives each knot's place.
 
-8.2 Open items
+9.2 Open items
 --------------
 
 The following items are open in this release.

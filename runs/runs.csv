@@ -103,3 +103,8 @@ r77-t6,14,GDS and sign-off (early gates behind delay buffers),+26.3,0,+4.6,0,0,5
 r77-t7,14,GDS and sign-off (buffers move with their input),+22.6,0,+8.5,0,0,5935,28 passed; record failed (62.08 mW unrecorded); latest 223.0 ps; leads 22.7 to 36.5 ps; 730 hold buffers,r77_trials_4_1.rst
 r78,14,GDS and sign-off (release 4.1 dcu; clean clone of 99d31e0),+22.6,0,+8.5,0,0,5935,SIGNOFF PASS dcu 28 passed; every own check passed; 62.08 mW; latest register 223.0 ps; leads 22.7 to 36.5 ps; hand-off passed with every port arc within 1.5 ps,r78_release_4_1.rst
 r78-m128,14,GDS and sign-off (release 4.1 dcu_m128; clean clone of 99d31e0),+20.5,0,+7.0,40,0,6103,layout equal to its 4.0 digest; SIGNOFF PASS dcu_m128 28 passed; own checks open as in 4.0; hand-off views equal to r76 but the GDS bytes,r78_release_4_1.rst
+r79-t1,14,GDS and sign-off --only logic timing layout (4.2 change; 18 spare gates),+22.6,0,+8.5,0,0,5935,18 passed; frozen 16 of 16; new paths +10.0 ps at FF; bench power DRC LVS not run,r79_trials_4_2.rst
+r79-t2,14,GDS and sign-off (4.2 change; 16 spare gates),+22.6,0,+8.4,0,0,5935,29 passed; record failed on the 2.2 rows of dcu_eco; 62.09 mW; own checks passed or open as listed,r79_trials_4_2.rst
+r80,14,GDS and sign-off (release 4.1 layout of dcu rebuilt; clean clone of d4f6a37),+22.6,0,+8.5,0,0,5935,layout equal to its 4.1 digest; SIGNOFF PASS dcu 28 passed; every own check passed,r80_release_4_2.rst
+r80-eco,14,ECO layout and sign-off (release 4.2 dcu; clean clone of d4f6a37),+22.6,0,+8.4,0,0,5935,SIGNOFF PASS dcu_eco 29 passed; 16 spare gates and 1 flop; cells 0/0/0/0; 62.09 mW; spare reach of five taken masters open; hand-off passed,r80_release_4_2.rst
+r80-m128,14,GDS and sign-off (release 4.2 dcu_m128; clean clone of d4f6a37),+20.5,0,+7.0,40,0,6103,layout equal to its 4.0 digest; SIGNOFF PASS dcu_m128 28 passed; own checks open as in 4.0; views equal to r78 but the GDS bytes,r80_release_4_2.rst
