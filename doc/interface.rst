@@ -96,8 +96,8 @@ pix_in_ready are both high, and leaves at an edge at which pix_out_valid and
 pix_out_ready are both high. Beats leave in the order in which they were
 accepted, and none is dropped or repeated outside a core reset.
 pix_out_valid and pix_out_data are stable while pix_out_valid is high and
-pix_out_ready is low. pix_in_ready does not depend combinationally on any
-input.
+pix_out_ready is low. A beat that has not been accepted may be withdrawn
+or changed. pix_in_ready does not depend combinationally on any input.
 
 3.2 Latency and rate
 --------------------
@@ -107,9 +107,9 @@ and pix_out_ready high, the beat is presented from edge 16 and leaves at
 edge 17, so the latency is 17 core cycles. Table writes do not change it.
 Release 1.x, the 1.1 GHz grade, has a latency of 15 core cycles.
 
-pix_in_ready is high in every cycle in which the core is out of reset, no
-forced table slot is due (section 5.3) and the output queue and the beats in
-flight leave room for every beat that could still be accepted. With
+pix_in_ready is high at an edge at which the core is out of reset, no
+forced table slot is due (section 5.3) and fewer than 20 beats accepted
+before that edge have not yet left. With
 pix_out_ready held high the block therefore accepts one beat each cycle
 (1,250 Mpx/s at 1.25 GHz) except for forced table slots, of which there is at
 most one in any eight consecutive cycles. The output queue holds 20 beats.
@@ -133,6 +133,8 @@ banked. Bits 1:0 of every address are ignored.
    0x0000 to 0x0FFF    registers (section 4.2)     both
    0x4000 to 0x52BF    group map word w at         write
                        0x4000 + 8w, w = 0 to 599
+   0x52C0 to 0x5FFF    group map words 600 to      none
+                       1023, unused
    0x8000 to 0xBFFF    knot word L at              write
                        0x8000 + 8L, L = 0 to 2047
    any other           unmapped                    none
@@ -167,8 +169,10 @@ The registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
    0x024   LOG_SCALE     RW   0x00000040   [11:0] windows per octave, Q4.8
    ======= ============= ==== ============ ==============================================
 
-TABLE_BUSY is 1 from the acceptance of a high-half table write until its
-response. CORE_RESET is 1 while the core domain is held in reset.
+TABLE_BUSY is 1 from the acceptance of a high-half table write until that
+half's response is first presented. CORE_RESET is 1 for a read accepted at
+an edge at which the core domain is in reset (core edges r + 3 to q + 2,
+section 6.1).
 KNOT_WIDTH is the knot width K of the build (14 in this release).
 The low byte of ID is the revision, 0x03 for revision 2.2 of this manual
 (0x02 for releases 1.1 to 2.1, 0x01 for 1.0).
@@ -198,9 +202,9 @@ and the two low flag bits.
 
 A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
 Register writes honour axi_wstrb byte by byte, and a write with no strobe
-set changes nothing and answers OKAY. The three bits of CONTROL lie in
-byte 0, so axi_wstrb[0] alone decides whether a write changes them. Any
-other offset in 0x0000 to 0x0FFF is unmapped.
+set to a RW register changes nothing and answers OKAY. The three bits of
+CONTROL lie in byte 0, so axi_wstrb[0] alone decides whether a write changes
+them. Any other offset in 0x0000 to 0x0FFF is unmapped.
 
 A pixel is corrected with the values of ENABLE, SKIP_FLAGGED,
 SKIP_SATURATED, its sensor's TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at
@@ -223,9 +227,10 @@ Every request is answered with one of the codes below.
    =========== ===================================================================
    OKAY 0b00   a register read, a write to a RW register, a table low half,
                a table high half whose word was written into its macro
-   SLVERR 0b10 a read of a table window, a write to ID or STATUS, a table write
-               with axi_wstrb other than 0b1111, a high half without its
-               matching low half, a table word dropped by a core reset
+   SLVERR 0b10 a read of a table window, a write to ID or STATUS, whatever its
+               strobe, a table write with axi_wstrb other than 0b1111, a high
+               half without its matching low half, a table word dropped by a
+               core reset
    DECERR 0b11 any access to an unmapped address, group map words 600 and above
    =========== ===================================================================
 
@@ -263,8 +268,9 @@ the word's address +0 and then the high half at +4.
 - Every high half, and every table write that answers SLVERR or DECERR,
   clears the valid flag. A retried word must therefore repeat both halves.
 - Register writes and reads of any kind leave the gathered low half alone.
-- The group map window above word 599 answers DECERR and clears the valid
-  flag as well.
+- The group map window above word 599 (0x52C0 to 0x5FFF) answers DECERR
+  and clears the valid flag as well. A write to any other unmapped address
+  answers DECERR and leaves the valid flag alone.
 
 Bits 63 to 4K of a knot word are stored as zero whatever is written.
 
@@ -305,17 +311,18 @@ is sampled high again.
 
 .. table:: Reset timing at the ports, in edges of the domain's clock
 
-   ======================================= =================================
-   Event                                   Edge
-   ======================================= =================================
-   ready outputs fall, last transfer r + 1  after r + 1
-   domain in reset                          after r + 2 until after q + 2
-   ready outputs may rise again             after q + 3
-   first transfer possible                  q + 4
-   ======================================= =================================
+   ============================================================ =============================
+   Event                                                        Edge
+   ============================================================ =============================
+   ready outputs, pix_out_valid, axi_bvalid and axi_rvalid      after r + 1
+   fall, last transfer r + 1
+   domain in reset                                              after r + 2 until after q + 2
+   ready outputs rise again                                     after q + 3
+   a transfer that is waiting is accepted                       q + 4
+   ============================================================ =============================
 
-In scan_mode the synchronizers are bypassed and the pins reset the domains
-directly.
+In scan_mode the synchronizers are bypassed, so a pin that is low resets its
+domain at every edge and holds the readies and valids of that domain low.
 
 6.2 Core reset alone
 --------------------
@@ -330,8 +337,9 @@ answers its high half with SLVERR. The AXI side answers SLVERR for every
 committed word whose completion it has not seen when it sees the core in
 reset. Such a word holds either its old or its new value, since the macro
 may be written as late as the first edge after the reset took effect. A high
-half that arrives while the core is in reset answers SLVERR and writes
-nothing. Registers and a gathered low half are kept.
+half accepted at an edge at which the core domain is in reset (core edges
+r + 3 to q + 2) answers SLVERR and writes nothing. Registers and a gathered
+low half are kept.
 
 6.3 AXI reset alone
 -------------------
@@ -339,7 +347,9 @@ nothing. Registers and a gathered low half are kept.
 An AXI reset returns every register to its reset value, drops a gathered
 low half and any response not yet taken, and holds axi_awready, axi_wready,
 axi_arready, axi_bvalid and axi_rvalid low while it lasts. A word already
-committed to the core is still written, and its response is not sent.
+committed to the core is still written, and pixels accepted more than 8 core
+cycles after the edge at which its high half is accepted see it. Its response
+is not sent.
 Pixels keep streaming, and the values of section 4.2 change to their reset
 values with one cut, as for a register write.
 
@@ -348,3 +358,6 @@ values with one cut, as for a register write.
 
 With both pins low the whole block returns to its reset state. The order in
 which the pins fall and rise is free.
+
+The tables keep their contents through either reset and both, but for a word
+that section 6.2 leaves old or new.

@@ -1,16 +1,7 @@
 diff -ruN orig/doc/interface.rst new/doc/interface.rst
---- orig/doc/interface.rst	2026-12-27 09:54:05.811738170 +0000
-+++ new/doc/interface.rst	2026-12-27 10:51:05.494643341 +0000
-@@ -133,6 +133,8 @@
-    0x0000 to 0x0FFF    registers (section 4.2)     both
-    0x4000 to 0x52BF    group map word w at         write
-                        0x4000 + 8w, w = 0 to 599
-+   0x52C0 to 0x5FFF    group map words 600 to      none
-+                       1023, unused
-    0x8000 to 0xBFFF    knot word L at              write
-                        0x8000 + 8L, L = 0 to 2047
-    any other           unmapped                    none
-@@ -153,10 +155,11 @@
+--- orig/doc/interface.rst	2026-12-27 20:27:47.211483139 +0000
++++ new/doc/interface.rst	2026-12-27 20:27:47.217508860 +0000
+@@ -155,10 +155,11 @@
     ======= ============= ==== ============ ==============================================
     Offset  Name          Type Reset        Fields
     ======= ============= ==== ============ ==============================================
@@ -24,14 +15,18 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
     0x008   STATUS        RO   see text     [0] TABLE_BUSY, [1] CORE_RESET,
                                             [20:16] KNOT_WIDTH
     0x010   TEMP_WEIGHT0  RW   0x00000000   [8:0] plane 1 weight of sensor 0, 0 to 256
-@@ -167,11 +170,13 @@
+@@ -169,13 +170,15 @@
     0x024   LOG_SCALE     RW   0x00000040   [11:0] windows per octave, Q4.8
     ======= ============= ==== ============ ==============================================
  
--TABLE_BUSY is 1 from the acceptance of a high-half table write until its
--response. CORE_RESET is 1 while the core domain is held in reset.
+-TABLE_BUSY is 1 from the acceptance of a high-half table write until that
+-half's response is first presented. CORE_RESET is 1 for a read accepted at
+-an edge at which the core domain is in reset (core edges r + 3 to q + 2,
+-section 6.1).
 +TABLE_BUSY is 1 from the acceptance of a high half that commits its word
-+until that half's response, and stays 0 for a high half that is refused. CORE_RESET is 1 while the core domain is held in reset.
++until that half's response is first presented, and stays 0 for a high half
++that is refused. CORE_RESET is 1 for a read accepted at an edge at which the
++core domain is in reset (core edges r + 3 to q + 2, section 6.1).
  KNOT_WIDTH is the knot width K of the build (14 in this release).
 -The low byte of ID is the revision, 0x03 for revision 2.2 of this manual
 -(0x02 for releases 1.1 to 2.1, 0x01 for 1.0).
@@ -42,14 +37,14 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  With SKIP_FLAGGED at 1, a pixel whose flags bit 0 (pix_in_data[48]) is 1
  is passed, and with SKIP_SATURATED at 1 so is a pixel whose flags bit 1
-@@ -198,10 +203,16 @@
+@@ -202,10 +205,16 @@
  
  A TEMP_WEIGHT write whose resulting 9-bit field exceeds 256 stores 256.
  Register writes honour axi_wstrb byte by byte, and a write with no strobe
--set changes nothing and answers OKAY. The three bits of CONTROL lie in
-+set changes nothing and answers OKAY. The four bits of CONTROL lie in
- byte 0, so axi_wstrb[0] alone decides whether a write changes them. Any
- other offset in 0x0000 to 0x0FFF is unmapped.
+-set to a RW register changes nothing and answers OKAY. The three bits of
++set to a RW register changes nothing and answers OKAY. The four bits of
+ CONTROL lie in byte 0, so axi_wstrb[0] alone decides whether a write changes
+ them. Any other offset in 0x0000 to 0x0FFF is unmapped.
  
 +TABLE_LOCK protects the calibration tables while the block streams.
 +Firmware sets it once its tables are loaded, so that a stray table write
@@ -60,7 +55,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  A pixel is corrected with the values of ENABLE, SKIP_FLAGGED,
  SKIP_SATURATED, its sensor's TEMP_WEIGHT, LOG_BASE and LOG_SCALE in force at
  the edge at which it is accepted, and these travel with it. A register write
-@@ -209,7 +220,9 @@
+@@ -213,7 +222,9 @@
  write's data is accepted, and is always in force for a pixel accepted after
  the edge at which its response is first presented. Between the two there is
  exactly one cut: every pixel before it sees the old value and every pixel
@@ -71,7 +66,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  4.3 Responses
  -------------
-@@ -221,12 +234,15 @@
+@@ -225,13 +236,15 @@
     =========== ===================================================================
     Code        Returned for
     =========== ===================================================================
@@ -80,18 +75,18 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
 +   OKAY 0b00   a register read, a write to a RW register, and with TABLE_LOCK
 +               at 0 a table low half or a table high half whose word was
 +               written into its macro
-    SLVERR 0b10 a read of a table window, a write to ID or STATUS, a table write
-                with axi_wstrb other than 0b1111, a high half without its
--               matching low half, a table word dropped by a core reset
+    SLVERR 0b10 a read of a table window, a write to ID or STATUS, whatever its
+                strobe, a table write with axi_wstrb other than 0b1111, a high
+                half without its matching low half, a table word dropped by a
+-               core reset
 -   DECERR 0b11 any access to an unmapped address, group map words 600 and above
-+               matching low half, a table word dropped by a core reset, any
-+               table write while TABLE_LOCK is 1
++               core reset, any table write while TABLE_LOCK is 1
 +   DECERR 0b11 any access to an unmapped address, group map words 600 and above,
 +               whatever TABLE_LOCK holds
     =========== ===================================================================
  
  A read that does not answer OKAY returns zero data.
-@@ -251,7 +267,8 @@
+@@ -256,7 +269,8 @@
  ----------------
  
  A 64-bit table word is written as two 32-bit transfers, the low half at
@@ -101,18 +96,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  
  - A low half stores its data, its word address and a valid flag, replacing
    any earlier low half, and answers OKAY at once.
-@@ -263,15 +280,17 @@
- - Every high half, and every table write that answers SLVERR or DECERR,
-   clears the valid flag. A retried word must therefore repeat both halves.
- - Register writes and reads of any kind leave the gathered low half alone.
--- The group map window above word 599 answers DECERR and clears the valid
--  flag as well.
-+- The group map window above word 599 (0x52C0 to 0x5FFF) answers DECERR
-+  and clears the valid flag as well. A write to any other unmapped address
-+  answers DECERR and leaves the valid flag alone.
- 
- Bits 63 to 4K of a knot word are stored as zero whatever is written.
- 
+@@ -277,7 +291,8 @@
  5.3 Table writes against the pixel stream
  -----------------------------------------
  
@@ -122,7 +106,7 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  which no beat is accepted. While pixels stream without a gap it forces one
  by holding pix_in_ready low for one cycle, no more often than once in eight
  cycles. Table words are therefore written at most once every eight core
-@@ -284,6 +303,62 @@
+@@ -290,6 +305,62 @@
  is exactly one cut, the empty slot. Pixels that read other rows of the same
  macro are not affected.
  
@@ -185,13 +169,14 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  6. Resets
  =========
  
-@@ -331,13 +406,15 @@
+@@ -338,14 +409,15 @@
  reset. Such a word holds either its old or its new value, since the macro
  may be written as late as the first edge after the reset took effect. A high
- half that arrives while the core is in reset answers SLVERR and writes
--nothing. Registers and a gathered low half are kept.
-+nothing. Registers, TABLE_LOCK among them, and a gathered low half are
-+kept.
+ half accepted at an edge at which the core domain is in reset (core edges
+-r + 3 to q + 2) answers SLVERR and writes nothing. Registers and a gathered
+-low half are kept.
++r + 3 to q + 2) answers SLVERR and writes nothing. Registers, TABLE_LOCK
++among them, and a gathered low half are kept.
  
  6.3 AXI reset alone
  -------------------
@@ -202,11 +187,11 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
 +after it and table writes are accepted again. It also drops a gathered low
 +half and any response not yet taken, and holds axi_awready, axi_wready,
  axi_arready, axi_bvalid and axi_rvalid low while it lasts. A word already
- committed to the core is still written, and its response is not sent.
- Pixels keep streaming, and the values of section 4.2 change to their reset
+ committed to the core is still written, and pixels accepted more than 8 core
+ cycles after the edge at which its high half is accepted see it. Its response
 diff -ruN orig/doc/plan.rst new/doc/plan.rst
---- orig/doc/plan.rst	2026-12-27 09:54:05.812052750 +0000
-+++ new/doc/plan.rst	2026-12-27 09:55:53.140894133 +0000
+--- orig/doc/plan.rst	2026-12-27 20:27:47.211554289 +0000
++++ new/doc/plan.rst	2026-12-27 20:27:47.217195356 +0000
 @@ -11,10 +11,10 @@
  blended between two temperature planes by a per-sensor weight. The block
  serves up to four 1.2-megapixel sensors at two modulation frequencies and
