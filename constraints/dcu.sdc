@@ -3,7 +3,8 @@
 # ==============================================================================
 # scan_en and scan_mode are left free, so that the shift paths and the
 # registers behind clock gates are timed and repaired in every flow step.
-# The sign-off modes func and shift hold them.
+# Sign-off mode func holds both at 0, and mode shift holds scan_mode at 1
+# and leaves scan_en free.
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
@@ -19,9 +20,10 @@ source $constraints_dir/ports.tcl
 # synthesis and repair. Paths from the reset pins through the bypass stay timed.
 set_false_path -from [get_ports scan_mode]
 
-# scan_en changes only between shift and capture, and the tester gives it
-# the shift clock's time. Sign-off times its setup in mode shift at 10 ns,
-# and holds it at 0 in mode func. At the functional period its setup is no
-# requirement, so it is not timed here; its hold stays timed, so that the
-# shift paths get their hold repair.
+# scan_en changes only between shift and capture, at the test clock.
+# Sign-off times its setup and hold into every scan enable pin in mode
+# shift, at 10 ns with 40 % of the period outside the block, at each corner.
+# At the functional period its setup is no requirement, so it is not timed
+# here. Its hold is the same at either period and stays timed, so that the
+# repair sees it.
 set_false_path -setup -from [get_ports scan_en]

@@ -183,7 +183,7 @@ eco-layout: $(ECO_FINAL).gds
 # tests run with the copy as their root.
 ECO_CHECKS := eco-vt-mix eco-no-256x128 eco-floorplan-final eco-clock-tree eco-hold-buffers eco-pin-order \
               eco-port-levels eco-tie-pairs eco-paths eco-masks eco-bench-xcheck eco-bench-bank-map eco-bench-hold \
-              eco-scan-shift eco-xcheck-netlist eco-drop-assumption
+              eco-scan-enable-paths eco-scan-shift eco-xcheck-netlist eco-drop-assumption
 ECO_WORK   := $(ECO_BUILD)/checks
 
 .PHONY: signoff-eco $(ECO_CHECKS)
@@ -214,6 +214,10 @@ eco-hold-buffers:
 	  STAGE=6_final HOLD_LIMIT=$(HOLD_LIMIT) SPARE_TAKEN=$(ECO_BUILD)/taken_spares.tsv > /dev/null; \
 	  status=$$?; grep -E '^hold_classes: [a-z_]+ +[0-9]' $(ECO_LOGS)/hold_buffers.log; \
 	  $(ROOT)/scripts/own_check.sh dcu_eco/hold $$status $(ECO_LOGS)/hold_buffers.log
+
+# Paths from scan_en in mode shift on sign-off's parasitics of dcu_eco
+eco-scan-enable-paths:
+	$(MAKE) --no-print-directory -C $(ROOT) BUILD_NAME=dcu_eco SCAN_EN_NETLIST=$(ECO_FINAL).v scan-enable-paths
 
 eco-pin-order:
 	$(MAKE) --no-print-directory -C $(ROOT) pin-order PIN_ORDER_DEF=$(ECO_FINAL).def

@@ -378,7 +378,7 @@ SIGNOFF_TESTS ?= bench-xcheck bench-bank-map bench-hold scan-shift xcheck-netlis
 
 # Own checks, the same for both products
 OWN_CHECKS    := vt-mix no-256x128 floorplan-final clock-tree route-overflow hold-buffers pin-order port-levels tie-pairs \
-                 $(SIGNOFF_TESTS) drop-assumption
+                 scan-enable-paths $(SIGNOFF_TESTS) drop-assumption
 
 vt-mix: $(FINAL).gds
 	tclsh $(ROOT)/scripts/check_vt_mix.tcl $(FINAL).v
@@ -544,6 +544,37 @@ placed-digest-write: held-release
 	  { echo "placed-digest-write: DIGEST_DEF, DIGEST_RUN and DIGEST_COMMIT must be given"; exit 1; }
 	$(PYTHON_EXE) $(ROOT)/flow/layout_digest.py write-placed $(DIGEST_DEF) $(PLACED_DIGEST) \
 	  --run $(DIGEST_RUN) --commit $(DIGEST_COMMIT)
+
+# ------------------------------------------------------------------------------
+# Paths from scan_en in mode shift, an own check of make signoff
+# ------------------------------------------------------------------------------
+# Every scan enable pin that the tree of scan_en reaches must have a timed
+# setup and hold path from the port at each corner, one corner a session on
+# sign-off's parasitics. Their slack is the command's to judge. A failing
+# item is open where signoff/pending lists it, as timing/ITEM for dcu and
+# PRODUCT/timing/ITEM otherwise. Another build or mode file:
+# make scan-enable-paths SCAN_EN_NETLIST=FILE SCAN_EN_SPEF_DIR=FOLDER SCAN_EN_SDC=FILE
+SCAN_EN_NETLIST  ?= $(FINAL).v
+SCAN_EN_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(or $(BUILD_NAME),dcu)/parasitics
+SCAN_EN_SDC      ?= $(MODE_SDC_DIR)/dcu_shift.sdc
+SCAN_EN_OUT      := $(DESIGN_BUILD)/scan_enable
+SCAN_EN_GROUP    ?= $(if $(filter dcu,$(or $(BUILD_NAME),dcu)),timing,$(BUILD_NAME)/timing)
+
+.PHONY: scan-enable-paths
+
+scan-enable-paths:
+	@mkdir -p $(SCAN_EN_OUT); rm -f $(SCAN_EN_OUT)/*.log; status=0; \
+	for file in $(SCAN_EN_NETLIST) $(SCAN_EN_SDC) $(SCAN_EN_SPEF_DIR)/SS.spef $(SCAN_EN_SPEF_DIR)/TT.spef $(SCAN_EN_SPEF_DIR)/FF.spef; do \
+	  [ -r $$file ] || { echo "FAIL  scan_en/inputs  $$file is missing" | $(RELATIVE) | tee -a $(SCAN_EN_OUT)/inputs.log; status=1; }; done; \
+	if [ $$status -eq 0 ]; then for corner in SS TT FF; do \
+	  LIBRARIES="$(call corner_libs,$${corner})" NETLIST=$(SCAN_EN_NETLIST) SPEF=$(SCAN_EN_SPEF_DIR)/$$corner.spef \
+	    MODE_SDC=$(SCAN_EN_SDC) CORNER=$$corner sta -no_init -no_splash -exit -threads $(TOOL_THREADS) \
+	    $(ROOT)/flow/scan_enable_paths.tcl > $(SCAN_EN_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(scan_en:|setup|hold|FAIL|Error)' $(SCAN_EN_OUT)/$$corner.log | $(RELATIVE); \
+	done; fi; \
+	cat $(SCAN_EN_OUT)/*.log > $(SCAN_EN_OUT)/scan_enable.log 2>/dev/null; \
+	[ $$status -eq 0 ] || grep -q '^FAIL' $(SCAN_EN_OUT)/scan_enable.log || echo "FAIL  scan_en/run  a session exited without a FAIL line" >> $(SCAN_EN_OUT)/scan_enable.log; \
+	$(ROOT)/scripts/own_check.sh $(SCAN_EN_GROUP) $$status $(SCAN_EN_OUT)/scan_enable.log
 
 # ------------------------------------------------------------------------------
 # Worst paths of the final layout, five setup at SS and five hold at FF

@@ -9,9 +9,10 @@ set axi_period  10000
 
 source $constraints_dir/m128/clocks.tcl
 
-# Scan shift: every scan flop takes scan_in or its neighbour, and every clock
-# gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths into the scan enable pins of the
+# flops and clock gates are timed at the test clock, against the 40 % of the
+# period that the tester takes (scan.tcl). The shift paths into SI and the
+# capture paths into D are both timed.
 
 # Scan mode: the reset synchronizers are bypassed, so the tester drives the
 # domains' resets from the pins.
