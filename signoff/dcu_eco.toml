@@ -128,6 +128,14 @@ from   = ["rst_core_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken by the first stage of its reset synchronizer"
 
+# In mode shift scan_mode bypasses the reset synchronizers, and scan_en is
+# free, so each reset pin reaches registers directly in capture cycles.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "in scan_mode the reset synchronizers are bypassed, and the tester holds both reset pins high through the shift and capture cycles of a pattern and changes them only with the test clocks stopped (integration notes, section 6)"
+
 
 # ------------------------------------------------------------------------------
 # Scan, inserted by the layout flow
