@@ -506,10 +506,10 @@ layout-digest-write:
 # from the commit by make release-inputs-write, and the placed digest by
 # make placed-digest-write DIGEST_DEF=FILE DIGEST_RUN=RUN DIGEST_COMMIT=HASH
 # The inputs of dcu_m128 are those of release 4.0 (e7556f9) with the mode
-# shift of sign-off and the comments of the flow constraints of 413831c,
-# which leave its layout as released.
+# shift of sign-off, its test-mode crossing and the comments of the flow
+# constraints of 9a2740e, which leave its layout as released.
 RELEASE_dcu_m128        := 4.0
-RELEASE_COMMIT_dcu_m128 := 413831c
+RELEASE_COMMIT_dcu_m128 := 9a2740e
 
 RELEASE        = $(RELEASE_$(PRODUCT))
 RELEASE_COMMIT = $(RELEASE_COMMIT_$(PRODUCT))
