@@ -44,8 +44,9 @@ The table lists each finding with its fix and its coverage.
                  pixel between old and new values.            parameters are taken at edge 0 and travel.   AXI resets in full traffic, single cut
                                                                                                            checked.
    R9   medium   With scan_en held at 1 the clock gates pass  The flow's constraints leave scan_en and     Sign-off timing in mode shift at both corners
-                 no edge in the timer, so shift paths go      scan_mode free, sign-off modes hold them,    (run r05). Scan shift simulation of all 16
-                 untimed and unrepaired.                      and the clock gate cells are allowed.        chains on the final netlist.
+                 no edge in the timer, so shift paths go      scan_mode free, sign-off mode func holds     (run r05), with scan_en free and timed into
+                 untimed and unrepaired.                      both, mode shift holds scan_mode alone, and  every scan enable pin (run r82). Scan shift
+                                                              the clock gate cells are allowed.            simulation of all 16 chains.
    R10  low      Synchronizer flip-flops with an asynchronous No asynchronous reset, and no chain ends on  Floorplan check and scan shift simulation: 16
                  reset have no scan twin.                     a synchronizer's first stage.                chains hold all 4,847 flip-flops.
    R11  low      A full-rate table load empties a slot every  Empty input cycles are used first, and at    Bench workload with a table load at full AXI

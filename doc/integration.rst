@@ -112,6 +112,10 @@ at these ports should be clocked at about the same latency.
    scan_in, scan_out                          north by chain 40 % of the period 4 fF
    ========================================== ===== ======== ================== =====
 
+Sign-off times scan_en in mode shift, at the 10 ns test clock, so its
+budget is 4 ns. scan_mode is held in both modes, so it must be set before a
+test and held, and its budget is not timed.
+
 3. Clocks
 =========
 
@@ -196,10 +200,15 @@ outcome of each reset alone and of both together.
 6. Test
 =======
 
-In functional use scan_en and scan_mode must be tied to 0. For scan shift
-both are held at 1, and clk_core and clk_axi both run at 100 MHz with their
-rising edges aligned as in functional use. In scan_mode the reset
-synchronizers are bypassed and the pins reset the domains directly.
+In functional use scan_en and scan_mode must be tied to 0. For a test
+scan_mode is held at 1, scan_en is 1 in shift cycles and 0 in capture
+cycles, and clk_core and clk_axi both run at 100 MHz with their rising
+edges aligned as in functional use. scan_en may change after any edge of
+the test clock within its budget of section 2, and sign-off times it into
+every scan flip-flop and clock gate (section 12). In scan_mode the reset
+synchronizers are bypassed and the pins reset the domains directly, so both
+reset pins must be held high through the shift and capture cycles of a
+pattern and changed only with the test clocks stopped.
 
 Sixteen chains hold all 5,807 flip-flops, and chain i runs from scan_in[i]
 to scan_out[i]. The lengths below are those of run r73, from the chain
@@ -557,8 +566,8 @@ come from run r80, the release run of version 4.2.
                         port arcs agree with the block within 1.0 ps (setup,
                         SS) and 0.2 ps (hold, FF); core_clk insertion 222.6,
                         169.4 and 141.0 ps at SS, TT and FF, as in 4.1
-   dcu_eco_func/shift   the 4.1 constraints, unchanged
-   .sdc
+   dcu_eco_func/shift   the 4.1 constraints, with mode shift as section 12
+   .sdc                 gives
    scan chains          5,828 flip-flops on 16 chains; chain 15 (axi_clk) has 186
                         flip-flops in place of 185, and its scan_out, inverted in
                         4.1, now gives the shifted data unchanged, since each
@@ -582,3 +591,32 @@ copy, section 5.4). The two products now differ in function: dcu_m128
 reads ID 0x44435503 and has no TABLE_LOCK (CONTROL[3] reads 0 and writes to
 it are ignored).
 
+12. Timing of scan_en
+=====================
+
+Up to release 4.2 the shift constraints held scan_en at 1, so sign-off
+timed no path from it. The shift constraints of both products now leave it
+free (dcu_shift.sdc, dcu_eco_shift.sdc and dcu_m128_shift.sdc of the
+hand-offs), and sign-off times scan_en into every scan enable pin, the SE
+pins of the scan flip-flops and of the clock gates, for setup and hold at
+SS, TT and FF, at the 10 ns test clock with 4 ns outside the block
+(section 2). The capture paths are timed in the same mode, with the reset
+pins held as section 6 gives. The layouts, netlists, parasitics and timing
+views do not change, and every path is met without an ECO.
+
+The figures below are sign-off's, from run r82.
+
+.. table:: Paths from scan_en in mode shift, run r82
+
+   ========== ==================================== =========== ========
+   Layout     Scan enable pins                     Setup, SS   Hold, FF
+   ========== ==================================== =========== ========
+   dcu 4.1    5,937 (5,827 flip-flops, 110 gates)  +4,749.6 ps +26.4 ps
+   dcu 4.2    5,938 (5,828 flip-flops, 110 gates)  +4,749.2 ps +26.5 ps
+   dcu_m128   6,022 (5,902 flip-flops, 120 gates)  +4,481.9 ps +22.9 ps
+   ========== ==================================== =========== ========
+
+The worst setup path of each layout ends at the scan enable of a macro
+clock gate, whose clock comes early, and the worst hold path at a
+flip-flop of the pixel pipeline. The slack lies beyond the 4 ns budget,
+which chip integration must still meet.

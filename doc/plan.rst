@@ -411,12 +411,17 @@ directly.
 6.3 Modes
 ---------
 
-In mode ``func`` scan_en and scan_mode are 0. In mode ``shift`` both are 1
-and both clocks run at 100 MHz. Sixteen scan chains, each within one clock
-domain, cover every flip-flop, and no chain ends on a synchronizer's first
-stage. The flow's constraints leave scan_en and scan_mode free, so that the
-shift paths and the registers behind clock gates are timed and repaired.
-The sign-off modes hold them by case analysis.
+In mode ``func`` scan_en and scan_mode are 0. In mode ``shift`` scan_mode
+is 1, scan_en is 1 in shift cycles and 0 in capture cycles, and both clocks
+run at 100 MHz. Sixteen scan chains, each within one clock domain, cover
+every flip-flop, and no chain ends on a synchronizer's first stage. The
+flow's constraints leave scan_en and scan_mode free, so that the shift
+paths and the registers behind clock gates are timed and repaired. Sign-off
+mode func holds both at 0 by case analysis. Mode shift holds scan_mode at 1
+and leaves scan_en free, so that its paths into every scan enable pin of
+the flip-flops and clock gates are timed at the 10 ns test clock, with 40 %
+of the period outside the block, and the shift and capture paths are timed
+together.
 
 7. Floorplan
 ============

@@ -1,6 +1,6 @@
 diff -ruN orig/doc/interface.rst new/doc/interface.rst
---- orig/doc/interface.rst	2026-12-27 20:27:47.211483139 +0000
-+++ new/doc/interface.rst	2026-12-27 20:27:47.217508860 +0000
+--- orig/doc/interface.rst	2026-12-27 20:49:02.825478262 +0000
++++ new/doc/interface.rst	2026-12-27 20:49:02.829777244 +0000
 @@ -155,10 +155,11 @@
     ======= ============= ==== ============ ==============================================
     Offset  Name          Type Reset        Fields
@@ -190,8 +190,8 @@ diff -ruN orig/doc/interface.rst new/doc/interface.rst
  committed to the core is still written, and pixels accepted more than 8 core
  cycles after the edge at which its high half is accepted see it. Its response
 diff -ruN orig/doc/plan.rst new/doc/plan.rst
---- orig/doc/plan.rst	2026-12-27 20:27:47.211554289 +0000
-+++ new/doc/plan.rst	2026-12-27 20:27:47.217195356 +0000
+--- orig/doc/plan.rst	2026-12-27 20:49:02.825602450 +0000
++++ new/doc/plan.rst	2026-12-27 20:49:02.829596284 +0000
 @@ -11,10 +11,10 @@
  blended between two temperature planes by a per-sensor weight. The block
  serves up to four 1.2-megapixel sensors at two modulation frequencies and
@@ -231,7 +231,7 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  The demand is 4 sensors x 1,228,800 pixels x 2 frequencies x 90 frames,
  885 Mpx/s. One forced slot in eight leaves 1,250 x 7 / 8 = 1,094 Mpx/s, which
  is the floor during a table load at full AXI rate.
-@@ -783,12 +791,12 @@
+@@ -788,12 +796,12 @@
  flip-flops have their clock tied, so they are no sinks of the tree and on
  no scan chain.
  
@@ -250,7 +250,7 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  
  7.5 Metal-only change of revision 2.2
  -------------------------------------
-@@ -796,8 +804,8 @@
+@@ -801,8 +809,8 @@
  Revision 2.2 was built on the routed and signed-off layout of release 2.1
  by a change of wiring alone, and is folded into the sources of 3.0 (its
  logic is now synthesized and placed as any other). The rest of this
@@ -261,7 +261,7 @@ diff -ruN orig/doc/plan.rst new/doc/plan.rst
  master and its place, so no cell is added, removed, resized or moved. The
  logic of the change is taken from the spare groups and the revision tie
  pairs of section 7.4, as the table shows.
-@@ -1430,3 +1438,200 @@
+@@ -1435,3 +1443,200 @@
  plane, one core cycle a case, and checks each response against the
  outcomes of the interface manual (section 6.2), the ports held in reset,
  and every loaded row read back through pixels.

@@ -108,3 +108,9 @@ r79-t2,14,GDS and sign-off (4.2 change; 16 spare gates),+22.6,0,+8.4,0,0,5935,29
 r80,14,GDS and sign-off (release 4.1 layout of dcu rebuilt; clean clone of d4f6a37),+22.6,0,+8.5,0,0,5935,layout equal to its 4.1 digest; SIGNOFF PASS dcu 28 passed; every own check passed,r80_release_4_2.rst
 r80-eco,14,ECO layout and sign-off (release 4.2 dcu; clean clone of d4f6a37),+22.6,0,+8.4,0,0,5935,SIGNOFF PASS dcu_eco 29 passed; 16 spare gates and 1 flop; cells 0/0/0/0; 62.09 mW; spare reach of five taken masters open; hand-off passed,r80_release_4_2.rst
 r80-m128,14,GDS and sign-off (release 4.2 dcu_m128; clean clone of d4f6a37),+20.5,0,+7.0,40,0,6103,layout equal to its 4.0 digest; SIGNOFF PASS dcu_m128 28 passed; own checks open as in 4.0; views equal to r78 but the GDS bytes,r80_release_4_2.rst
+r81-t1,14,sign-off --only slack clocks electrical (rebuilt 4.1 layout; mode shift with scan_en held at 1),+22.6,0,+8.5,0,0,5935,no path from scan_en in mode shift; make scan-enable-paths failed at SS TT FF with 5937 of 5937 pins untimed,r81_scan_enable.rst
+r81-t2,14,sign-off --only timing (rebuilt 4.1 layout; scan_en free in mode shift),+22.6,0,+8.5,0,0,5935,8 passed; 5937 pins timed from scan_en at each corner; shift setup SS +4749.6 ps; scan_en hold FF +26.4 ps,r81_scan_enable.rst
+r81,14,GDS and sign-off (clean clone of e27d18e; stopped after dcu),+22.6,0,+8.5,0,0,5935,SIGNOFF FAIL dcu 27 passed; crossings failed on 296 unlisted reset-pin crossings of mode shift,r81_scan_enable.rst
+r82,14,GDS and sign-off (4.1 layout of dcu rebuilt; clean clone of d00cd54),+22.6,0,+8.5,0,0,5935,layout equal to its 4.1 digest; SIGNOFF PASS dcu 28 passed; every own check passed; scan_en setup SS +4749.6 ps and hold FF +26.4 ps,r81_scan_enable.rst
+r82-eco,14,ECO layout and sign-off (release 4.2 dcu; clean clone of d00cd54),+22.6,0,+8.4,0,0,5935,SIGNOFF PASS dcu_eco 29 passed; spare reach of five taken masters open; scan_en setup SS +4749.2 ps and hold FF +26.5 ps,r81_scan_enable.rst
+r82-m128,14,GDS and sign-off (dcu_m128; clean clone of d00cd54),+20.5,0,+7.0,40,0,6103,layout equal to its 4.0 digest; SIGNOFF PASS dcu_m128 28 passed; own checks open as in 4.0; scan_en setup SS +4481.9 ps and hold FF +22.9 ps,r81_scan_enable.rst
